@@ -1,0 +1,481 @@
+conv3d specification
+====================
+
+conv3d turns a 32x32x32 real charge grid into the potential grid of a
+particle-mesh Ewald step. It runs a forward 3D FFT, multiplies the spectrum by
+the influence function, and runs the inverse 3D FFT. It is one flat block on
+ASAP7 with RVT and LVT cells only, clocked at 850 MHz (1.176 ns) at the slow
+corner (SS, 0.63 V, 100 C). The accelerator carries four copies, one per
+concurrent simulation.
+
+What is seen at the ports and registers is specified in the interface notes
+(doc/interface.rst). This document fixes the arithmetic, the schedule, the
+memories and the physical plan. The reference model (``model/conv3d_model.py``)
+implements the arithmetic below and is bit exact to the RTL.
+
+Data flow
+---------
+
+The grid is real, so x-pencils are taken in pairs. Two neighbouring pencils
+(y = 2p and 2p+1, same z) form one complex pencil, are transformed together
+and are separated afterwards. The inverse x pass runs the same steps in
+reverse. We use the method of *High Precision 1024-point FFT Processor for 2D
+Object Detection*, section 2.3.2, but two of its equations are misprinted, so
+all four are derived again below.
+
+There are six passes of 512 pencils of 32 points each.
+
+====  ===================================  ==============================  =========================
+pass  reads                                lane work                       writes
+====  ===================================  ==============================  =========================
+FX    west stream, pencil pairs            packed FFT, separation          banks, (kx, y, z)
+FY    banks, y-pencils at (kx, z)          FFT                             banks in place, (kx, ky, z)
+FZ    banks, z-pencils at (kx, ky)         FFT, influence multiply         banks in place, (kx, ky, kz)
+IZ    banks, z-pencils at (kx, ky)         inverse FFT                     banks in place, (kx, ky, z)
+IY    banks, y-pencils at (kx, z)          inverse FFT                     banks in place, (kx, y, z)
+IX    banks, word pairs X[k], Y[k]         scramble, inverse FFT           east stream
+====  ===================================  ==============================  =========================
+
+The x Nyquist term (kx = 16) is dropped after the separation, because its
+influence coefficient is zero. The stored spectrum is kx = 0..15 by 32 by 32,
+exactly 16,384 complex words.
+
+There are two lanes (L = 2, a parameter of the top). Each lane takes one
+complex point a cycle.
+
+Number formats
+--------------
+
+All integers are two's complement unless stated. ``>>`` is an arithmetic
+shift right (floor). ``round_k(v)`` for k >= 1 is ``(v + 2^(k-1)) >> k``,
+which rounds half up; ``round_0(v) = v``. ``sat_w(v)`` clamps v to the w-bit
+signed range.
+
+============================  ======  =====================================================
+item                          bits    definition
+============================  ======  =====================================================
+charge value                  16      integer charge in units of the charge LSB
+grid word                     39      re in [17:0], im in [35:18], [38:36] written as zero
+stored mantissa               18      normalised, in [-2^16, 2^16 - 1]
+pencil tag                    8       signed exponent of a stored pencil; -128 marks a zero pencil
+shared exponent S             8       largest tag of a pass (signed)
+influence coefficient         19      [18:14] exponent e, [13:0] fraction f
+influence scale (maxexp)      5       INFL_SCALE register, largest e of the table
+potential mantissa            16      four a beat on pot_data
+potential exponent            5       pot_exp; 0 marks a zero pencil
+============================  ======  =====================================================
+
+A stored pencil with mantissas m and tag t stands for the values
+m * 2^t, in the units of its pass (below). After FZ the units include the
+influence scale.
+
+An influence coefficient with e >= 1 has the value
+G = (2^14 + f) / 2^14 * 2^(e - 16). A coefficient with e = 0 is zero.
+
+FFT core
+--------
+
+Each lane holds a 32-point radix-2^2 single-delay-feedback FFT. It takes
+points in natural order and gives them in bit-reversed order. The arithmetic
+is defined as the decimation-in-frequency flow graph below, operation by
+operation, so that the model can compute it without modelling the pipeline.
+
+Points are complex integers. Position q of the array holds the point with
+index q after the input, and the point with frequency index bitrev5(q) after
+stage 5.
+
+=========  =======  ==========================================================================================
+step       width    operation, on array a[0..31]
+=========  =======  ==========================================================================================
+input      18       x[n], n = 0..31
+stage 1    19       for n in 0..15: (a[n], a[n+16]) := (a[n] + a[n+16], a[n] - a[n+16]); then a[q] := -j a[q] for q in 24..31
+stage 2    20       for h in 0,1 and n in 0..7: butterfly on (16h + n, 16h + n + 8)
+W32        21       a[16h + 8b + n] := cmul(a[16h + 8b + n], W32^(n (h + 2b))) for h, b in 0,1 and n in 0..7
+stage 3    22       for g in 0..3 and m in 0..3: butterfly on (8g + m, 8g + m + 4); then a[8g + 4 + 2 + i] := -j a[8g + 4 + 2 + i] for i in 0,1
+stage 4    23       for g in 0..3, c in 0,1 and i in 0,1: butterfly on (8g + 4c + i, 8g + 4c + i + 2)
+W8         23       a[8g + 4c + 2d + i] := rot8(a[8g + 4c + 2d + i], i (c + 2d)) for g in 0..3 and c, d, i in 0,1
+stage 5    24       for r in 0..15: butterfly on (2r, 2r + 1)
+output     24       a[q] is X[bitrev5(q)]
+=========  =======  ==========================================================================================
+
+A butterfly on (u, v) sets a[u] := a[u] + a[v] and a[v] := a[u] - a[v] (both
+from the old values), exactly. ``-j (re, im)`` is ``(im, -re)``.
+
+``cmul(a, W32^e)`` uses the constants C(e) = round(32768 cos(2 pi e / 32)) and
+D(e) = round(-32768 sin(2 pi e / 32)), rounded to nearest:
+
+    re' = round_15(re C - im D), im' = round_15(re D + im C)
+
+Only e = 0..21 occur. The table is:
+
+==  ======  ======  ==  ======  ======
+e   C       D       e   C       D
+==  ======  ======  ==  ======  ======
+0   32768   0       11  -18205  -27246
+1   32138   -6393   12  -23170  -23170
+2   30274   -12540  13  -27246  -18205
+3   27246   -18205  14  -30274  -12540
+4   23170   -23170  15  -32138  -6393
+5   18205   -27246  16  -32768  0
+6   12540   -30274  17  -32138  6393
+7   6393    -32138  18  -30274  12540
+8   0       -32768  19  -27246  18205
+9   -6393   -32138  20  -23170  23170
+10  -12540  -30274  21  -18205  27246
+==  ======  ======  ==  ======  ======
+
+Note that e = 0, 8 and 16 come out exact, so the trivial twiddles need no
+special case. ``rot8(a, e)`` multiplies by W8^e with K = 23170:
+
+==  ==================================================
+e   result
+==  ==================================================
+0   (re, im)
+1   (round_15(K (re + im)), round_15(K (im - re)))
+2   (im, -re)
+3   (round_15(K (im - re)), round_15(-K (re + im)))
+==  ==================================================
+
+The inverse transform swaps re and im at the input and at the output of the
+same core. The result is the unnormalised inverse, sum x[n] W32^(-nk).
+
+The widths are sized for inputs of up to 2^17 in magnitude, which the IX
+scramble can produce. Every operation above is exact at these widths; the
+bound after stage 5 is 32 sqrt(2) 2^17 < 2^23.
+
+Lane input alignment
+--------------------
+
+In passes FY to IX a value m read from a stored pencil with tag t enters the
+lane as ``round_k(m)`` with k = min(S - t, 31), where S is the shared exponent
+of the pass that wrote it. The lane's input exponent is then S. A value from
+a zero pencil enters as 0. In FX the lane input is the charge value and the
+input exponent is 0.
+
+Influence multiply
+------------------
+
+In FZ every core output X (frequency point (kx, ky, kz)) is multiplied in the
+order the core gives it. With ky' = min(ky, 32 - ky), kz' = min(kz, 32 - kz)
+and the coefficient (e, f) of (kx, ky', kz'):
+
+- if e = 0, ky' = 16 or kz' = 16: the product is 0;
+- otherwise, with M = 2^14 + f and k = 14 + max(maxexp - e, 0):
+  product = round_k(X M), for re and im alike.
+
+The product has the units of the input times 2^(maxexp - 16). Products fit
+24 bits, because M < 2^15.
+
+Coefficient memory
+------------------
+
+One word of u_coef holds two coefficients that the two lanes use in the same
+cycle of FZ: bits [18:0] hold G(kx, ky', kz') and bits [37:19] hold
+G(kx + 4, ky', kz'), for kx in {0-3, 8-11}. Bit 38 is zero. The address is
+``{kx[3], kx[1:0], ky'[3:0], kz'[3:0]}``, so the table is 2,048 words.
+Coefficients for ky' = 16 or kz' = 16 are not stored.
+
+Separation after FX
+-------------------
+
+The FX lane input is z[n] = rho(n, 2p, z) + j rho(n, 2p + 1, z). With
+Z = FFT(z) and k' = (32 - k) mod 32, the spectra of the two real pencils are
+
+    X[k] = ((Zr[k] + Zr[k']) + j (Zi[k] - Zi[k'])) / 2
+    Y[k] = ((Zi[k] + Zi[k']) + j (Zr[k'] - Zr[k])) / 2
+
+for k = 0..15. The halving is taken into the tag (below), so the lane computes
+the sums exactly: X2[k] = (Zr[k] + Zr[k'], Zi[k] - Zi[k']) and
+Y2[k] = (Zi[k] + Zi[k'], Zr[k'] - Zr[k]). The pair's output is 32 words in the
+order X2[0], Y2[0], X2[1], Y2[1], ... Y2[15], written to (kx, 2p, z) and
+(kx, 2p + 1, z).
+
+Both equations follow from Z = X + jY with X and Y Hermitian. The reference's
+form of Re Y[k] is wrong: for x = 0 and y an impulse every Z[k] is j, and
+Re Y[k] must be 1.
+
+Scramble before IX
+------------------
+
+IX reads X[k] = word (k, 2p, z) and Y[k] = word (k, 2p + 1, z) for k = 0..15,
+aligns them as above, and forms the lane input
+
+    Z[0] = Xr[0] + j Yr[0]
+    Z[k] = (Xr[k] - Yi[k]) + j (Xi[k] + Yr[k])        k = 1..15
+    Z[16] = 0
+    Z[32 - k] = (Xr[k] + Yi[k]) + j (Yr[k] - Xi[k])   k = 1..15
+
+This is Z = X + jY with X[32 - k] = conj(X[k]). X[0] and Y[0] are real in
+exact arithmetic, so their imaginary parts are dropped. The sign of Yr[0] is
+positive (the reference prints it negative). The sums are at most 2^17 in
+magnitude and fit the 18-bit lane input. The inverse FFT of Z gives
+rho'(x, 2p) + j rho'(x, 2p + 1).
+
+Headroom, normalisation and tags
+--------------------------------
+
+A pencil's headroom is measured on the values that enter the reorder buffer:
+the core outputs, or in FZ the products. For a value v let
+mag(v) = v for v >= 0 and -v - 1 otherwise. Let M be the OR of mag over all
+64 components of the pencil and b = bitlen(M) (0 for M = 0). In FX, b is taken
+one higher, because the separation sums can be twice the core outputs.
+
+- If M = 0 the pencil is a zero pencil. Its mantissas are written as 0 and its
+  tag is -128.
+- Otherwise s = 16 - b. A value v is stored as sat_17(v << s) for s >= 0 and
+  sat_17(round_(-s)(v)) for s < 0. The tag is E - s, or E - s - 1 in FX,
+  where E is the lane's input exponent.
+
+A stored mantissa is then in [-2^16, 2^16 - 1]. This leaves one guard bit in
+the 18-bit word for the scramble sums and for negation.
+
+The shared exponent S of a pass is the largest tag of the pass. A zero pencil
+never sets it. If every pencil of a pass is zero, S is -128.
+
+Tag ranges. FX gives tags in [-15, 8]. A middle pass moves S by at most -15
+or +8, so after IY the tags lie in [-75, 40] and never reach -128 or wrap.
+
+Potential output
+----------------
+
+IX gives, for each pair, 32 complex values c of 24 bits. The real parts form
+pencil y = 2p and the imaginary parts pencil y = 2p + 1. Each of the two real
+pencils is normalised on its own:
+
+- M and b as above, over its 32 values. If M = 0, pot_exp is 0 and every
+  mantissa is 0.
+- Otherwise the natural exponent is P = S + maxexp - b, where S is the shared
+  exponent of IY. pot_exp = min(max(P, 1), 31), and with
+  u = S + maxexp - 15 - pot_exp each mantissa is sat_16(v << u) for u >= 0 and
+  sat_16(round_(-u)(v)) for u < 0.
+
+A pencil then stands for the potential mant * 2^(pot_exp - 16), in units of
+the charge LSB times the coefficient unit, for the convolution
+phi = IDFT(G DFT(rho)) with the usual 1/32768 of the inverse. The reference
+is therefore fixed by the 16-bit input scale and the influence scale; pot_exp
+codes 1 and 31 are clamps, and only the mantissas show where a clamp cut
+precision or saturated.
+
+Memories and bank map
+---------------------
+
+=============  ================  ======================================
+instance       macro             content
+=============  ================  ======================================
+u_bank0..7     fakeram7_2048x39  the grid, one complex point a word
+u_coef         fakeram7_2048x39  influence coefficients
+u_tags         fakeram7_256x32   pencil tags of two passes, four a word
+=============  ================  ======================================
+
+All memories are behind the wrappers ``sram_2048x39`` and ``sram_256x32``. The
+wrappers carry their own behavioural model, because the kit's model ORs
+writes and gives X when not enabled. No macro has a write mask. Chip and write
+enables are forced off while ``scan_en`` is 1, so scan shift never writes a
+memory.
+
+A stored point (i, j, k) = (kx, y or ky, z or kz) lies in bank
+(i + j + k) mod 8 at address {k[4:0], j[4:0], i[3]}. Every pencil along any
+axis visits the banks in rotation.
+
+Schedule of the middle passes
+-----------------------------
+
+Both lanes run in lockstep. Lane 0's pencil q (0..255) has base (the sum of
+its two fixed coordinates) q mod 8: its outer coordinate is taken from the
+list below in order, and its inner coordinate is (q - outer) mod (inner
+range). Lane 1 takes lane 0's inner value with the outer coordinate 4 higher,
+so its base is (q + 4) mod 8 and the two reads of a cycle are four banks
+apart.
+
+=======  ====================================  =================  ===========
+pass     outer, lane 0 (lane 1 adds 4)         inner              along
+=======  ====================================  =================  ===========
+FY       z in 0-3, 8-11, 16-19, 24-27          kx (16 values)     y
+FZ, IZ   kx in 0-3, 8-11                       ky (32 values)     z
+IY       kx in 0-3, 8-11                       z (32 values)      y
+=======  ====================================  =================  ===========
+
+Writes are in place and in natural order, D cycles after the read of the same
+point, from a second pencil counter started D cycles after the read counter.
+With m = D div 32 and d = D mod 32 the four accesses of a cycle are distinct
+when (m + d) mod 4 is 1 or 2, and also at D = 32, 64 and 96. The largest such
+D up to 105 is 103. Each pass pads its lane latency to such a D; the actual D
+is given in the cycle budget.
+
+In FZ the lanes run kx and kx + 4 at the same (ky, kz), so one coefficient read
+a cycle serves both.
+
+FX and IX
+---------
+
+FX only writes and IX only reads. Lane 0 takes pair p and lane 1 pair p + 1,
+16 cycles later. With the word order X2[0], Y2[0], X2[1], Y2[1], ... the two
+writes of a cycle are 6 banks apart within one z, and 5 or 3 apart across a z
+boundary, so they never meet. IX reads in the same order and the same
+offset.
+
+The input packer starts a pair only when all 16 of its beats are buffered,
+and only at a 16-cycle slot boundary. Gaps in the west stream are handled by
+a common hold: at a slot boundary where the next pair is not yet buffered,
+both lanes, the write counter and the exponent unit stop until it is. Every
+pair therefore starts in the cycle after its last beat arrives, or at its
+slot if that is later, and the time from the last beat in to the last FX write
+is fixed. After the last pair the lanes run freely until FX is written out.
+
+The IX lane input for a pair starts once (X[15], Y[15]) has been read, because
+Z[15] and Z[17] need it. Each lane keeps a 16-entry scramble buffer of
+(X[k], Y[k]).
+
+Exponent unit and turnaround
+----------------------------
+
+Each pencil's tag is written to u_tags as it leaves the lane. The exponent unit
+keeps the pass's shared exponent, the largest tag. On the next pass every
+value read is aligned by (S - tag of its source pencil).
+
+============  =================================  ================================
+next pass     source tags a pencil needs         shared by
+============  =================================  ================================
+FY (kx, z)    16 FX tags (p = 0..15, z)          the 16 pencils of one outer z
+FZ (kx, ky)   32 FY tags (kx, z = 0..31)         the 32 pencils of one outer kx
+IZ (kx, ky)   1 FZ tag (kx, ky)                  one pencil
+IY (kx, z)    32 IZ tags (kx, ky = 0..31)        the 32 pencils of one outer kx
+IX (p, z)     16 IY tags (kx = 0..15, z)         both lanes, 16 pairs of one z
+============  =================================  ================================
+
+Each lane has a 32-entry tag cache. The tag macro has no write mask, so each
+tag is merged into its word by a read-modify-write. Tags are laid out in the
+order the next pass reads them. The groups that open a pass are read between
+the previous pass's last read and its last write, and the tags of its last
+pencils are passed straight from the normaliser into the caches.
+
+The turnaround, from the last write of a pass to the first aligned read of the
+next, is at most 8 cycles. Reads of pass n+1 start only after the last write
+of pass n, because the alignment needs the final shared exponent and the
+banks hold the last pencils. STATUS reports the largest turnaround of the last
+convolution (interface notes).
+
+Cycle budget
+------------
+
+The time from the first word in to the last word out of a gap-free grid is a
+constant, and for any grid the time from the last word in to the last word
+out is a constant. The target for the first is at most 50,000 cycles at L = 2.
+
+====================================================  ================
+item                                                  cycles
+====================================================  ================
+6 passes of 256 pencils a lane                        49,152
+FX: first pair buffered, lane 1 16 cycles behind      33 (planned)
+D, five passes, at most 103 each                      515 at most
+IX: read to last output word                          150 at most
+5 turnarounds                                         40 at most
+total, gap-free                                       about 49,890
+====================================================  ================
+
+Measured figures are given in the README with the run that produced them.
+
+Grid control
+------------
+
+Grid framing, the enable, and the outcome of every request that can meet
+another are specified in the interface notes. In short: a grid is accepted
+while idle and enabled; chg_first during FX restarts FX only before the
+current grid's beat 8,192 is accepted, and later it is dropped to the end of
+the convolution; every dropped case is counted.
+
+Clocks, resets and modes
+------------------------
+
+=====  ======  =========================  ======================================
+clock  port    period                     domain
+=====  ======  =========================  ======================================
+clk    clk     1.176 ns (func), 10 ns     everything but the APB registers
+pclk   pclk    10 ns                      APB registers, asynchronous to clk
+=====  ======  =========================  ======================================
+
+Each reset (rst_n for clk, presetn for pclk) enters its domain through a
+four-stage synchroniser. The first two stages are DFFASRHQNx1 cells with an
+asynchronous clear, which are not scanned and are listed as such. The other
+two are ordinary flops. Logic and clock gates use only the last stage, so the
+reset is asserted and released synchronously in both domains, and a pulse
+shorter than a clock period is still caught. Each reset is also synchronised
+into the other domain in the same way. Every other flop has a synchronous
+reset, or none, because no ASAP7 scan flop has an asynchronous one.
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz from
+the tester and ``scan_en`` is 1.
+
+Scan is full scan in 8 chains (scan_in[7:0], scan_out[7:0]). The pclk flops
+have a chain of their own, so no chain changes clock. Scan flops are swapped
+in after the floorplan and stitched by location after global placement. The
+scan ports stand in the RTL, with scan_out tied low until stitching.
+
+Clock gates are integrated clock gates behind the wrapper ``clock_gate``, with
+the test enable tied to ``scan_en``. The lanes, crossbar and multipliers are
+gated between grids, ``infl_mul`` outside FZ, the packer's buffers outside FX
+and the output buffers outside IX. Every gate enable is ORed with its domain's
+synchronised reset, so gated flops see the reset, and a gate stays open one
+cycle past its unit's last output. Port registers, valid and first flags,
+grid-start detection, error counters and the pass state are never gated.
+
+Units
+-----
+
+==============  ==========================================================================  ===========
+module          function                                                                    estimate
+==============  ==========================================================================  ===========
+fft_lane (x2)   input alignment, radix-2^2 SDF FFT, reorder buffer, headroom, normalise,    15,000 each
+                FX separation
+infl_mul        coefficient fetch, fold, Nyquist zero, four 24x15 multipliers               5,000
+rfft_pack       scramble buffer and scramble before IX                                       2,000 each
+in_packer       west stream to pencil pairs, slot alignment, FX hold                        3,500
+out_stream      output normalisation, east stream, pencil exponent                          3,000
+addr_gen        pencil order, bank and address, read and write counters                     1,000
+xbar            bank-side and hub registers, 8 banks to 2 read and 2 write ports            3,500
+exp_unit        tags, shared exponent, tag caches, tag macro access                         1,500
+pass_ctrl       pass sequence, turnaround, start and done                                   600
+apb_regs        registers, coefficient load, clock-domain crossings                         1,500
+wrappers        SRAMs, clock gates, synchronisers                                           small
+==============  ==========================================================================  ===========
+
+The separation sits in the lane's output stage, because it reads two entries
+of the reorder buffer a cycle. The measured cell counts are given in the
+README with the synthesis run.
+
+Floorplan
+---------
+
+Standard cells after scan are estimated at 7,200 um2 (about 9,800 scan flops at
+0.36 um2 and 42,000 other cells at 0.085 um2) and the macros at 30,834 um2.
+At 52% utilisation (cells and macros over the core) the core is about
+73,100 um2, about 332 by 222 um at 3:2, long side west to east. The outline is
+set from the first synthesis.
+
+The 2048x39 macros are 20.3 by 166.6 um with every pin on one long edge (M4).
+They stand upright, centred in y, in face-to-face pairs so that two pin edges
+share one channel:
+
+    west | in_packer | B0> <B1  B2> <B3 | lane 0, hub, exp_unit + tags, lane 1 | B4> <B5  B6> <B7 | coef> | out_stream | east
+
+The bank-side registers of the crossbar sit in the pair channels next to the
+pins. The charge stream crosses the west bank group and the potential stream
+the east group on M6 over the macros, with one register stage at each end.
+
+Power grid
+----------
+
+Signals use M1 to M7 and the grid M8 and M9. The cell rails and the macros' M4
+supply stripes run parallel to M8, so they are joined by via stacks under the
+vertical M9 straps, and M8 forms the cross mesh on the row grid. Every pair
+channel and every band gets at least one VDD and one VSS M9 strap. The block
+is the only level, so the whole 3% static IR-drop limit is its own. It is fed
+at points on its M9 straps at a 50 um pitch, VDD and VSS staggered, which
+stand for the chip's bumps.
+
+Library set
+-----------
+
+A script derives the RVT and LVT Liberty, LEF and GDS set from the installed
+kit at build time. Synthesis, placement, routing and sign-off read only that
+set, so an SLVT cell cannot appear. A report counts instances by Vt.
