@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+conv3d is a hard block. The accelerator places four copies, one per
+concurrent simulation, each between its charge-spreading units (west, by
+abutment) and its interpolation units (east, across a channel). These notes
+give what the chip level needs to place, feed, time and drive the block. The
+ports and registers are specified in the interface notes (doc/interface.rst).
+
+Views
+-----
+
+``make handoff`` builds the views from a clean checkout into
+``build/conv3d/handoff/``.
+
+=========  ===============================  ==============================================
+view       file                             content
+=========  ===============================  ==============================================
+GDS        conv3d.gds                       merged with the kit's cells and the macros
+LEF        conv3d.lef                       abstract with pins and obstructions
+Liberty    conv3d_SS.lib, _TT, _FF          timing views, one corner per session
+netlist    conv3d.v                         final netlist with scan stitched
+SPEF       conv3d_SS.spef, _TT, _FF         extracted parasitics
+SDC        conv3d_func.sdc, conv3d_shift    the block's constraints by mode
+=========  ===============================  ==============================================
+
+The Liberty views are written from an SDC without set_driving_cell, each in a
+session with one corner loaded, so the fast view carries the fast
+clock-to-output.
+
+Pins and edges
+--------------
+
+- West edge: chg_data, chg_valid, chg_first, in bus order. The spreading units
+  abut here, and the input registers sit within a few microns of the pins.
+- East edge: pot_data, pot_exp, pot_valid, pot_first, in bus order. The wires
+  to the interpolation units cross a channel, which the 590 ps output budget
+  allows for.
+- North edge: APB, clocks, resets and scan.
+
+Signals use M1 to M7. M8 and M9 carry the grid and must not be used for
+routing over the block.
+
+Clocks and resets
+-----------------
+
+clk runs at 850 MHz and pclk at 100 MHz, asynchronous to each other. Both
+come from the tester at 100 MHz in scan shift. Each reset is asserted
+asynchronously and released through the block's own synchronisers, so the
+chip may drive rst_n and presetn from any clock. The first transfer taken after
+each reset is given in the interface notes.
+
+The block's clock insertion delay and the latency that the port budgets count
+from are given in the README's results table once routed.
+
+Power
+-----
+
+The grid is M8 (horizontal, on the row grid) and M9 (vertical straps). The
+chip feeds it from bumps at a 50 um pitch, VDD and VSS staggered, on the M9
+straps. The whole 3% static IR-drop budget of the specification is taken by
+the block, because it is the only level below the bumps. A chip that adds a
+level of its own grid must share the 3% between the levels, because their
+drops add.
+
+Software sequence
+-----------------
+
+1. Release presetn and rst_n.
+2. Load the influence table (COEF_INDEX, then COEF_LO and COEF_HI for each of
+   the 2,048 words) and write INFL_SCALE.
+3. Set CTRL.enable.
+4. Send grids. Each grid's potential follows a fixed time after its last
+   charge beat.
+5. To load a new table, clear CTRL.enable, wait until STATUS.busy is 0, and
+   repeat from step 2.
+
+Scan
+----
+
+Eight chains, scan_in[7:0] to scan_out[7:0]. Chain 7 holds the pclk flops
+alone. The first two stages of each reset synchroniser are not scanned. Chip
+and write enables of every memory are forced off while scan_en is 1, so scan
+shift never writes a memory.
