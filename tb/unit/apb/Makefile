@@ -1,0 +1,18 @@
+# Unit benches of the APB registers, output stream and wrappers, built with Verilator.
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/apb
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR_FLAGS := --binary --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique
+
+WRAPPERS := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/clock_gate.sv \
+            $(ROOT)/rtl/sram_2048x39.sv $(ROOT)/rtl/sram_256x32.sv \
+            $(ROOT)/tb/models/fakeram7_2048x39.sv $(ROOT)/tb/models/fakeram7_256x32.sv $(KIT_CELLS)
+
+.PHONY: all wrappers
+
+all: wrappers
+
+wrappers:
+	verilator $(VERILATOR_FLAGS) --top-module wrappers_tb --Mdir $(BUILD)/wrappers \
+	  wrappers_tb.sv $(WRAPPERS)
+	$(BUILD)/wrappers/Vwrappers_tb +verilator+rand+reset+2
