@@ -479,3 +479,165 @@ Library set
 A script derives the RVT and LVT Liberty, LEF and GDS set from the installed
 kit at build time. Synthesis, placement, routing and sign-off read only that
 set, so an SLVT cell cannot appear. A report counts instances by Vt.
+
+Accuracy
+--------
+
+The reference model (``model/conv3d_model.py``) computes the arithmetic above
+in Python integers. Its functions follow the lane, the multiplier and the
+output stage step by step (FFT core, alignment, headroom and normalisation,
+separation, scramble, influence multiply, potential output), so the unit
+benches import the same arithmetic as the grid cases. We take three readings
+where the text above is open or wrong:
+
+- The natural potential exponent is taken as P = S + maxexp + b - 30. As
+  printed under Potential output (P = S + maxexp - b), the shift becomes
+  u = b - 15 and moves a b-bit value the wrong way. A scratch copy of the
+  model built that way gave the workload a relative RMS error of 0.67. With
+  our reading u = 15 - b, the largest mantissa lies in [-2^15, 2^15), and the
+  units given there hold.
+- IX writes no tags and has no shared exponent. Where six exponents are listed
+  (``shared.txt`` and the model's result), the sixth is the largest natural
+  exponent P of the grid's output pencils, which shows where the clamp at 31
+  cut.
+- The FX headroom counts all 32 core outputs, Z[16] included, because all of
+  them enter the reorder buffer.
+
+Reference convolution
+~~~~~~~~~~~~~~~~~~~~~
+
+``model/accuracy.py`` reads each case's charge, coefficient and potential
+files and recomputes the convolution in double precision with a plain 3D FFT
+of the real grid, the product with the unfolded table G(kx, ky, kz) over all
+32x32x32 points (zero where kx, ky or kz is 16, and where e = 0), and the
+inverse 3D FFT with its 1/32768. It shares no code with the model. The
+reference is clipped to the output range, from -2^30 to (2^15 - 1) 2^15,
+and compared with mant * 2^(pot_exp - 16). For each grid we report the
+relative RMS error (error RMS over reference RMS) and the worst error over
+the reference's peak.
+
+The limits follow from the formats. A pass holds every value on the grid
+2^S of its shared exponent, and its largest value lies below 2^(S+16), so one
+rounding costs at most 2^-17 of the pass's peak and 2^-17/sqrt(3) of it in
+RMS. Relative to the RMS of the data this grows by the crest factor (peak
+over RMS), which for 32,768 values cannot exceed sqrt(32768) = 2^7.5. Six
+roundings in sequence (five stored passes and the output) add sqrt(6) in RMS,
+which gives an RMS limit of 2^-9. Round half up leaves a mean error of up to
+a quarter LSB, and this adds coherently where a transform sums 32 values,
+while data of random sign grows by sqrt(32) only. Over three axes that is
+again 2^7.5, and six worst-case roundings add linearly, which gives a worst
+error of 6 * 2^-17 * 2^7.5 = 2^-6.9. The check fails above 2^-9 (RMS) or
+2^-7 (worst, of the peak), when a file is missing or malformed, and when a
+pencil with pot_exp = 0 has a non-zero mantissa.
+
+================  ==========  ===========  ==========
+case              RMS error   worst error  peak
+================  ==========  ===========  ==========
+workload          4.38e-4     3.26e-3      1.135e7
+random1           1.78e-4     1.41e-3      4.721e5
+random2           1.43e-4     1.44e-3      11.07
+zero              0           0            0
+single            2.98e-4     1.61e-4      11.18
+fullscale         0           0            1.074e9
+negfull           0           0            1.074e9
+overrange         5.84e-4     2.88e-3      1.074e9
+nyquist           4.23e-5     1.04e-4      6730
+sparse_table      2.97e-4     8.29e-4      2.051e6
+================  ==========  ===========  ==========
+
+The worst errors come mostly from the bias of round half up. With round half
+to even in a scratch copy of the model, the workload's worst error fell to
+4.9e-4 and random1's to 1.6e-4, while the RMS errors fell by a quarter at
+most. The figures above are for the specified rounding.
+
+FX transforms the charge values as they come, so its twiddle products round at
+the charge LSB. Accuracy therefore needs grids scaled to use the 16-bit range.
+A lone charge of -1 gave a relative RMS error of 0.30, which is why the single
+case uses -32768.
+
+The check was seen to fail on deliberately broken copies of the model, which
+were not kept:
+
+====================================================  ==========  ===========
+change in a scratch copy                              RMS error   worst error
+====================================================  ==========  ===========
+sign of Im Y2[k] flipped in the separation            0.520       0.608
+the reference's form of Re Y[k] (Zr[k] + Zi[k'])      0.302       0.383
+Z[0] = Xr[0] - j Yr[0] in the scramble                1.006       1.320
+P = S + maxexp - b (the printed potential exponent)   0.666       0.908
+====================================================  ==========  ===========
+
+Each of these printed FAIL for the workload and exited with status 1. A case
+directory without ``potential.hex`` was also reported and failed.
+
+Cases
+~~~~~
+
+Every file under ``tests/cases/`` is generated by ``model/make_cases.py`` from
+fixed seeds, and two runs give identical files. Each case directory holds:
+
+=================  ============  ===============================================================
+file               lines         content
+=================  ============  ===============================================================
+``charge.hex``     8,192         chg_data of each west-stream beat, 16 hex digits
+``coef.hex``       2,048         u_coef words, bits [37:0], 10 hex digits
+``scale.hex``      1             INFL_SCALE, 2 hex digits
+``potential.hex``  8,192         pot_exp (2 hex digits), a space, pot_data (16 hex digits)
+``shared.txt``     6             pass name and shared exponent for FX to IY, then IX's largest P
+=================  ============  ===============================================================
+
+================  ====================================  ==============================  ======  ===============================================
+case              grid                                  table                           maxexp  exercises
+================  ====================================  ==============================  ======  ===============================================
+workload          400 charges of both signs spread by   PME table, orthorhombic box     31      a realistic grid end to end
+                  order-4 B-splines, neutral, peak      32 x 36 x 40 A, beta 0.34 /A,
+                  30,000                                order-4 spline moduli
+random1           uniform over the 16-bit range         random codes, e in 0..20        20      full-range data through every twiddle
+random2           normal, sigma 8,000, clipped          random codes, e in 0..5         5       a low influence scale
+zero              all zero                              PME table                       31      zero pencils and S = -128 in every pass
+single            -32768 at x 5, y 19, z 27 (odd y, so  PME table                       14      511 zero FX pairs, the separation for x = 0
+                  the pair is x = 0, y an impulse)                                              and y an impulse, pot_exp clamped at 1
+fullscale         every value 32767                     random, DC coefficient 2^15     31      largest lane growth and the top output code
+negfull           every value -32768                    as fullscale                    31      the stored mantissa -2^16 in every pass, output -2^30
+overrange         16,000 plus uniform noise of 8,000    random, DC just below 2^16      31      pot_exp clamped at 31, saturated mantissas
+nyquist           (-1)^(x+y+z), (-1)^y, (-1)^z,         random codes, e in 1..16        16      the dropped kx = 16 and the zeroed ky' = 16 and
+                  (-1)^x, (-1)^(y+z) cos, a cosine                                              kz' = 16 terms
+                  and a constant
+sparse_table      300 charges as workload               70% zero, a quarter of the      28      products far below maxexp, zero FZ and IZ
+                                                        rows zero, kx = 12 zero, e in           pencils, large alignment shifts
+                                                        6..18, a few at maxexp
+================  ====================================  ==============================  ======  ===============================================
+
+The single case has 369 pencils whose natural exponent is below 1, and the
+overrange case has all 1,024 above 31 with 9,026 of its 32,768 mantissas
+saturated. The other cases stay inside the clamps. The cases take 3.3 MB.
+
+Schedule check
+~~~~~~~~~~~~~~
+
+``model/schedule_check.py`` simulates the bank map and the pencil order of
+every cycle. It checks that the map is one to one, that in each middle pass
+the 512 pencils visit every point once, that the two reads and two writes of
+every cycle hit four distinct banks exactly for the D values of the (m + d)
+rule (searched up to 105), that the FX writes and IX reads of the two lanes
+never meet, and that the coefficient fold gives 2,048 distinct words with one
+word serving both FZ lanes in every cycle. It prints:
+
+.. code-block:: text
+
+   allowed D: 1 2 5 6 9 10 13 14 17 18 21 22 25 26 29 30 32 33 36 37 40 41 44
+   45 48 49 52 53 56 57 60 61 64 67 68 71 72 75 76 79 80 83 84 87 88 91 92 95
+   96 98 99 102 103
+   FX/IX: lane 1 minus lane 0 bank distances [2, 5, 6], no collision
+
+With the bank map changed to (i + 2j + k) mod 8 in a scratch copy, the check
+failed in all four middle passes, and with i[3] left out of the address it
+reported the map as not one to one.
+
+The cases and checks are run from the repository root:
+
+.. code-block:: text
+
+   python3 model/make_cases.py
+   python3 model/accuracy.py
+   python3 model/schedule_check.py
