@@ -303,7 +303,9 @@ def multiply(point, code, maxexp):
     exponent = code >> 14
     factor = 16384 + (code & 0x3FFF)
     shift = 14 + max(maxexp - exponent, 0)
-    return (round_shift(point[0] * factor, shift), round_shift(point[1] * factor, shift))
+    product = (round_shift(point[0] * factor, shift), round_shift(point[1] * factor, shift))
+    _check(list(product), [], 24, "influence product")
+    return product
 
 
 def influence(values, kx, ky, table, maxexp):
