@@ -446,9 +446,8 @@ def _pencil_points(axis, first, second):
 def _middle_pass(previous, axis, source_key, inverse, table=None, maxexp=0):
     grid = list(previous.grid)
     tags = {}
-    seconds = range(SIZE)
     for kx in range(HALF):
-        for second in seconds:
+        for second in range(SIZE):
             points = _pencil_points(axis, kx, second)
             lane_input = []
             for point in points:
