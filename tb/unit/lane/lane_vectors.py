@@ -2,8 +2,10 @@ import argparse
 import math
 import os
 import random
+import sys
 
-import lane_reference as ref
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+import conv3d_model as model  # noqa: E402
 
 MODES = {
     # name: (inverse, separate, raw, multiply, words)
@@ -17,6 +19,13 @@ MODES = {
 
 def field(value, width):
     return value & ((1 << width) - 1)
+
+
+def bits_of(values):
+    peak = 0
+    for value in values:
+        peak |= model.magnitude(value)
+    return peak.bit_length()
 
 
 def values(rng, kind, low, high):
@@ -65,6 +74,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pencils", type=int, default=24)
+    parser.add_argument("--abort", action="store_true", help="start with pencils that a clear drops")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     inverse, separate, raw, multiply, words = MODES[args.mode]
@@ -94,63 +104,72 @@ def main():
     ky_list = [rng.randrange(32) for _ in range(args.pencils)]
     kx_list = [rng.choice([0, 1, 2, 3, 8, 9, 10, 11]) for _ in range(args.pencils)]
 
-    for slot in range(args.pencils):
+    def add_slots(slots, record):
+        for slot in range(slots):
+            for lane in range(2):
+                info = rng.randrange(1 << 16)
+                if multiply:
+                    info = (info & ~0x1FF) | ky_list[slot] << 4 | (kx_list[slot] + 4 * lane)
+                if record and not slot_valid[slot]:
+                    stimulus[lane] += [field(rng.randrange(1 << 60), 60) & ~3 for _ in range(32)]
+                    continue
+                if separate:
+                    points = pencil(rng, -(1 << 15), (1 << 15) - 1)
+                    shifts = [0] * 32
+                    zeros = [0] * 32
+                elif words or multiply:
+                    points = pencil(rng, -(1 << 16), (1 << 16) - 1)
+                    shifts = [rng.choice([0, 0, 0, rng.randrange(32)]) for _ in range(32)]
+                    zeros = [int(rng.random() < 0.05) for _ in range(32)]
+                else:
+                    points = pencil(rng, -(1 << 17), (1 << 17) - 1)
+                    shifts = [rng.choice([0, 0, 0, rng.randrange(32)]) for _ in range(32)]
+                    zeros = [int(rng.random() < 0.05) for _ in range(32)]
+                if rng.random() < 0.1:
+                    zeros = [1] * 32
+                if words:
+                    # words X[k], Y[k] share the shift of their source pencil
+                    for k in range(16):
+                        shifts[2 * k + 1] = shifts[2 * k]
+                        zeros[2 * k + 1] = zeros[2 * k]
+                for n, (re, im) in enumerate(points):
+                    stimulus[lane].append(1 | int(n == 0) << 1 | zeros[n] << 2 | shifts[n] << 3
+                                          | field(re, 18) << 8 | field(im, 18) << 26 | info << 44)
+                aligned = [(0, 0) if z else model.align_point(point, s) for point, s, z in zip(points, shifts, zeros)]
+                lane_in = model.scramble(aligned[0::2], aligned[1::2]) if words else aligned
+                spectrum = model.fft32(lane_in, bool(inverse))
+                for q in range(32):
+                    k = model.bitrev5(q)
+                    if record:
+                        expected_core[lane].append(field(spectrum[k][1], 24) | field(spectrum[k][0], 24) << 24
+                                                   | k << 48 | info << 53)
+                if multiply:
+                    post = model.influence(spectrum, kx_list[slot] + 4 * lane, ky_list[slot], coefficients, maxexp)
+                else:
+                    post = spectrum
+                bits_re = bits_of(value for value, _ in post)
+                bits_im = bits_of(value for _, value in post)
+                if separate:
+                    tag, out = model.normalise_fx(post, exponent)
+                else:
+                    tag, out = model.normalise(post, exponent)
+                if raw:
+                    out = post
+                if not record:
+                    continue
+                expected_tag[lane].append(field(tag, 8) | info << 8)
+                for n, (re, im) in enumerate(out):
+                    expected_out[lane].append(field(im, 24) | field(re, 24) << 24 | n << 48 | field(tag, 8) << 53
+                                              | info << 61 | bits_re << 77 | bits_im << 82)
+    if args.abort:
+        add_slots(5, False)
+        cut = rng.randrange(64, 160)
         for lane in range(2):
-            info = rng.randrange(1 << 16)
-            if multiply:
-                info = (info & ~0x1FF) | ky_list[slot] << 4 | (kx_list[slot] + 4 * lane)
-            if not slot_valid[slot]:
-                stimulus[lane] += [field(rng.randrange(1 << 60), 60) & ~3 for _ in range(32)]
-                continue
-            if separate:
-                points = pencil(rng, -(1 << 15), (1 << 15) - 1)
-                shifts = [0] * 32
-                zeros = [0] * 32
-            elif words or multiply:
-                points = pencil(rng, -(1 << 16), (1 << 16) - 1)
-                shifts = [rng.choice([0, 0, 0, rng.randrange(32)]) for _ in range(32)]
-                zeros = [int(rng.random() < 0.05) for _ in range(32)]
-            else:
-                points = pencil(rng, -(1 << 17), (1 << 17) - 1)
-                shifts = [rng.choice([0, 0, 0, rng.randrange(32)]) for _ in range(32)]
-                zeros = [int(rng.random() < 0.05) for _ in range(32)]
-            if rng.random() < 0.1:
-                zeros = [1] * 32
-            if words:
-                # words X[k], Y[k] share the shift of their source pencil
-                for k in range(16):
-                    shifts[2 * k + 1] = shifts[2 * k]
-                    zeros[2 * k + 1] = zeros[2 * k]
-            for n, (re, im) in enumerate(points):
-                stimulus[lane].append(1 | int(n == 0) << 1 | zeros[n] << 2 | shifts[n] << 3
-                                      | field(re, 18) << 8 | field(im, 18) << 26 | info << 44)
-            aligned = [(ref.align(re, s, z), ref.align(im, s, z)) for (re, im), s, z in zip(points, shifts, zeros)]
-            if words:
-                lane_in = ref.scramble(aligned[0::2], aligned[1::2])
-            else:
-                lane_in = aligned
-            spectrum = ref.fft32(lane_in, bool(inverse))
-            for q in range(32):
-                k = ref.bitrev5(q)
-                expected_core[lane].append(field(spectrum[k][1], 24) | field(spectrum[k][0], 24) << 24
-                                           | k << 48 | info << 53)
-            if multiply:
-                kx, ky = kx_list[slot], ky_list[slot]
-                post = []
-                for kz in range(32):
-                    address, kyf, kzf = ref.coefficient_address(kx, ky, kz)
-                    coefficient = (coefficients[address] >> (19 * lane)) & 0x7FFFF
-                    post.append(tuple(ref.influence(v, coefficient, maxexp, kyf, kzf) for v in spectrum[kz]))
-            else:
-                post = spectrum
-            tag, out, bits_re, bits_im = ref.lane_output(post, exponent, fx=bool(separate), raw=bool(raw))
-            if raw:
-                _, _, bits = ref.headroom(post)
-                tag = -128 if bits == 0 else exponent + bits - 16
-            expected_tag[lane].append(field(tag, 8) | info << 8)
-            for n, (re, im) in enumerate(out):
-                expected_out[lane].append(field(im, 24) | field(re, 24) << 24 | n << 48 | field(tag, 8) << 53
-                                          | info << 61 | bits_re << 77 | bits_im << 82)
+            del stimulus[lane][cut:]
+        stimulus[0].append(1 << 60)
+        stimulus[1].append(0)
+        stimulus[1] += [0] * offset[1]
+    add_slots(args.pencils, True)
     for lane in range(2):
         stimulus[lane] += [0] * (160 - offset[lane])
 
@@ -166,7 +185,7 @@ def main():
         write("out%d.hex" % lane, expected_out[lane], 22)
     write("coefficients.hex", coefficients, 10)
     config = [inverse, separate, raw, multiply, words, maxexp, field(exponent, 8), len(stimulus[0])]
-    config += [len(expected_core[0]), len(expected_tag[0]), len(expected_out[0])]
+    config += [len(expected_core[0]), len(expected_tag[0]), len(expected_out[0]), int(args.abort)]
     write("config.hex", config, 8)
 
 

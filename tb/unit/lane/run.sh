@@ -17,7 +17,9 @@ for mode in forward inverse separate multiply raw; do
   seed=1
   while [ "$seed" -le "$seeds" ]; do
     folder=$build/vectors_${mode}_$seed
-    python3 "$here/lane_vectors.py" "$mode" "$folder" --seed "$seed"
+    abort=
+    [ $((seed % 2)) -eq 0 ] && abort=--abort
+    python3 "$here/lane_vectors.py" "$mode" "$folder" --seed "$seed" $abort
     if "$build/obj/Vtb_lane" +vectors="$folder" +advance="$percent" +verilator+seed+"$seed" >"$folder/run.log" 2>&1; then
       passed=$((passed + 1))
     else

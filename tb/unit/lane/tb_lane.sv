@@ -12,7 +12,7 @@ module tb_lane;
   always #1 clk = !clk;
 
   // VECTORS
-  logic [31:0] config_words [11];
+  logic [31:0] config_words [12];
   logic [63:0] stimulus [2*DEPTH];
   logic [71:0] expected_core [2*DEPTH];
   logic [23:0] expected_tag [2*DEPTH];
@@ -32,6 +32,7 @@ module tb_lane;
   int          core_total;
   int          tag_total;
   int          out_total;
+  logic        checking;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
@@ -58,12 +59,15 @@ module tb_lane;
     core_total = config_words[8];
     tag_total = config_words[9];
     out_total = config_words[10];
+    checking = !config_words[11][0];
   end
 
   // DRIVE
   int   step = 0;
   int   tick = 0;
-  logic clear = 1'b0;
+  logic clear;
+
+  assign clear = (step < steps) && stimulus[step][60];
 
   always @(posedge clk) begin
     if (!rst && advance) begin
@@ -253,8 +257,21 @@ module tb_lane;
     end
   endtask
 
+  // Pencils that a clear drops have no expectations; counting starts again after it
   always @(posedge clk) begin
-    if (!rst && advance) begin
+    if (clear) begin
+      checking <= 1'b1;
+      for (int lane = 0; lane < 2; lane++) begin
+        core_count[lane] = 0;
+        tag_count[lane] = 0;
+        out_count[lane] = 0;
+        word_first_count[lane] = 0;
+        first_count[lane] = 0;
+        z_first_count[lane] = 0;
+        core_first_count[lane] = 0;
+        out_first_count[lane] = 0;
+      end
+    end else if (!rst && advance && checking) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (words && source_valid[lane] && source_first[lane]) begin
           word_first_tick[lane][word_first_count[lane]] = tick;
