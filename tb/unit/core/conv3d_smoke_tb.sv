@@ -1,0 +1,239 @@
+`timescale 1ns/1ps
+
+// Smoke bench of the core: one case through the top, east stream against the model.
+module conv3d_smoke_tb;
+
+  // SETTINGS
+  string       case_dir;
+  int          gap_percent;
+  int          seed;
+  int          grids;
+  int          coef_by_apb;
+  int          timeout_cycles;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic [63:0] chg_data = '0;
+  logic        chg_valid = 1'b0;
+  logic        chg_first = 1'b0;
+  logic [63:0] pot_data;
+  logic [4:0]  pot_exp;
+  logic        pot_valid;
+  logic        pot_first;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [7:0]  scan_out;
+
+  always #0.588 clk = !clk;
+  always #5 pclk = !pclk;
+
+  conv3d u_dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .chg_data    (chg_data),
+    .chg_valid   (chg_valid),
+    .chg_first   (chg_first),
+    .pot_data    (pot_data),
+    .pot_exp     (pot_exp),
+    .pot_valid   (pot_valid),
+    .pot_first   (pot_first),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out)
+  );
+
+  // CASE FILES
+  logic [63:0] charge [8192];
+  logic [38:0] table_words [2048];
+  logic [7:0]  scale [1];
+  logic [68:0] expected [8192];
+
+  task automatic read_expected(string path);
+    int file;
+    int code;
+    int exponent;
+    longint unsigned data;
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s", path);
+    for (int beat = 0; beat < 8192; beat++) begin
+      code = $fscanf(file, "%h %h\n", exponent, data);
+      if (code != 2)
+        $fatal(1, "%s: line %0d unreadable", path, beat + 1);
+      expected[beat] = {exponent[4:0], data};
+    end
+    $fclose(file);
+  endtask
+
+  // APB
+  // Inputs change at the falling edge, so no sampling edge races them.
+  task automatic apb_access(logic write, logic [11:0] address, logic [31:0] data_in, output logic [31:0] data_out);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data_in;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (!apb_pready)
+      @(negedge pclk);
+    data_out = apb_prdata;
+    if (apb_pslverr)
+      $error("APB access to %03h ended with PSLVERR", address);
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, 32'd0, data);
+  endtask
+
+  // EAST STREAM CHECK
+  int     received;
+  int     mismatches;
+  longint cycle;
+  longint first_in;
+  longint last_in;
+  longint last_out;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    if (rst_n && pot_valid) begin
+      if ((received % 8192 == 0) != pot_first)
+        $display("MISMATCH beat %0d: pot_first %0b", received, pot_first);
+      if ({pot_exp, pot_data} !== expected[received % 8192]) begin
+        mismatches++;
+        if (mismatches <= 40)
+          $display("MISMATCH beat %0d: got %02h %016h, expected %02h %016h", received % 8192, pot_exp, pot_data,
+                 expected[received % 8192][68:64], expected[received % 8192][63:0]);
+      end
+      received++;
+      last_out = cycle;
+    end
+  end
+
+  // WEST STREAM
+  task automatic send_grid();
+    for (int beat = 0; beat < 8192; beat++) begin
+      while ($urandom_range(99) < gap_percent) begin
+        chg_valid = 1'b0;
+        chg_first = 1'b0;
+        @(negedge clk);
+      end
+      chg_data = charge[beat];
+      chg_valid = 1'b1;
+      chg_first = (beat == 0);
+      if (beat == 0)
+        first_in = cycle;
+      last_in = cycle;
+      @(negedge clk);
+    end
+    chg_valid = 1'b0;
+    chg_first = 1'b0;
+  endtask
+
+  initial begin
+    logic [31:0] status;
+    logic [31:0] turn;
+
+    // flops start random, so checks wait until the reset has reached them
+    $assertoff;
+    if (!$value$plusargs("case=%s", case_dir))
+      case_dir = "tests/cases/workload";
+    if (!$value$plusargs("gaps=%d", gap_percent))
+      gap_percent = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("grids=%d", grids))
+      grids = 1;
+    if (!$value$plusargs("coef_apb=%d", coef_by_apb))
+      coef_by_apb = 0;
+    void'($urandom(seed));
+    timeout_cycles = 60000 * grids + 400000;
+
+    $readmemh({case_dir, "/charge.hex"}, charge);
+    $readmemh({case_dir, "/coef.hex"}, table_words);
+    $readmemh({case_dir, "/scale.hex"}, scale);
+    read_expected({case_dir, "/potential.hex"});
+
+    cycle = 0;
+    received = 0;
+    mismatches = 0;
+    repeat (3) @(negedge pclk);
+    $asserton;
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (8) @(posedge pclk);
+
+    // coefficient table
+    if (coef_by_apb != 0) begin
+      apb_write(12'h020, 32'd0);
+      for (int word = 0; word < 2048; word++) begin
+        apb_write(12'h024, {13'd0, table_words[word][18:0]});
+        apb_write(12'h028, {13'd0, table_words[word][37:19]});
+      end
+    end else begin
+      for (int word = 0; word < 2048; word++)
+        u_dut.u_coef.u_macro.memory[word] = table_words[word];
+    end
+    apb_write(12'h010, {27'd0, scale[0][4:0]});
+    apb_write(12'h004, 32'd1);
+    repeat (4) @(posedge pclk);
+
+    for (int grid = 0; grid < grids; grid++) begin
+      @(negedge clk);
+      send_grid();
+      fork
+        begin
+          wait (received == 8192 * (grid + 1));
+        end
+        begin
+          repeat (timeout_cycles) @(posedge clk);
+          $fatal(1, "timeout: %0d beats received", received);
+        end
+      join_any
+      disable fork;
+      $display("FIGURE grid %0d: first in to last out %0d cycles, last in to last out %0d cycles",
+               grid, last_out - first_in + 1, last_out - last_in);
+    end
+
+    repeat (20) @(posedge pclk);
+    apb_read(12'h014, turn);
+    apb_read(12'h008, status);
+    $display("FIGURE turnaround %0d cycles (register), %0d (hierarchy)", turn[7:0],
+             u_dut.u_pass_ctrl.turnaround);
+    if (mismatches == 0)
+      $display("PASS %s: %0d beats match", case_dir, received);
+    else
+      $display("FAIL %s: %0d of %0d beats differ", case_dir, mismatches, received);
+    $finish;
+  end
+
+endmodule
