@@ -2,7 +2,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/apb
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-VERILATOR_FLAGS := --binary --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique
+VERILATOR_FLAGS := --binary --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique
 
 WRAPPERS := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/clock_gate.sv \
             $(ROOT)/rtl/sram_2048x39.sv $(ROOT)/rtl/sram_256x32.sv \
@@ -16,3 +16,14 @@ wrappers:
 	verilator $(VERILATOR_FLAGS) --top-module wrappers_tb --Mdir $(BUILD)/wrappers \
 	  wrappers_tb.sv $(WRAPPERS)
 	$(BUILD)/wrappers/Vwrappers_tb +verilator+rand+reset+2
+
+APB_REGS := $(ROOT)/rtl/apb_regs.sv $(ROOT)/rtl/coef_crossing.sv $(ROOT)/rtl/pulse_crossing.sv \
+            $(ROOT)/rtl/status_crossing.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/reset_sync.sv
+
+all: apb_regs
+
+.PHONY: apb_regs
+apb_regs:
+	verilator $(VERILATOR_FLAGS) --top-module apb_regs_tb --Mdir $(BUILD)/apb_regs \
+	  apb_regs_tb.sv $(APB_REGS)
+	$(BUILD)/apb_regs/Vapb_regs_tb +verilator+rand+reset+2
