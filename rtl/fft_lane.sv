@@ -78,6 +78,7 @@ module fft_lane (
   logic        input_boundary;
   logic        core_boundary;
   logic        write_boundary;
+  logic        bits_boundary;
   logic        tag_boundary;
   logic        out_boundary;
   logic [1:0]  input_valid;
@@ -92,7 +93,8 @@ module fft_lane (
   assign input_boundary = start || (active && position == 5'd0);
   assign core_boundary = active && next_position == 5'(LANE_CORE_LATENCY);
   assign write_boundary = active && next_position == 5'(WRITE_AT);
-  assign tag_boundary = active && next_position == 5'(WRITE_AT + 2);
+  assign bits_boundary = active && next_position == 5'(WRITE_AT + 1);
+  assign tag_boundary = active && next_position == 5'(WRITE_AT + 3);
   assign out_boundary = active && next_position == 5'(OUT_AT);
 
   always_ff @(posedge clk) begin
@@ -174,10 +176,8 @@ module fft_lane (
   // REORDER BUFFER
   logic signed [23:0] write_re;
   logic signed [23:0] write_im;
-  logic signed [23:0] first_re;
-  logic signed [23:0] first_im;
-  logic signed [23:0] second_re;
-  logic signed [23:0] second_im;
+  logic signed [23:0] read_re;
+  logic signed [23:0] read_im;
   logic [22:0]        peak_re;
   logic [22:0]        peak_im;
 
@@ -196,16 +196,14 @@ module fft_lane (
     .next_position (next_position - 5'(WRITE_AT)),
     .write_re      (write_re),
     .write_im      (write_im),
-    .first_re      (first_re),
-    .first_im      (first_im),
-    .second_re     (second_re),
-    .second_im     (second_im),
+    .read_re       (read_re),
+    .read_im       (read_im),
     .peak_re       (peak_re),
     .peak_im       (peak_im)
   );
 
   // TAG
-  // The peaks hold the finished pencil in the first cycle of the next slot
+  // The peaks hold the finished pencil in the first cycle of the next slot only
   logic [4:0]        bits_re;
   logic [4:0]        bits_im;
   logic [4:0]        bits;
@@ -219,7 +217,7 @@ module fft_lane (
   logic [4:0]        tag_record_bits_im;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && bits_boundary) begin
       bits_re <= bitlen23(peak_re);
       bits_im <= bitlen23(peak_im);
     end
@@ -255,10 +253,13 @@ module fft_lane (
   assign tag_info = tag_record_info;
 
   // WORDS
-  // In separation mode the two reads of an even position give X2[k] at once and Y2[k] a cycle later
-  logic               word_even;
+  // In separation mode the reads give Z[k] and then Z[32 - k] (Z[16] for k = 0, which is not used);
+  // X2[k] leaves after the second and Y2[k] a cycle later. Other modes pass through the same stages.
+  logic               word_odd;
   logic               word_dc;
   logic [4:0]         word_next;
+  logic signed [23:0] previous_re;
+  logic signed [23:0] previous_im;
   logic signed [23:0] partner_re;
   logic signed [23:0] partner_im;
   logic signed [24:0] word_re;
@@ -267,26 +268,28 @@ module fft_lane (
   logic signed [24:0] held_im;
 
   assign word_next = next_position - 5'(WORD_AT);
-  assign partner_re = word_dc ? first_re : second_re;
-  assign partner_im = word_dc ? first_im : second_im;
+  assign partner_re = word_dc ? previous_re : read_re;
+  assign partner_im = word_dc ? previous_im : read_im;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      word_even <= !word_next[0];
-      word_dc <= word_next == 5'd0;
+      word_odd <= word_next[0];
+      word_dc <= word_next == 5'd1;
+      previous_re <= read_re;
+      previous_im <= read_im;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       if (!separate) begin
-        word_re <= 25'(first_re);
-        word_im <= 25'(first_im);
-      end else if (word_even) begin
-        word_re <= 25'(first_re) + 25'(partner_re);
-        word_im <= 25'(first_im) - 25'(partner_im);
-        held_re <= 25'(first_im) + 25'(partner_im);
-        held_im <= 25'(partner_re) - 25'(first_re);
+        word_re <= 25'(previous_re);
+        word_im <= 25'(previous_im);
+      end else if (word_odd) begin
+        word_re <= 25'(previous_re) + 25'(partner_re);
+        word_im <= 25'(previous_im) - 25'(partner_im);
+        held_re <= 25'(previous_im) + 25'(partner_im);
+        held_im <= 25'(partner_re) - 25'(previous_re);
       end else begin
         word_re <= held_re;
         word_im <= held_im;

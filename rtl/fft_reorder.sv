@@ -7,10 +7,8 @@ module fft_reorder (
   input  logic [4:0]         next_position,  // write position after the next advance
   input  logic signed [23:0] write_re,
   input  logic signed [23:0] write_im,
-  output logic signed [23:0] first_re,       // entry at the write address, read before the write
-  output logic signed [23:0] first_im,
-  output logic signed [23:0] second_re,      // entry at the odd partner address (separation)
-  output logic signed [23:0] second_im,
+  output logic signed [23:0] read_re,        // entry at the write address, read before the write
+  output logic signed [23:0] read_im,
   output logic [22:0]        peak_re,        // OR of magnitudes written since position 0
   output logic [22:0]        peak_im
 );
@@ -20,7 +18,8 @@ module fft_reorder (
   // ADDRESS MAPS
   // A pencil is written in the order its predecessor is read. In natural mode the map alternates
   // between natural and bit-reversed order. In separation mode the reads go 0, 16, 1, 31, 2, 30, ...
-  // and the map returns after 12 pencils. The table spans all 16 phase codes.
+  // so that Z[k] and Z[32 - k] follow each other, and the map returns after 12 pencils. The table
+  // spans all 16 phase codes.
   localparam int SEPARATION_PHASES = 12;
 
   function automatic logic [4:0] separation_step(input logic [4:0] position);
@@ -62,7 +61,6 @@ module fft_reorder (
   logic [3:0] phase;
   logic [3:0] next_phase;
   logic [4:0] write_address;
-  logic [4:0] second_address;
   logic       write_start;
 
   assign next_phase = (next_position != 5'd0) ? phase : (phase == 4'(SEPARATION_PHASES - 1)) ? 4'd0 : phase + 4'd1;
@@ -78,24 +76,17 @@ module fft_reorder (
   always_ff @(posedge clk) begin
     if (advance) begin
       write_address <= slot_address(separate, next_phase, next_position);
-      second_address <= slot_address(separate, next_phase, next_position | 5'd1);
       write_start <= next_position == 5'd0;
     end
   end
 
   // ENTRIES
   logic [47:0] entry [32];
-  logic [47:0] first_entry;
-  logic [47:0] second_entry;
-
-  assign first_entry = entry[write_address];
-  assign second_entry = entry[second_address];
 
   always_ff @(posedge clk) begin
     if (advance) begin
       entry[write_address] <= {write_re, write_im};
-      {first_re, first_im} <= first_entry;
-      {second_re, second_im} <= second_entry;
+      {read_re, read_im} <= entry[write_address];
     end
   end
 

@@ -12,9 +12,9 @@ package lane_pkg;
   // LANE LATENCIES, IN ADVANCING CYCLES
   localparam int LANE_CORE_LATENCY = ALIGN_LATENCY + CORE_DEPTH;
   localparam int INFL_LATENCY = 6;
-  localparam int LANE_OUT_LATENCY = 37;
+  localparam int LANE_OUT_LATENCY = 38;
   localparam int LANE_LATENCY = LANE_CORE_LATENCY + INFL_LATENCY + LANE_OUT_LATENCY;
-  localparam int LANE_TAG_LATENCY = LANE_CORE_LATENCY + INFL_LATENCY + 35;
+  localparam int LANE_TAG_LATENCY = LANE_CORE_LATENCY + INFL_LATENCY + 36;
   localparam int RFFT_LATENCY = 20;
 
   // Rotation constant of W8
