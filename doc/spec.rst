@@ -164,7 +164,8 @@ and the coefficient (e, f) of (kx, ky', kz'):
   product = round_k(X M), for re and im alike.
 
 The product has the units of the input times 2^(maxexp - 16). Products fit
-24 bits, because M < 2^15.
+24 bits, because the FZ lane input is a stored mantissa (at most 2^16), so
+the core output is below 2^21.5, and M < 2^15.
 
 Coefficient memory
 ------------------
@@ -244,7 +245,7 @@ pencils is normalised on its own:
 
 - M and b as above, over its 32 values. If M = 0, pot_exp is 0 and every
   mantissa is 0.
-- Otherwise the natural exponent is P = S + maxexp - b, where S is the shared
+- Otherwise the natural exponent is P = S + maxexp + b - 30, where S is the shared
   exponent of IY. pot_exp = min(max(P, 1), 31), and with
   u = S + maxexp - 15 - pot_exp each mantissa is sat_16(v << u) for u >= 0 and
   sat_16(round_(-u)(v)) for u < 0.
@@ -490,12 +491,11 @@ separation, scramble, influence multiply, potential output), so the unit
 benches import the same arithmetic as the grid cases. We take three readings
 where the text above is open or wrong:
 
-- The natural potential exponent is taken as P = S + maxexp + b - 30. As
-  printed under Potential output (P = S + maxexp - b), the shift becomes
-  u = b - 15 and moves a b-bit value the wrong way. A scratch copy of the
-  model built that way gave the workload a relative RMS error of 0.67. With
-  our reading u = 15 - b, the largest mantissa lies in [-2^15, 2^15), and the
-  units given there hold.
+- The natural potential exponent is P = S + maxexp + b - 30, so that
+  u = 15 - b and the largest mantissa lies in [-2^15, 2^15). An earlier draft
+  of this document printed P = S + maxexp - b, which shifts a b-bit value the
+  wrong way; a scratch copy of the model built that way gave the workload a
+  relative RMS error of 0.67 (table below).
 - IX writes no tags and has no shared exponent. Where six exponents are listed
   (``shared.txt`` and the model's result), the sixth is the largest natural
   exponent P of the grid's output pencils, which shows where the clamp at 31
@@ -564,7 +564,7 @@ change in a scratch copy                              RMS error   worst error
 sign of Im Y2[k] flipped in the separation            0.520       0.608
 the reference's form of Re Y[k] (Zr[k] + Zi[k'])      0.302       0.383
 Z[0] = Xr[0] - j Yr[0] in the scramble                1.006       1.320
-P = S + maxexp - b (the printed potential exponent)   0.666       0.908
+P = S + maxexp - b (the earlier draft's exponent)    0.666       0.908
 ====================================================  ==========  ===========
 
 Each of these printed FAIL for the workload and exited with status 1. A case
