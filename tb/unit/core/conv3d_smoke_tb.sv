@@ -10,6 +10,8 @@ module conv3d_smoke_tb;
   int          grids;
   int          coef_by_apb;
   int          timeout_cycles;
+  string       scenario;
+  logic [31:0] errors_expected;
 
   // PORTS
   logic        clk = 1'b0;
@@ -140,23 +142,42 @@ module conv3d_smoke_tb;
   end
 
   // WEST STREAM
-  task automatic send_grid();
-    for (int beat = 0; beat < 8192; beat++) begin
+  // Idle cycles may carry chg_first without chg_valid, which must be ignored.
+  task automatic send_beats(int count, int with_first, int timed = 1);
+    for (int beat = 0; beat < count; beat++) begin
       while ($urandom_range(99) < gap_percent) begin
         chg_valid = 1'b0;
-        chg_first = 1'b0;
+        chg_first = 1'($urandom_range(1));
         @(negedge clk);
       end
       chg_data = charge[beat];
       chg_valid = 1'b1;
-      chg_first = (beat == 0);
-      if (beat == 0)
+      chg_first = (beat == 0) && (with_first != 0);
+      if (timed != 0 && beat == 0)
         first_in = cycle;
-      last_in = cycle;
+      if (timed != 0)
+        last_in = cycle;
       @(negedge clk);
     end
     chg_valid = 1'b0;
     chg_first = 1'b0;
+  endtask
+
+  task automatic send_grid();
+    send_beats(8192, 1);
+  endtask
+
+  task automatic wait_grid(int grid);
+    int waited;
+    waited = 0;
+    while (received < 8192 * (grid + 1)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout_cycles)
+        $fatal(1, "timeout: %0d beats received", received);
+    end
+    $display("FIGURE grid %0d: first in to last out %0d cycles, last in to last out %0d cycles",
+             grid, last_out - first_in + 1, last_out - last_in);
   endtask
 
   initial begin
@@ -175,6 +196,8 @@ module conv3d_smoke_tb;
       grids = 1;
     if (!$value$plusargs("coef_apb=%d", coef_by_apb))
       coef_by_apb = 0;
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "plain";
     void'($urandom(seed));
     timeout_cycles = 60000 * grids + 400000;
 
@@ -207,21 +230,42 @@ module conv3d_smoke_tb;
     apb_write(12'h004, 32'd1);
     repeat (4) @(posedge pclk);
 
+    errors_expected = 32'd0;
+    case (scenario)
+      // grids that precede the real one and are discarded
+      "abort": begin
+        @(negedge clk);
+        send_beats(3000, 1);
+        errors_expected = 32'h0000_0100;
+      end
+      "short": begin
+        @(negedge clk);
+        send_beats(8191, 1);
+        errors_expected = 32'h0000_0100;
+      end
+      "disabled": begin
+        apb_write(12'h004, 32'd0);
+        repeat (4) @(negedge pclk);
+        @(negedge clk);
+        send_beats(100, 1);
+        apb_write(12'h004, 32'd1);
+        repeat (4) @(negedge pclk);
+        errors_expected = 32'h0063_0001;
+      end
+      default: ;
+    endcase
+
     for (int grid = 0; grid < grids; grid++) begin
       @(negedge clk);
       send_grid();
-      fork
-        begin
-          wait (received == 8192 * (grid + 1));
-        end
-        begin
-          repeat (timeout_cycles) @(posedge clk);
-          $fatal(1, "timeout: %0d beats received", received);
-        end
-      join_any
-      disable fork;
-      $display("FIGURE grid %0d: first in to last out %0d cycles, last in to last out %0d cycles",
-               grid, last_out - first_in + 1, last_out - last_in);
+      if (scenario == "extra") begin
+        // beats past 8,192, then a grid that meets the running one
+        send_beats(20, 0, 0);
+        repeat (12000) @(negedge clk);
+        send_beats(30, 1, 0);
+        errors_expected = 32'h141d_0001;
+      end
+      wait_grid(grid);
     end
 
     repeat (20) @(posedge pclk);
@@ -229,6 +273,11 @@ module conv3d_smoke_tb;
     apb_read(12'h008, status);
     $display("FIGURE turnaround %0d cycles (register), %0d (hierarchy)", turn[7:0],
              u_dut.u_pass_ctrl.turnaround);
+    apb_read(12'h00c, status);
+    if (status != errors_expected) begin
+      mismatches++;
+      $display("MISMATCH ERRORS %08h, expected %08h", status, errors_expected);
+    end
     if (mismatches == 0)
       $display("PASS %s: %0d beats match", case_dir, received);
     else
