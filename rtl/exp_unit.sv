@@ -177,11 +177,6 @@ module exp_unit
       assert (queue_count <= 3'(QUEUE_DEPTH));
   end
 
-  // the opening groups are loaded before the next pass reads them
-  always_ff @(posedge clk) begin
-    if (!rst && pass_start && (pass != PASS_FX))
-      assert (!job_active[0] && !job_active[1]);
-  end
 
   // CACHE JOBS
   // A job loads one group into a lane's cache, a word at a time. In-pass jobs
@@ -298,6 +293,12 @@ module exp_unit
         end
       end
     end
+  end
+
+  // the opening groups are loaded before the next pass reads them
+  always_ff @(posedge clk) begin
+    if (!rst && pass_start && (pass != PASS_FX))
+      assert (!job_active[0] && !job_active[1]);
   end
 
   // TAG PORT

@@ -33,3 +33,11 @@ smoke:
 run: smoke
 	cd $(ROOT) && $(BUILD)/smoke/Vconv3d_smoke_tb +case=tests/cases/$(CASE) +gaps=$(GAPS) \
 	  +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB) +verilator+rand+reset+2
+
+# The same bench in the four-state simulator.
+.PHONY: poppy
+poppy:
+	mkdir -p $(BUILD)/poppy
+	printf '%s\n' $(CURDIR)/conv3d_smoke_tb.sv $(SOURCES) > $(BUILD)/poppy/files.f
+	cd $(ROOT) && poppy sim -f $(BUILD)/poppy/files.f --top conv3d_smoke_tb --seed $(SEED) --threads 4 \
+	  +case=tests/cases/$(CASE) +gaps=$(GAPS) +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB)
