@@ -414,8 +414,9 @@ scan ports stand in the RTL, with scan_out tied low until stitching.
 
 Clock gates are integrated clock gates behind the wrapper ``clock_gate``, with
 the test enable tied to ``scan_en``. The lanes, crossbar and multipliers are
-gated between grids, ``infl_mul`` outside FZ, the packer's buffers outside FX
-and the output buffers outside IX. Every gate enable is ORed with its domain's
+gated between grids, the packer's buffers outside FX and the output buffers
+outside IX. ``infl_mul`` shares the lanes' gate, because its registers carry
+the values of every pass (it multiplies by one outside FZ). Every gate enable is ORed with its domain's
 synchronised reset, so gated flops see the reset, and a gate stays open one
 cycle past its unit's last output. Port registers, valid and first flags,
 grid-start detection, error counters and the pass state are never gated.
@@ -440,8 +441,9 @@ apb_regs        registers, coefficient load, clock-domain crossings             
 wrappers        SRAMs, clock gates, synchronisers                                           small
 ==============  ==========================================================================  ===========
 
-The separation sits in the lane's output stage, because it reads two entries
-of the reorder buffer a cycle. The measured cell counts are given in the
+The separation sits in the lane's output stage, because it reads the reorder
+buffer. Its address map orders the reads so that Z[k] and Z[32 - k] come out
+in consecutive cycles, which keeps the buffer at one read port. The measured cell counts are given in the
 README with the synthesis run.
 
 Floorplan
