@@ -41,3 +41,12 @@ poppy:
 	printf '%s\n' $(CURDIR)/conv3d_smoke_tb.sv $(SOURCES) > $(BUILD)/poppy/files.f
 	cd $(ROOT) && poppy sim -f $(BUILD)/poppy/files.f --top conv3d_smoke_tb --seed $(SEED) --threads 4 \
 	  +case=tests/cases/$(CASE) +gaps=$(GAPS) +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB)
+
+# The top-level bench against the current tree (integration check of the core).
+.PHONY: top top_run
+TEST ?= workload
+top:
+	verilator $(VERILATOR_FLAGS) --top-module conv3d_tb --Mdir $(BUILD)/top $(ROOT)/tb/conv3d_tb.sv $(SOURCES)
+
+top_run: top
+	cd $(ROOT) && $(BUILD)/top/Vconv3d_tb +test=$(TEST) +seed=$(SEED) +verilator+rand+reset+2
