@@ -1,0 +1,13 @@
+SYNTH_EXE   := gatesyn
+PNR_EXE     := /usr/local/bin/laypnr
+EQUIV_EXE   := eqcheck
+SIM_EXE     := poppy
+
+# SYNTHESIS
+# $(call synthesize,TOP,SOURCES,LIBS,SDC,OUT_DIR,THREADS)
+synthesize = mkdir -p $(5) && SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LIBS='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_OUT='$(5)' SYNTH_THREADS='$(6)' $(SYNTH_EXE) --run-record $(5)/run.json tools/synth.tcl > $(5)/synth.log 2>&1
+
+# PLACE AND ROUTE
+# $(call pnr_script,SCRIPT,LOG,THREADS) runs an OpenROAD Tcl script in the router.
+pnr_script = $(PNR_EXE) -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
