@@ -1,0 +1,107 @@
+PROJECT_DIR := $(abspath .)
+OUT         ?= build/conv3d
+THREADS     ?= 8
+TOP         := conv3d
+FLOW_HOME   ?= /opt/orfs/flow
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+.PHONY: all lib synth floorplan place check-floorplan vt-mix eqcheck early clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage's stamp changes only when the content of its inputs does, so a stage reruns only then.
+STAMPS := $(OUT)/stamps
+refresh = @mkdir -p $(STAMPS); { sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new; \
+	if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).new; \
+	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; echo "$(1): inputs changed"; fi
+
+# LIBRARY SET
+LIB_DIR := $(PROJECT_DIR)/build/lib
+-include build/lib/libs.mk
+
+build/stamps/lib.sum: FORCE
+	@mkdir -p build/stamps; { sha256sum flow/lib_subset.py; echo '$(KIT_PLATFORM)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/lib/libs.mk: build/stamps/lib.sum
+	python3 flow/lib_subset.py --platform $(KIT_PLATFORM) --out build/lib
+
+lib: build/lib/libs.mk
+
+# SYNTHESIS
+RTL_SOURCES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SYNTH_DIR   := $(OUT)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC    := constraints/conv3d_func.sdc
+
+$(STAMPS)/synth.sum: build/lib/libs.mk FORCE
+	$(call refresh,synth,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk build/lib/manifest.tsv,$(RTL_SOURCES))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	$(call synthesize,$(TOP),$(RTL_SOURCES),$(LIB_SS) $(LIB_MACROS),$(FUNC_SDC),$(SYNTH_DIR),$(THREADS))
+	python3 flow/vt_mix.py $@ --out $(SYNTH_DIR)/vt_mix.txt
+	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/results.txt
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# The stock flow runs with the router as its OpenROAD, on the derived library set at the slow
+# corner, from the synthesized netlist.
+ORFS_WORK    := $(abspath $(OUT))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) CORNER=WC \
+	TECH_LEF=$(LEF_TECH) SC_LEF=$(word 1,$(LEF_CELLS)) \
+	ADDITIONAL_LEFS='$(wordlist 2,9,$(LEF_CELLS)) $(LEF_MACROS)' \
+	LIB_FILES='$(LIB_SS_ALL)' GDS_FILES='$(GDS_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE)'
+write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(call pnr_script,flow/write_def.tcl,$(2).log,$(THREADS))
+
+FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl \
+	flow/pdn.tcl flow/write_def.tcl $(FUNC_SDC) tools/tools.mk build/lib/manifest.tsv Makefile
+
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call refresh,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS))
+
+$(ORFS_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_def,$(ORFS_RESULTS)/2_floorplan.odb,$@)
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.def
+
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl
+
+$(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.def FORCE
+	$(call refresh,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS))
+
+$(ORFS_RESULTS)/3_place.def: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	mkdir -p $(OUT)/reports
+	$(call write_def,$(ORFS_RESULTS)/3_place.odb,$@)
+	REPORT_DIR=$(OUT)/reports LAYOUT_DB=$(ORFS_RESULTS)/3_place.odb LAYOUT_SDC=$(FUNC_SDC) \
+		LIBS='$(LIB_SS_ALL)' $(call pnr_script,flow/report_place.tcl,$(OUT)/reports/place.log,$(THREADS))
+	python3 flow/vt_mix.py $@ --out $(OUT)/reports/vt_mix_place.txt
+
+place: $(ORFS_RESULTS)/3_place.def
+
+# CHECKS
+check-floorplan: $(ORFS_RESULTS)/3_place.def
+	python3 flow/check_floorplan.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
+		--config flow/config.mk --limits signoff/conv3d.limits.toml
+
+vt-mix: $(ORFS_RESULTS)/3_place.def
+	python3 flow/vt_mix.py $<
+
+clean:
+	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports
+
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,119 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set row_height 0.27
+
+# RAILS AND M9 STRAPS
+# Signals keep M1 to M7. The cell rails run parallel to M8, so they join the vertical M9 straps
+# by via stacks under the straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+# One cut a layer keeps each stack narrow, so M3, M5 and M7 keep their tracks under a strap, and
+# it avoids the V6 cut spacing that pdngen's two-cut arrays break.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+
+# One VDD and VSS pair over each macro, and pairs at about 12 um in every channel and band, so
+# that each row meets a strap of both nets.
+set strap_width 1.2
+set strap_gap 1.2
+set pair_span [expr {2 * $strap_width + $strap_gap}]
+set band_pitch 12.0
+
+proc add_pair {centre} {
+    global core_x0 strap_width strap_gap pair_span
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch [expr {2 * $pair_span}] \
+        -offset [format %.3f [expr {$centre - $pair_span / 2 - $core_x0}]] -number_of_straps 1
+}
+
+set spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [$inst getName]]
+}
+set spans [lsort -real -index 0 $spans]
+
+set free_from $core_x0
+foreach span [concat $spans [list [list $core_x1 $core_x1 east_edge]]] {
+    lassign $span west east name
+    set gap [expr {$west - $free_from}]
+    if {$gap >= $pair_span + 1.0} {
+        set pairs [expr {max(1, int(round($gap / $band_pitch)))}]
+        for {set i 0} {$i < $pairs} {incr i} {
+            add_pair [expr {$free_from + $gap * ($i + 0.5) / $pairs}]
+        }
+    }
+    if {$name ne "east_edge" && $east - $west >= $pair_span} {
+        add_pair [expr {($west + $east) / 2}]
+    }
+    set free_from [expr {max($free_from, $east)}]
+}
+
+# MACRO GRIDS
+# The macros' M4 supply stripes join the M9 straps over them.
+define_pdn_grid -name macros -macro -cells {fakeram7_.*} -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+
+pdngen
+
+# M8 MESH
+# Each M8 strap lies exactly over a rail of its own net, 10 rows apart per net, and is narrow
+# enough to clear the other net's via stacks a row away. It joins M9 through the stack of its
+# own rail under each M9 strap. It stops 0.5 um short of the macros, whose stacks stand on their
+# M4 stripes, off the row grid. pdngen takes M8 parallel to the rails as channels that it cannot
+# repair, so the straps are drawn here, and a second pass over the finished grid adds cuts
+# wherever an M8 strap crosses M9 with no rail stack under it.
+set mesh_width 0.36
+set mesh_pitch [expr {10 * $row_height}]
+set clearance 0.5
+set first_row [lindex [$block getRows] 0]
+set vss_low [expr {[$first_row getOrient] in {R0 N}}]
+set vdd_rail [expr {$core_y0 + ($vss_low ? $row_height : 0)}]
+set half_width [expr {$mesh_width / 2}]
+set m8 [[ord::get_db_tech] findLayer M8]
+
+proc to_dbu {microns} {
+    global dbu
+    return [expr {int(round($microns * $dbu))}]
+}
+
+foreach {net_name first} [list VDD $vdd_rail VSS [expr {$vdd_rail + 5 * $row_height}]] {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    for {set y $first} {$y < $core_y1} {set y [expr {$y + $mesh_pitch}]} {
+        set blocked {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$box yMin] / double($dbu) - $clearance > $y + $half_width} continue
+            if {[$box yMax] / double($dbu) + $clearance < $y - $half_width} continue
+            lappend blocked [list [expr {[$box xMin] / double($dbu) - $clearance}] [expr {[$box xMax] / double($dbu) + $clearance}]]
+        }
+        set from $core_x0
+        foreach span [concat [lsort -real -index 0 $blocked] [list [list $core_x1 $core_x1]]] {
+            lassign $span west east
+            if {$west - $from > 1.0} {
+                odb::dbSBox_create $swire $m8 [to_dbu $from] [to_dbu [expr {$y - $half_width}]] \
+                    [to_dbu [expr {min($west, $core_x1)}]] [to_dbu [expr {$y + $half_width}]] STRIPE
+            }
+            set from [expr {max($from, $east)}]
+        }
+    }
+}
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing
+# A cut pitch of 0.114 um keeps the M8 to M9 cuts legal in the GDS.
+add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
