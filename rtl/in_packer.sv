@@ -34,23 +34,33 @@ module in_packer
   // WRITE SIDE
   logic [3:0]  fill_beat;       // beat within the pair being filled
   logic [4:0]  fill_base;       // its first row
+  logic [4:0]  fill_row;        // row of the next beat
   logic [9:0]  ready_pairs;
   logic [3:0]  beat_now;
   logic [4:0]  base_now;
+  logic [4:0]  row_now;
   logic        pair_complete;
 
   assign beat_now = grid_start ? 4'd0 : fill_beat;
   assign base_now = grid_start ? 5'd0 : fill_base;
+  assign row_now = grid_start ? 5'd0 : fill_row;
   assign pair_complete = beat_take && (beat_now == 4'd15);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_beat <= '0;
       fill_base <= '0;
+      fill_row <= '0;
       ready_pairs <= '0;
     end else if (beat_take) begin
       fill_beat <= beat_now + 4'd1;
       fill_base <= pair_complete ? ring_add(base_now, 5'd8) : base_now;
+      if (pair_complete)
+        fill_row <= ring_add(base_now, 5'd8);
+      else if (beat_now == 4'd7)
+        fill_row <= base_now;
+      else
+        fill_row <= ring_add(row_now, 5'd1);
       ready_pairs <= (grid_start ? 10'd0 : ready_pairs) + 10'(pair_complete);
     end
   end
@@ -94,7 +104,7 @@ module in_packer
   // FEED
   logic        feed_active [2];
   logic [4:0]  feed_point  [2];
-  logic [4:0]  feed_base   [2];
+  logic [4:0]  feed_row    [2];   // row of the next point
   logic [8:0]  feed_pair   [2];
   logic [4:0]  read_row    [2];
   logic [1:0]  read_col    [2];
@@ -102,13 +112,11 @@ module in_packer
   logic signed [15:0] read_odd  [2];
   logic        lane_start  [2];
   logic [4:0]  point_now   [2];
-  logic [4:0]  base_read   [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_feed
     assign lane_start[lane] = start_pair && (turn == lane[0]);
     assign point_now[lane] = lane_start[lane] ? 5'd0 : feed_point[lane];
-    assign base_read[lane] = lane_start[lane] ? start_base : feed_base[lane];
-    assign read_row[lane] = ring_add(base_read[lane], {2'b00, point_now[lane][4:2]});
+    assign read_row[lane] = lane_start[lane] ? start_base : feed_row[lane];
     assign read_col[lane] = point_now[lane][1:0];
 
     always_ff @(posedge clk) begin
@@ -121,10 +129,12 @@ module in_packer
         if (lane_start[lane]) begin
           feed_active[lane] <= 1'b1;
           feed_point[lane] <= 5'd1;
-          feed_base[lane] <= start_base;
+          feed_row[lane] <= start_base;
           feed_pair[lane] <= started_pairs[8:0];
         end else if (feed_active[lane]) begin
           feed_point[lane] <= feed_point[lane] + 5'd1;
+          if (feed_point[lane][1:0] == 2'd3)
+            feed_row[lane] <= ring_add(feed_row[lane], 5'd1);
           if (feed_point[lane] == 5'd31)
             feed_active[lane] <= 1'b0;
         end
@@ -152,7 +162,7 @@ module in_packer
   ) u_buffer (
     .clk        (buffer_clk),
     .write      (beat_take),
-    .write_row  (ring_add(base_now, {2'b00, beat_now[2:0]})),
+    .write_row  (row_now),
     .write_half (beat_now[3]),
     .write_data (beat_data),
     .read_row   (read_row),

@@ -141,6 +141,35 @@ module conv3d_smoke_tb;
     end
   end
 
+  // PASS FIGURES
+  // Cycles of each pass's first read and last write, at the counters (the
+  // banks see both two cycles later).
+  longint pass_first_read [7];
+  longint pass_last_write [7];
+  longint last_lane_out;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_dut.read_first)
+        pass_first_read[u_dut.pass] = cycle;
+      if (u_dut.write_last)
+        pass_last_write[u_dut.pass] = cycle;
+      if (u_dut.ix && (u_dut.out_valid[0] || u_dut.out_valid[1]))
+        last_lane_out = cycle;
+    end
+  end
+
+  task automatic print_budget();
+    string names [7] = '{"", "FX", "FY", "FZ", "IZ", "IY", "IX"};
+    $display("FIGURE FX: first beat in to last write %0d cycles", pass_last_write[1] - first_in + 1);
+    for (int pass = 2; pass <= 5; pass++)
+      $display("FIGURE %s: turnaround %0d, first read to last write %0d cycles", names[pass],
+               pass_first_read[pass] - pass_last_write[pass - 1], pass_last_write[pass] - pass_first_read[pass] + 1);
+    $display("FIGURE IX: turnaround %0d, first read to last lane output %0d, to last beat out %0d cycles",
+             pass_first_read[6] - pass_last_write[5], last_lane_out - pass_first_read[6] + 1,
+             last_out - pass_first_read[6] + 1);
+  endtask
+
   // WEST STREAM
   // Idle cycles may carry chg_first without chg_valid, which must be ignored.
   task automatic send_beats(int count, int with_first, int timed = 1);
@@ -178,6 +207,7 @@ module conv3d_smoke_tb;
     end
     $display("FIGURE grid %0d: first in to last out %0d cycles, last in to last out %0d cycles",
              grid, last_out - first_in + 1, last_out - last_in);
+    print_budget();
   endtask
 
   initial begin
