@@ -18,11 +18,12 @@ module in_packer
   output logic               feed_done       // the last point of the grid enters lane 1
 );
 
-  // A pair's rows are freed as its lane moves on. Beats of the pair two ahead
-  // overwrite them at most four cycles after the last read, and never sooner,
-  // because a pair starts exactly when its last beat is in. 19 rows hold the
-  // pair being filled and the two being read.
-  localparam int ROWS = 19;
+  // A pair's rows are freed as its lane moves on. A pair starts exactly when
+  // its last beat is in, so beats of the pair two ahead reach a row no sooner
+  // than the cycle of its last read, and beat 7 of that pair lands in exactly
+  // that cycle. 18 rows is the least that holds the pair being filled and the
+  // two being read; 17 overwrite rows still to be read.
+  localparam int ROWS = 18;
   localparam int PAIRS = 512;
 
   function automatic logic [4:0] ring_add(logic [4:0] row, logic [4:0] step);
