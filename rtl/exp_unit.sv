@@ -193,6 +193,7 @@ module exp_unit
   logic [2:0] job_word   [2];
   logic       job_ready  [2];
   logic       job_grant  [2];
+  logic       start_refill_any [2];
   logic       open_wait;
   logic       open_go;
   logic       open_phase;
@@ -258,6 +259,7 @@ module exp_unit
                           && (group_of(pass, lane[0], lane_q[lane]) != group_of(pass, lane[0], 8'hff))
                           && (pass != PASS_FX);
     assign last_word = job_wide[lane] ? (job_word[lane] == 3'd7) : (job_word[lane] == 3'd3);
+    assign start_refill_any[lane] = start_refill;
 
     always_ff @(posedge clk) begin
       if (rst || clear || pass_start) begin
@@ -437,6 +439,30 @@ module exp_unit
       for (int source = 0; source < 2; source++)
         if (hit[source])
           cache[lane][entry[source]] <= tag[source];
+    end
+  end
+
+  // LOAD CHECK
+  // A lane that has entered a new group reads only words already loaded.
+  logic [3:0] job_loaded [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_load_check
+    logic [4:0] member;
+    logic [2:0] member_word;
+
+    assign member = member_of(pass, lane_q[lane], lane_n[lane]);
+    assign member_word = job_wide[lane] ? member[4:2] : {1'b0, member[3:2]};
+
+    always_ff @(posedge clk) begin
+      if (rst || clear || pass_start || start_refill_any[lane])
+        job_loaded[lane] <= '0;
+      else if ((data_kind == READ_LOAD) && (data_lane == lane[0]))
+        job_loaded[lane] <= job_loaded[lane] + 4'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst && job_active[lane] && !job_open[lane] && job_past[lane] && position_valid[lane])
+        assert ({1'b0, member_word} < job_loaded[lane]);
     end
   end
 
