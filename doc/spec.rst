@@ -300,8 +300,29 @@ Writes are in place and in natural order, D cycles after the read of the same
 point, from a second pencil counter started D cycles after the read counter.
 With m = D div 32 and d = D mod 32 the four accesses of a cycle are distinct
 when (m + d) mod 4 is 1 or 2, and also at D = 32, 64 and 96. The largest such
-D up to 105 is 103. Each pass pads its lane latency to such a D; the actual D
-is given in the cycle budget.
+D up to 105 is 103. Each pass pads its read path and lane latency to such a
+D.
+
+Both counters reach the macros through the same number of registers, so two
+accesses that the counters issue in one cycle meet the banks in one cycle.
+
+=====  ===========================================  ===========================================
+stage  read                                         write
+=====  ===========================================  ===========================================
+0      read counter, tag cache lookup               write counter, lane output
+1      address register (address generator)         address register, hub write register
+2      bank-side register at the macro's pins       bank-side register at the macro's pins
+3      macro output
+4      bank read register
+5      hub register, lane input
+=====  ===========================================  ===========================================
+
+The lane latency (in_first to out_first, influence multiplier included) is 86
+cycles in every pass, so the shortest distance is 5 + 86 = 91. It is allowed
+(m = 2, d = 27), and all four middle passes use D = 91 without padding. A
+latency that lands on a forbidden value would be padded with extra hub
+registers on the read side. Above 32 the allowed values are never more than
+three apart, so at most two such registers are needed.
 
 In FZ the lanes run kx and kx + 4 at the same (ky, kz), so one coefficient read
 a cycle serves both.
@@ -323,9 +344,36 @@ pair therefore starts in the cycle after its last beat arrives, or at its
 slot if that is later, and the time from the last beat in to the last FX write
 is fixed. After the last pair the lanes run freely until FX is written out.
 
+The packer writes each taken beat into a ring of 18 rows. A row holds four x
+positions of both pencils of a pair (two 64-bit halves, 2,304 bits for the
+ring), and a pair takes eight consecutive rows. Beat b of a pair goes to row
+b mod 8, into the half of pencil 2p for b < 8 and of pencil 2p + 1 otherwise.
+A lane reads a row for four points and frees it after the fourth. A pair
+starts exactly in the cycle after its last beat is written, because it can
+never be ready before its slot: the pair before it also started on its own
+last beat. Beats therefore never arrive earlier, relative to the lanes, than
+in a gap-free grid, and there beat 7 of the pair two ahead is written in the
+cycle of the last read of its row. 18 rows is the least ring that works. With
+17, rows are overwritten before they are read.
+
+The hold drives the enable of every lane register, so it comes from a
+register, computed a cycle ahead from the slot phase and the numbers of
+buffered and started pairs. The FX write counter starts at lane 0's first
+output word and, like the lanes, steps only on advancing cycles. The tags of
+FX are taken on the same condition.
+
+From the first beat in to the last FX write a gap-free grid takes 8,192 + 120
+cycles: one for the port register, 16 to buffer the first pair, one for the
+lane input register, 16 for lane 1 and 86 for the lane.
+
 The IX lane input for a pair starts once (X[15], Y[15]) has been read, because
 Z[15] and Z[17] need it. Each lane keeps a 16-entry scramble buffer of
 (X[k], Y[k]).
+
+In IX the read counter runs 8,192 + 16 cycles, with lane 1 reading 16 cycles
+behind lane 0. Each lane's words pass the crossbar, then rfft_pack (alignment,
+scramble buffer and scramble, 20 cycles) and then the lane in raw output mode,
+so the last lane output comes 8,192 + 127 cycles after the first IX read.
 
 Exponent unit and turnaround
 ----------------------------
@@ -350,11 +398,65 @@ order the next pass reads them. The groups that open a pass are read between
 the previous pass's last read and its last write, and the tags of its last
 pencils are passed straight from the normaliser into the caches.
 
+FX, FZ and IY write words 0 to 127 of u_tags and FY and IZ words 128 to 255,
+so each pass reads the half that the pass before it wrote. A tag goes to byte
+(member mod 4) of word (group size / 4) * group + member div 4:
+
+==========  =========  ============================  ==========
+written in  group      member                        group size
+==========  =========  ============================  ==========
+FX          z          p                             16
+FY          kx         z                             32
+FZ          kx         (ky + kx0) mod 32             32
+IZ          kx         ky                            32
+IY          z          kx                            16
+==========  =========  ============================  ==========
+
+Here kx0 is kx with bit 2 cleared, the lane 0 outer coordinate, so an FZ tag
+lands at the position of its pencil in the IZ group. A lane reading point n of
+its pencil q looks up member n div 2 in FY and IX (n is the word number in
+IX), n in FZ and IY, and q mod 32 in IZ.
+
+Tags wait in a four-entry queue. A read-modify-write reads the word, merges
+the tag in the cycle the word comes out and writes it back two cycles after
+the read. Only one is under way at a time, so two never meet on one word. The
+tag port serves that write first, then cache loads, then the next queued read.
+
+During the last pencil of a group each lane loads its next group word by
+word. Word j is read once the lane has passed its old entries: from point
+8j + 8 in FY and IX, from point 4j + 4 in FZ and IY, and at once in IZ, whose
+last pencil uses entry 31 alone. The last word follows the end of the pencil.
+The window from a word's earliest read to its first use is 24 cycles in FY
+and IX, 28 in FZ and IY and at least 31 in IZ, and the loads of both lanes and
+the queued tags take a few cycles of it.
+
+When a pass issues its last read (in FX, when the last point enters lane 1),
+the unit waits until the queue is empty, so that every earlier tag is in the
+macro, and then loads the first group of each lane of the next pass (four or
+eight words each). A tag that arrives from the last read on is also written
+straight into its cache entry if it belongs to an opening group, and the entry
+is marked so that a load of an older copy of its word cannot overwrite it.
+
+The shared exponent of a pass is kept as its tags arrive, zero pencils
+excluded. At the start of the next pass it becomes that pass's S, which the
+lanes take as their input exponent and which aligns every read. The alignment
+is looked up in stage 0, subtracted and limited to 31 in stage 1, and delayed
+to the lane input in step with the data.
+
 The turnaround, from the last write of a pass to the first aligned read of the
 next, is at most 8 cycles. Reads of pass n+1 start only after the last write
 of pass n, because the alignment needs the final shared exponent and the
 banks hold the last pencils. STATUS reports the largest turnaround of the last
 convolution (interface notes).
+
+The next pass starts in the cycle after the last write counter step, and its
+read counter one cycle later, so the turnaround is 2 cycles at the counters
+and at the banks alike. By then S is final, because the last tag comes before
+the last pencil's first output word, more than 31 cycles before the last
+write. The opening groups need the queue drained and 16 tag reads, against a
+window of D = 91 cycles (88 in FX), and an assertion checks that they are
+loaded when the next pass starts. pass_ctrl measures each turnaround between
+the two counter steps.
 
 Cycle budget
 ------------
@@ -363,18 +465,24 @@ The time from the first word in to the last word out of a gap-free grid is a
 constant, and for any grid the time from the last word in to the last word
 out is a constant. The target for the first is at most 50,000 cycles at L = 2.
 
-====================================================  ================
-item                                                  cycles
-====================================================  ================
-6 passes of 256 pencils a lane                        49,152
-FX: first pair buffered, lane 1 16 cycles behind      33 (planned)
-D, five passes, at most 103 each                      515 at most
-IX: read to last output word                          150 at most
-5 turnarounds                                         40 at most
-total, gap-free                                       about 49,890
-====================================================  ================
+The core's share, measured in simulation, is below. The output stream adds
+its own latency after the last lane output, and the README gives the measured
+total.
 
-Measured figures are given in the README with the run that produced them.
+==========================================================  ===========
+item                                                        cycles
+==========================================================  ===========
+6 passes of 8,192 cycles                                    49,152
+FX: port register, first pair, lane input, lane 1, lane     120
+FY, FZ, IZ and IY: D = 91 each                              364
+5 turnarounds of 2 cycles (one idle cycle each)             5
+IX: lane 1, read path, rfft_pack, lane                      127
+total to the last lane output, gap-free                     49,768
+==========================================================  ===========
+
+Both figures count the first and the last cycle. The time from the last word
+in to the last word out is the total less 8,192 cycles, for any grid, because
+gaps only hold FX and its work after the last pair is fixed.
 
 Grid control
 ------------
@@ -384,6 +492,74 @@ another are specified in the interface notes. In short: a grid is accepted
 while idle and enabled; chg_first during FX restarts FX only before the
 current grid's beat 8,192 is accepted, and later it is dropped to the end of
 the convolution; every dropped case is counted.
+
+pass_ctrl decides on each beat in the cycle after the port register takes it.
+It counts the beats taken of the running grid, and FX receives while that
+count is below 8,192. A flag set by beat 8,192 and cleared by any chg_first
+tells a beat past 8,192 from a stray beat. A chg_first that meets a receiving
+FX is counted as aborted and then handled as if the engine were idle: it
+starts the grid if CTRL.enable is set, and otherwise is also counted as
+dropped and the engine goes idle. INFL_SCALE is taken at every grid start.
+
+A grid start clears the lanes, the packer, both counters and the exponent unit
+in the same cycle, so nothing of an aborted grid reaches the new one. The
+writes already in the crossbar land within two cycles, long before the new
+grid's first write. The counts saturate at 255, and an ERRORS clear wins over
+a count in the same cycle.
+
+Each pass from FX to IY ends with its last write counter step, and the next
+one starts in the cycle after. The lanes are cleared in a pass's first cycle,
+so each pass restarts their pencil phase. IX ends with the output stream's
+last beat, which makes the engine idle and moves the grid's largest
+turnaround to TURNAROUND.
+
+Core units
+----------
+
+The units below sit between the ports, the memories and the lanes. Their
+register and cell counts come from a trial synthesis of each unit alone at
+1.176 ns (estimates, before scan and layout).
+
+============  ===========================================================  =========  =====
+unit          function                                                     registers  cells
+============  ===========================================================  =========  =====
+pass_ctrl     framing, counts, pass sequence, turnaround                   81         358
+addr_gen      read and write counters, bank and address of each access     200        681
+xbar          bank-side access and read registers, hub registers           864        2,618
+exp_unit      tag queue and port, caches, shared exponent, alignment       821        4,459
+in_packer     pair ring, slots and hold, lane input registers              2,464      8,673
+coef_port     coefficient macro port                                       93         246
+============  ===========================================================  =========  =====
+
+pass_ctrl holds the only state that decides what a beat is, and it is never
+gated. It gives the lanes their clear and the other units the pass, its
+first cycle and the grid start.
+
+addr_gen keeps one read and one write counter per pass. In the middle passes
+the write counter starts D cycles after the read counter. In FX it starts at
+lane 0's first output word and steps on advancing cycles only. In FX and IX
+lane 1's position is the counter less 16. The bank and address of each lane's
+access are decoded from the pass and the position and registered, and the
+sideband of each read (valid, first and the pencil's coordinates) is delayed
+to the lane input in step with the data. The coordinates go with the pencil as
+in_info ([3:0] kx or p, [8:4] the other coordinate), so the lanes' tag_info
+names the pencil a tag belongs to, and infl_mul reads (kx, ky) from it in FZ.
+
+xbar routes the two read and two write ports to the eight banks. Each bank has
+its own access register (chip enable, write enable, address, write data) and
+read register beside its pins, and the hub keeps one write and one read
+register per port. A bank takes the port whose bank number matches, and an
+assertion fires if two ports select one bank in a cycle.
+
+in_packer buffers the west stream in its ring (FX and IX above) and feeds each
+lane through a registered input stage. Its ring is clocked through the
+packer's gate, which opens in the cycle a grid's first beat is written, and
+its counters and the hold are on the ungated clock.
+
+The coefficient port gives u_coef to infl_mul in FZ. A coefficient write or
+fetch from the register block is served only while the engine is idle and
+otherwise answered at once with coef_lost. An assertion fires if both ever
+meet.
 
 Clocks, resets and modes
 ------------------------
