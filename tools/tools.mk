@@ -11,3 +11,7 @@ synthesize = mkdir -p $(5) && SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LIBS='
 # PLACE AND ROUTE
 # $(call pnr_script,SCRIPT,LOG,THREADS) runs an OpenROAD Tcl script in the router.
 pnr_script = $(PNR_EXE) -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
+
+# EQUIVALENCE
+# $(call prove_equal,TOP,DIR,HINTS,THREADS,REMOVED_PORT,LIBS,SOURCES); DIR/in/layout.v is the netlist.
+prove_equal = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) $(6) -- $(7)
