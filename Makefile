@@ -99,6 +99,15 @@ check-floorplan: $(ORFS_RESULTS)/3_place.def
 vt-mix: $(ORFS_RESULTS)/3_place.def
 	python3 flow/vt_mix.py $<
 
+# The last netlist of the flow against the RTL, in functional mode, without the scan outputs.
+EQUIV_DIR := $(OUT)/eqcheck
+eqcheck: $(ORFS_RESULTS)/3_place.def
+	mkdir -p $(EQUIV_DIR)/in
+	LAYOUT_DB=$(ORFS_RESULTS)/3_place.odb LAYOUT_NETLIST=$(EQUIV_DIR)/in/layout_full.v \
+		$(call pnr_script,flow/write_netlist.tcl,$(EQUIV_DIR)/netlist.log,$(THREADS))
+	python3 flow/drop_ports.py $(EQUIV_DIR)/in/layout_full.v $(EQUIV_DIR)/in/layout.v --top $(TOP) --port scan_out
+	$(call prove_equal,$(TOP),$(EQUIV_DIR),$(SYNTH_DIR)/hints,$(THREADS),scan_out,$(LIB_SS) $(LIB_MACROS),$(RTL_SOURCES))
+
 clean:
 	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports
 

@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("out")
+    parser.add_argument("--port", action="append", required=True, help="an output of the top to take off")
+    parser.add_argument("--top", required=True)
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        text = handle.read()
+    module = re.search(rf"^module\s+{re.escape(args.top)}\s*\((.*?)\);", text, re.S | re.M)
+    if not module:
+        sys.exit(f"drop_ports: no module {args.top} in {args.netlist}")
+
+    ports = [port.strip() for port in module.group(1).split(",")]
+    kept = [port for port in ports if port not in args.port]
+    if len(kept) != len(ports) - len(args.port):
+        sys.exit(f"drop_ports: {args.top} lacks one of {args.port}")
+    header = f"module {args.top} (" + ",\n    ".join(kept) + ");"
+    text = text[:module.start()] + header + text[module.end():]
+
+    # The driving nets stay, unread, so the netlist's cells are unchanged.
+    for port in args.port:
+        name = re.escape(port)
+        text = re.sub(rf"^\s*output\s+(\[[^\]]*\]\s*)?{name}\s*;\s*\n", "", text, flags=re.M)
+        text = re.sub(rf"^\s*assign\s+{name}(\s*\[[^\]]*\])?\s*=.*?;\s*\n", "", text, flags=re.M)
+    with open(args.out, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main()
