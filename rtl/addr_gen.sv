@@ -221,8 +221,10 @@ module addr_gen
     assign read_access[lane] = decode(pass, lane[0], read_lane_valid[lane], read_lane_pos[lane]);
     assign write_access[lane] = decode(pass, lane[0], write_lane_valid[lane], write_lane_pos[lane]);
 
+    // cleared with the counters, so a crossbar whose clock stops after an
+    // abort does not keep its last access
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || clear) begin
         read_valid[lane] <= 1'b0;
         write_valid[lane] <= 1'b0;
       end else begin

@@ -170,6 +170,26 @@ module conv3d_smoke_tb;
              last_out - pass_first_read[6] + 1);
   endtask
 
+  // IDLE BANKS
+  // No bank may stay enabled once the engine has been idle for a few cycles.
+  int idle_cycles;
+
+  always @(posedge clk) begin
+    if (!rst_n || u_dut.pass != 3'd0) begin
+      idle_cycles <= 0;
+    end else begin
+      idle_cycles <= idle_cycles + 1;
+      if (idle_cycles == 4) begin
+        for (int b = 0; b < 8; b++) begin
+          if (u_dut.bank_ce[b]) begin
+            mismatches++;
+            $display("MISMATCH bank %0d still enabled while idle", b);
+          end
+        end
+      end
+    end
+  end
+
   // WEST STREAM
   // Idle cycles may carry chg_first without chg_valid, which must be ignored.
   task automatic send_beats(int count, int with_first, int timed = 1);
@@ -281,6 +301,22 @@ module conv3d_smoke_tb;
         apb_write(12'h004, 32'd1);
         repeat (4) @(negedge pclk);
         errors_expected = 32'h0063_0001;
+      end
+      // the enable falls while the stream runs, so the abort meets FX writes
+      "abort_disabled": begin
+        fork
+          begin
+            repeat (1500) @(negedge clk);
+            apb_write(12'h004, 32'd0);
+          end
+        join_none
+        @(negedge clk);
+        send_beats(3000, 1);
+        send_beats(50, 1, 0);
+        repeat (20) @(negedge clk);
+        apb_write(12'h004, 32'd1);
+        repeat (4) @(negedge pclk);
+        errors_expected = 32'h0031_0101;
       end
       default: ;
     endcase
