@@ -59,6 +59,7 @@ module addr_gen
     result.valid = valid;
     result.first = valid && (n == 5'd0);
     case (pass_code)
+      // outer z, inner kx, along y
       PASS_FY: begin
         z = {q[7:6], lane, q[5:4]};
         kx = q[3:0] - {q[6], 1'b0, q[5:4]};
@@ -66,6 +67,7 @@ module addr_gen
         result.bank = kx[2:0] + n[2:0] + z[2:0];
         result.info = {z, kx};
       end
+      // outer kx, inner ky, along z
       PASS_FZ, PASS_IZ: begin
         kx = {q[7], lane, q[6:5]};
         inner = q[4:0] - {1'b0, q[7], 1'b0, q[6:5]};
@@ -73,6 +75,7 @@ module addr_gen
         result.bank = kx[2:0] + inner[2:0] + n[2:0];
         result.info = {inner, kx};
       end
+      // outer kx, inner z, along y
       PASS_IY: begin
         kx = {q[7], lane, q[6:5]};
         inner = q[4:0] - {1'b0, q[7], 1'b0, q[6:5]};

@@ -14,7 +14,7 @@ package conv3d_pkg;
   localparam int BANKS = 8;
   localparam int ADDR_BITS = 11;
   localparam int WORD_BITS = 39;
-  localparam int POINT_BITS = 36;        // re [17:0], im [35:18]; [38:36] written as zero
+  localparam int POINT_BITS = 36;        // re [17:0] and im [35:18], [38:36] written as zero
   localparam int PASS_CYCLES = 8192;     // 256 pencils of 32 points a lane
   localparam int PAIR_LAG = 16;          // lane 1 behind lane 0 in FX and IX
   localparam int GRID_BEATS = 8192;

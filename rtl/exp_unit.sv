@@ -135,7 +135,7 @@ module exp_unit
 
   // TAG QUEUE
   // Tags wait here for their read-modify-write. Both lanes can deliver one in
-  // the same cycle; the port serves about one every three cycles.
+  // the same cycle, and the port serves about one every three cycles.
   localparam int QUEUE_DEPTH = 4;
 
   logic [17:0] queue [QUEUE_DEPTH];   // region, word, slot, tag
@@ -177,7 +177,6 @@ module exp_unit
       assert (queue_count <= 3'(QUEUE_DEPTH));
   end
 
-
   // CACHE JOBS
   // A job loads one group into a lane's cache, a word at a time. In-pass jobs
   // run during the last pencil of a group, each word once the lane has read
@@ -193,7 +192,7 @@ module exp_unit
   logic [2:0] job_word   [2];
   logic       job_ready  [2];
   logic       job_grant  [2];
-  logic       start_refill_any [2];
+  logic       refill_start [2];
   logic       open_wait;
   logic       open_go;
   logic       open_phase;
@@ -259,7 +258,7 @@ module exp_unit
                           && (group_of(pass, lane[0], lane_q[lane]) != group_of(pass, lane[0], 8'hff))
                           && (pass != PASS_FX);
     assign last_word = job_wide[lane] ? (job_word[lane] == 3'd7) : (job_word[lane] == 3'd3);
-    assign start_refill_any[lane] = start_refill;
+    assign refill_start[lane] = start_refill;
 
     always_ff @(posedge clk) begin
       if (rst || clear || pass_start) begin
@@ -454,7 +453,7 @@ module exp_unit
     assign member_word = job_wide[lane] ? member[4:2] : {1'b0, member[3:2]};
 
     always_ff @(posedge clk) begin
-      if (rst || clear || pass_start || start_refill_any[lane])
+      if (rst || clear || pass_start || refill_start[lane])
         job_loaded[lane] <= '0;
       else if ((data_kind == READ_LOAD) && (data_lane == lane[0]))
         job_loaded[lane] <= job_loaded[lane] + 4'd1;
