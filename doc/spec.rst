@@ -520,6 +520,11 @@ The units below sit between the ports, the memories and the lanes. Their
 register and cell counts come from a trial synthesis of each unit alone at
 1.176 ns (estimates, before scan and layout).
 
+The lane count is the top's parameter LANES, and the design supports only
+LANES = 2: the schedule, the bank offsets of the two lanes, the coefficient
+word and the tag layout are all built for two lanes, and elaboration stops on
+any other value.
+
 ============  ===========================================================  =========  =====
 unit          function                                                     registers  cells
 ============  ===========================================================  =========  =====

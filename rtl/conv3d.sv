@@ -535,8 +535,8 @@ module conv3d
   end
 
   // INFLUENCE MULTIPLY
-  // The multiplier carries every pass's values at a fixed latency, so it runs
-  // on the lanes' clock (see the clock notes of the specification).
+  // The multiplier carries every pass's values at a fixed latency, so it
+  // shares the lanes' gated clock.
   logic        infl_read;
   logic [10:0] infl_addr;
   logic [38:0] infl_data;
