@@ -76,7 +76,7 @@ $(ORFS_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.def
 
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl flow/congestion_map.tcl
 
 $(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.def FORCE
 	$(call refresh,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS))
@@ -88,6 +88,8 @@ $(ORFS_RESULTS)/3_place.def: $(STAMPS)/place.sum
 	REPORT_DIR=$(OUT)/reports LAYOUT_DB=$(ORFS_RESULTS)/3_place.odb LAYOUT_SDC=$(FUNC_SDC) \
 		LIBS='$(LIB_SS_ALL)' $(call pnr_script,flow/report_place.tcl,$(OUT)/reports/place.log,$(THREADS))
 	python3 flow/vt_mix.py $@ --out $(OUT)/reports/vt_mix_place.txt
+	LEFS='$(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)' LAYOUT_DEF=$@ IMAGE=$(OUT)/reports/place_congestion.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/congestion_map.tcl > $(OUT)/reports/congestion_map.log 2>&1
 
 place: $(ORFS_RESULTS)/3_place.def
 
@@ -107,6 +109,10 @@ eqcheck: $(ORFS_RESULTS)/3_place.def
 		$(call pnr_script,flow/write_netlist.tcl,$(EQUIV_DIR)/netlist.log,$(THREADS))
 	python3 flow/drop_ports.py $(EQUIV_DIR)/in/layout_full.v $(EQUIV_DIR)/in/layout.v --top $(TOP) --port scan_out
 	$(call prove_equal,$(TOP),$(EQUIV_DIR),$(SYNTH_DIR)/hints,$(THREADS),scan_out,$(LIB_SS) $(LIB_MACROS),$(RTL_SOURCES))
+
+# Constraints and taps of the placed design, before routing.
+early: $(ORFS_RESULTS)/3_place.def
+	signoff run signoff/conv3d.toml --early $<
 
 clean:
 	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports

@@ -52,15 +52,15 @@ set_output_delay {*}$apb_outside -max 5000 [get_ports -filter "direction == outp
 set_output_delay {*}$apb_outside -min 0 [get_ports -filter "direction == output" apb_*]
 
 # SCAN PORTS
-# Chains 0 to 6 shift on clk and chain 7 on pclk. In functional mode the ports are quiet,
-# and half a period keeps their wires short.
+# Chains 0 to 6 shift on clk and chain 7 on pclk. In functional mode the ports are quiet; half a
+# core period on each keeps their wires short.
 set_input_delay {*}$core_outside -max 588 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -max 588 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -max 588 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
