@@ -1,0 +1,16 @@
+Runs
+====
+
+One line per layout run. Slack is setup at SS in functional mode with placement
+parasitics and ideal clocks; hold is before any hold repair. Overflow is the
+global route's, in gcell edges. Utilisation counts cells, taps and macros over
+the core. The SRAM timing view is typical only, so every slack here is an
+estimate.
+
+=====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
+run    netlist                             stage       WNS (ps)   TNS     hold      overflow   DRC       utilisation  record
+=====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
+1      placeholder, 65,723 cells           place       +24.7      0       -7.0      0          not run   58.8%        power_grid
+2      RTL, output stream placeholder      place       +67.0      0       -3.9      1          not run   52.0%        first_place
+3      RTL of the same day, same outline   place       +59.9      0       -3.8      2          not run   52.0%        first_place
+=====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
