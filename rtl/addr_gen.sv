@@ -35,6 +35,20 @@ module addr_gen
   output logic              write_last      // last write of the pass
 );
 
+  // MODE
+  // Registered copies of the pass, one cycle behind it. The counters start in
+  // the cycle after pass_start, so they always see the new pass, and the
+  // decode below needs no comparison of its own.
+  logic       mode_fx;
+  logic       mode_ix;
+  logic [2:0] mode_axis;     // FY, FZ or IZ, IY
+
+  always_ff @(posedge clk) begin
+    mode_fx <= pass == PASS_FX;
+    mode_ix <= pass == PASS_IX;
+    mode_axis <= {pass == PASS_IY, (pass == PASS_FZ) || (pass == PASS_IZ), pass == PASS_FY};
+  end
+
   // ACCESS DECODE
   typedef struct packed {
     logic        valid;
@@ -44,7 +58,7 @@ module addr_gen
     logic [8:0]  info;
   } access_t;
 
-  function automatic access_t decode(logic [2:0] pass_code, logic lane, logic valid, logic [12:0] pos);
+  function automatic access_t decode(logic [2:0] axis, logic lane, logic valid, logic [12:0] pos);
     access_t     result;
     logic [7:0]  q;
     logic [4:0]  n;
@@ -58,42 +72,37 @@ module addr_gen
     n = pos[4:0];
     result.valid = valid;
     result.first = valid && (n == 5'd0);
-    case (pass_code)
+    if (axis[0]) begin
       // outer z, inner kx, along y
-      PASS_FY: begin
-        z = {q[7:6], lane, q[5:4]};
-        kx = q[3:0] - {q[6], 1'b0, q[5:4]};
-        result.addr = {z, n, kx[3]};
-        result.bank = kx[2:0] + n[2:0] + z[2:0];
-        result.info = {z, kx};
-      end
+      z = {q[7:6], lane, q[5:4]};
+      kx = q[3:0] - {q[6], 1'b0, q[5:4]};
+      result.addr = {z, n, kx[3]};
+      result.bank = kx[2:0] + n[2:0] + z[2:0];
+      result.info = {z, kx};
+    end else if (axis[1]) begin
       // outer kx, inner ky, along z
-      PASS_FZ, PASS_IZ: begin
-        kx = {q[7], lane, q[6:5]};
-        inner = q[4:0] - {1'b0, q[7], 1'b0, q[6:5]};
-        result.addr = {n, inner, kx[3]};
-        result.bank = kx[2:0] + inner[2:0] + n[2:0];
-        result.info = {inner, kx};
-      end
+      kx = {q[7], lane, q[6:5]};
+      inner = q[4:0] - {1'b0, q[7], 1'b0, q[6:5]};
+      result.addr = {n, inner, kx[3]};
+      result.bank = kx[2:0] + inner[2:0] + n[2:0];
+      result.info = {inner, kx};
+    end else if (axis[2]) begin
       // outer kx, inner z, along y
-      PASS_IY: begin
-        kx = {q[7], lane, q[6:5]};
-        inner = q[4:0] - {1'b0, q[7], 1'b0, q[6:5]};
-        result.addr = {inner, n, kx[3]};
-        result.bank = kx[2:0] + n[2:0] + inner[2:0];
-        result.info = {inner, kx};
-      end
-      default: begin
-        // FX and IX: word n of pair 2q + lane, X2[0], Y2[0], X2[1], ...
-        pair = {q, lane};
-        z = pair[8:4];
-        y = {pair[3:0], n[0]};
-        k = n[4:1];
-        result.addr = {z, y, k[3]};
-        result.bank = k[2:0] + y[2:0] + z[2:0];
-        result.info = {z, pair[3:0]};
-      end
-    endcase
+      kx = {q[7], lane, q[6:5]};
+      inner = q[4:0] - {1'b0, q[7], 1'b0, q[6:5]};
+      result.addr = {inner, n, kx[3]};
+      result.bank = kx[2:0] + n[2:0] + inner[2:0];
+      result.info = {inner, kx};
+    end else begin
+      // FX and IX: word n of pair 2q + lane, X2[0], Y2[0], X2[1], ...
+      pair = {q, lane};
+      z = pair[8:4];
+      y = {pair[3:0], n[0]};
+      k = n[4:1];
+      result.addr = {z, y, k[3]};
+      result.bank = k[2:0] + y[2:0] + z[2:0];
+      result.info = {z, pair[3:0]};
+    end
     return result;
   endfunction
 
@@ -102,7 +111,7 @@ module addr_gen
   logic [13:0] read_count;
   logic [13:0] read_end;
 
-  assign read_end = (pass == PASS_IX) ? 14'(PASS_CYCLES + PAIR_LAG - 1) : 14'(PASS_CYCLES - 1);
+  assign read_end = mode_ix ? 14'(PASS_CYCLES + PAIR_LAG - 1) : 14'(PASS_CYCLES - 1);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -148,14 +157,14 @@ module addr_gen
     if (rst || clear) begin
       middle_start <= 1'b0;
     end else begin
-      middle_start <= read_run && (pass != PASS_IX) && (read_count == 14'(DISTANCE - 1));
+      middle_start <= read_run && !mode_ix && (read_count == 14'(DISTANCE - 1));
     end
   end
 
   assign write_trigger = (fx_armed && fx_out_first) || middle_start;
   assign write_active = write_run || write_trigger;
   assign write_now = write_run ? write_count : 14'd0;
-  assign write_end = (pass == PASS_FX) ? 14'(PASS_CYCLES + PAIR_LAG - 1) : 14'(PASS_CYCLES - 1);
+  assign write_end = mode_fx ? 14'(PASS_CYCLES + PAIR_LAG - 1) : 14'(PASS_CYCLES - 1);
   assign write_step = write_active && advance;
 
   always_ff @(posedge clk) begin
@@ -179,7 +188,7 @@ module addr_gen
   logic [13:0] read_lagged;
   logic [13:0] write_lagged;
 
-  assign split = (pass == PASS_FX) || (pass == PASS_IX);
+  assign split = mode_fx || mode_ix;
   assign read_lagged = read_count - 14'(PAIR_LAG);
   assign write_lagged = write_now - 14'(PAIR_LAG);
 
@@ -221,8 +230,8 @@ module addr_gen
   logic [8:0] side_pipe_info [2][SIDE_STAGES];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign read_access[lane] = decode(pass, lane[0], read_lane_valid[lane], read_lane_pos[lane]);
-    assign write_access[lane] = decode(pass, lane[0], write_lane_valid[lane], write_lane_pos[lane]);
+    assign read_access[lane] = decode(mode_axis, lane[0], read_lane_valid[lane], read_lane_pos[lane]);
+    assign write_access[lane] = decode(mode_axis, lane[0], write_lane_valid[lane], write_lane_pos[lane]);
 
     // cleared with the counters, so a crossbar whose clock stops after an
     // abort does not keep its last access

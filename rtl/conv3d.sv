@@ -179,29 +179,42 @@ module conv3d
     .turnaround   (turnaround)
   );
 
-  // CLOCK GATES
-  // Each enable is ORed with the reset and stays on one cycle past the unit's
-  // last output, so gated flops see the reset and finish cleanly.
+  // LANE MODES
+  // The lanes and their input select take the pass one cycle late, from
+  // registers of their own: a pass's first lane input comes six cycles after
+  // its start, and its first output long after that.
   logic fx;
   logic ix;
-  logic busy_late;
-  logic fx_late;
-  logic ix_late;
-  logic core_clk;
-  logic pack_clk;
-  logic out_clk;
+  logic mode_fx;
+  logic mode_fz;
+  logic mode_ix;
+  logic mode_inverse;
 
   assign fx = pass == PASS_FX;
   assign ix = pass == PASS_IX;
 
   always_ff @(posedge clk) begin
+    mode_fx <= fx;
+    mode_fz <= pass == PASS_FZ;
+    mode_ix <= ix;
+    mode_inverse <= (pass == PASS_IZ) || (pass == PASS_IY) || ix;
+  end
+
+  // CLOCK GATES
+  // Each enable is ORed with the reset and stays on one cycle past the unit's
+  // last output, so gated flops see the reset and finish cleanly.
+  logic busy_late;
+  logic ix_late;
+  logic core_clk;
+  logic pack_clk;
+  logic out_clk;
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       busy_late <= 1'b0;
-      fx_late <= 1'b0;
       ix_late <= 1'b0;
     end else begin
       busy_late <= busy;
-      fx_late <= fx;
       ix_late <= ix;
     end
   end
@@ -213,10 +226,11 @@ module conv3d
     .gated_clk   (core_clk)
   );
 
-  // open in the cycle a grid's first beat is written
+  // The packer's ring is read without its clock, so the clock runs only
+  // for the beats that are written, the grid's first beat included.
   clock_gate u_gate_pack (
     .clk         (clk),
-    .enable      (fx || fx_late || beat_take || rst),
+    .enable      (beat_take || rst),
     .test_enable (scan_en),
     .gated_clk   (pack_clk)
   );
@@ -391,7 +405,6 @@ module conv3d
   sram_2048x39 u_bank7 (.clk(clk), .ce(bank_ce[7]), .we(bank_we[7]), .addr(bank_addr[7]), .wdata(bank_wdata[7]), .rdata(bank_rdata[7]), .scan_en(scan_en));
 
   // LANES
-  logic               inverse;
   logic signed [7:0]  exp_in;
   logic               core_valid [2];
   logic               core_first [2];
@@ -412,8 +425,7 @@ module conv3d
   logic [4:0]         out_bits_re [2];
   logic [4:0]         out_bits_im [2];
 
-  assign inverse = (pass == PASS_IZ) || (pass == PASS_IY) || (pass == PASS_IX);
-  assign exp_in = fx ? 8'sd0 : shared_exp;
+  assign exp_in = mode_fx ? 8'sd0 : shared_exp;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic               in_valid;
@@ -436,31 +448,27 @@ module conv3d
     always_comb begin
       in_shift = 5'd0;
       in_zero = 1'b0;
-      case (pass)
-        PASS_FX: begin
-          in_valid = fx_valid[lane];
-          in_first = fx_first[lane];
-          in_re = fx_re[lane];
-          in_im = fx_im[lane];
-          in_info = fx_info[lane];
-        end
-        PASS_IX: begin
-          in_valid = z_valid;
-          in_first = z_first;
-          in_re = z_re;
-          in_im = z_im;
-          in_info = z_info;
-        end
-        default: begin
-          in_valid = side_valid[lane];
-          in_first = side_first[lane];
-          in_re = lane_read[lane][17:0];
-          in_im = lane_read[lane][35:18];
-          in_info = side_info[lane];
-          in_shift = align_shift[lane];
-          in_zero = align_zero[lane];
-        end
-      endcase
+      if (mode_fx) begin
+        in_valid = fx_valid[lane];
+        in_first = fx_first[lane];
+        in_re = fx_re[lane];
+        in_im = fx_im[lane];
+        in_info = fx_info[lane];
+      end else if (mode_ix) begin
+        in_valid = z_valid;
+        in_first = z_first;
+        in_re = z_re;
+        in_im = z_im;
+        in_info = z_info;
+      end else begin
+        in_valid = side_valid[lane];
+        in_first = side_first[lane];
+        in_re = lane_read[lane][17:0];
+        in_im = lane_read[lane][35:18];
+        in_info = side_info[lane];
+        in_shift = align_shift[lane];
+        in_zero = align_zero[lane];
+      end
     end
 
     rfft_pack u_rfft_pack (
@@ -468,8 +476,8 @@ module conv3d
       .rst        (rst),
       .clear      (lane_clear),
       .advance    (advance),
-      .word_valid (side_valid[lane] && ix),
-      .word_first (side_first[lane] && ix),
+      .word_valid (side_valid[lane] && mode_ix),
+      .word_first (side_first[lane] && mode_ix),
       .word_re    (lane_read[lane][17:0]),
       .word_im    (lane_read[lane][35:18]),
       .word_shift (align_shift[lane]),
@@ -487,9 +495,9 @@ module conv3d
       .rst         (rst),
       .clear       (lane_clear),
       .advance     (advance),
-      .inverse     (inverse),
-      .separate    (fx),
-      .raw_out     (ix),
+      .inverse     (mode_inverse),
+      .separate    (mode_fx),
+      .raw_out     (mode_ix),
       .exp_in      (exp_in),
       .in_valid    (in_valid),
       .in_first    (in_first),
@@ -525,7 +533,7 @@ module conv3d
     );
 
     assign lane_write[lane] = {out_im[lane][17:0], out_re[lane][17:0]};
-    assign lane_out_first[lane] = out_valid[lane] && out_first[lane] && fx;
+    assign lane_out_first[lane] = out_valid[lane] && out_first[lane] && mode_fx;
 
     // every write meets its lane's output word
     always_ff @(posedge clk) begin
@@ -545,7 +553,7 @@ module conv3d
     .clk        (core_clk),
     .rst        (rst),
     .advance    (advance),
-    .multiply   (pass == PASS_FZ),
+    .multiply   (mode_fz),
     .maxexp     (maxexp),
     .core_valid (core_valid),
     .core_first (core_first),

@@ -31,6 +31,15 @@ module exp_unit
 
   localparam logic signed [7:0] ZERO_TAG = -8'sd128;
 
+  // MODE
+  // The pass one cycle late. Reads of a pass start in the cycle after
+  // pass_start and its tags much later, so everything below sees the new pass.
+  logic [2:0] mode;
+
+  always_ff @(posedge clk) begin
+    mode <= pass;
+  end
+
   // LAYOUT
   // Pass n writes its tags into one half of the macro, laid out in the order
   // pass n + 1 reads them: groups of 16 (FY, IX) or 32 (FZ, IZ, IY) tags.
@@ -109,8 +118,8 @@ module exp_unit
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      take[lane] = tag_valid[lane] && (pass != PASS_IX) && (pass != PASS_IDLE);
-      take_dest[lane] = destination(pass, tag_info[lane]);
+      take[lane] = tag_valid[lane] && (mode != PASS_IX) && (mode != PASS_IDLE);
+      take_dest[lane] = destination(mode, tag_info[lane]);
     end
     shared_next = shared_running;
     for (int lane = 0; lane < 2; lane++) begin
@@ -146,7 +155,7 @@ module exp_unit
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++)
-      queue_entry[lane] = {write_region(pass), take_dest[lane], tag[lane]};
+      queue_entry[lane] = {write_region(mode), take_dest[lane], tag[lane]};
   end
 
   always_ff @(posedge clk) begin
@@ -236,7 +245,7 @@ module exp_unit
       open_go <= 1'b0;
       open_phase <= 1'b0;
     end else begin
-      if (reads_done && (pass != PASS_IX)) begin
+      if (reads_done && (mode != PASS_IX)) begin
         open_wait <= 1'b1;
         open_phase <= 1'b1;
       end
@@ -254,9 +263,9 @@ module exp_unit
 
     assign next_q = lane_q[lane] + 8'd1;
     assign start_refill = position_valid[lane] && (lane_n[lane] == 5'd0)
-                          && last_of_group(pass, lane_q[lane])
-                          && (group_of(pass, lane[0], lane_q[lane]) != group_of(pass, lane[0], 8'hff))
-                          && (pass != PASS_FX);
+                          && last_of_group(mode, lane_q[lane])
+                          && (group_of(mode, lane[0], lane_q[lane]) != group_of(mode, lane[0], 8'hff))
+                          && (mode != PASS_FX);
     assign last_word = job_wide[lane] ? (job_word[lane] == 3'd7) : (job_word[lane] == 3'd3);
     assign refill_start[lane] = start_refill;
 
@@ -266,24 +275,24 @@ module exp_unit
         job_open[lane] <= 1'b0;
         job_past[lane] <= 1'b0;
         job_word[lane] <= '0;
-      end else if (reads_done && (pass != PASS_IX)) begin
+      end else if (reads_done && (mode != PASS_IX)) begin
         job_active[lane] <= 1'b1;
         job_open[lane] <= 1'b1;
         job_past[lane] <= 1'b0;
         job_word[lane] <= '0;
-        job_wide[lane] <= wide_groups(next_pass(pass));
-        job_region[lane] <= write_region(pass);
-        job_kind[lane] <= next_pass(pass);
-        job_base[lane] <= group_base(next_pass(pass), group_of(next_pass(pass), lane[0], 8'd0));
+        job_wide[lane] <= wide_groups(next_pass(mode));
+        job_region[lane] <= write_region(mode);
+        job_kind[lane] <= next_pass(mode);
+        job_base[lane] <= group_base(next_pass(mode), group_of(next_pass(mode), lane[0], 8'd0));
       end else if (start_refill) begin
         job_active[lane] <= 1'b1;
         job_open[lane] <= 1'b0;
         job_past[lane] <= 1'b0;
         job_word[lane] <= '0;
-        job_wide[lane] <= wide_groups(pass);
-        job_region[lane] <= read_region(pass);
-        job_kind[lane] <= pass;
-        job_base[lane] <= group_base(pass, group_of(pass, lane[0], next_q));
+        job_wide[lane] <= wide_groups(mode);
+        job_region[lane] <= read_region(mode);
+        job_kind[lane] <= mode;
+        job_base[lane] <= group_base(mode, group_of(mode, lane[0], next_q));
       end else begin
         if (job_active[lane] && position_valid[lane] && (lane_n[lane] == 5'd31))
           job_past[lane] <= 1'b1;
@@ -419,7 +428,7 @@ module exp_unit
     end
 
     always_ff @(posedge clk) begin
-      if (rst || clear || pass_start || (reads_done && (pass != PASS_IX)))
+      if (rst || clear || pass_start || (reads_done && (mode != PASS_IX)))
         bypassed[lane] <= '0;
       else begin
         for (int source = 0; source < 2; source++)
@@ -449,7 +458,7 @@ module exp_unit
     logic [4:0] member;
     logic [2:0] member_word;
 
-    assign member = member_of(pass, lane_q[lane], lane_n[lane]);
+    assign member = member_of(mode, lane_q[lane], lane_n[lane]);
     assign member_word = job_wide[lane] ? member[4:2] : {1'b0, member[3:2]};
 
     always_ff @(posedge clk) begin
@@ -476,7 +485,7 @@ module exp_unit
     logic signed [8:0] distance;
 
     always_ff @(posedge clk) begin
-      source_tag[lane] <= cache[lane][member_of(pass, lane_q[lane], lane_n[lane])];
+      source_tag[lane] <= cache[lane][member_of(mode, lane_q[lane], lane_n[lane])];
     end
 
     assign distance = 9'(shared_prev) - 9'(source_tag[lane]);
