@@ -557,9 +557,15 @@ register per port. A bank takes the port whose bank number matches, and an
 assertion fires if two ports select one bank in a cycle.
 
 in_packer buffers the west stream in its ring (FX and IX above) and feeds each
-lane through a registered input stage. Its ring is clocked through the
-packer's gate, which opens in the cycle a grid's first beat is written, and
-its counters and the hold are on the ungated clock.
+lane through a registered input stage. The ring is read without its clock, so
+the packer's gate opens only in cycles with a beat to write, the grid's first
+beat included. The counters and the hold are on the ungated clock.
+
+The lanes and their input select take the pass one cycle late from registers
+of their own, and so do the address generator and the exponent unit. Reads
+of a pass start in the cycle after its start, so they always see the new
+pass, and the pass decode leaves the paths into the address decode and the
+multiplier.
 
 The coefficient port gives u_coef to infl_mul in FZ. A coefficient write or
 fetch from the register block is served only while the engine is idle and
