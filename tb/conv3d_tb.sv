@@ -20,7 +20,6 @@ module conv3d_tb;
   localparam logic [11:0] COEF_HI_ADDRESS    = 12'h028;
   localparam logic [31:0] ID_VALUE           = 32'hC03D0001;
 
-  localparam int RESET_NONE    = 0;
   localparam int RESET_ASSERT  = 1;
   localparam int RESET_RELEASE = 2;
 
@@ -238,10 +237,23 @@ module conv3d_tb;
     start = cycle;
     while (!grid_done[id]) begin
       #(100.0 * clk_period);
-      if (cycle - start > limit_cycles) begin
+      if (cycle - start > longint'(limit_cycles)) begin
         fail($sformatf("grid %0d (%s) gave %0d of its 8192 output beats within %0d cycles",
                        id, case_names[grid_slot[id]], expected_grids.size() > 0 && expected_grids[0] == id ? output_beat : 0,
                        limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until the grid at the head of the checker has given count beats.
+  task automatic wait_output(input int id, input int count);
+    longint start;
+    start = cycle;
+    while (!grid_done[id] && !(expected_grids.size() != 0 && expected_grids[0] == id && output_beat >= count)) begin
+      #(10.0 * clk_period);
+      if (cycle - start > 60000) begin
+        fail($sformatf("grid %0d (%s) did not reach output beat %0d", id, case_names[grid_slot[id]], count));
         return;
       end
     end
@@ -253,7 +265,7 @@ module conv3d_tb;
     logic        valid;
     logic        first;
     logic [63:0] data;
-    logic [7:0]  grid;
+    logic [5:0]  grid;
     logic        mark_first;
     logic        mark_last;
     logic [1:0]  reset;
@@ -270,8 +282,8 @@ module conv3d_tb;
     beat_t beat;
     if (stream.size() != 0) begin
       beat = stream.pop_front();
-      if (beat.reset == RESET_ASSERT) rst_n_stream = 1'b0;
-      if (beat.reset == RESET_RELEASE) rst_n_stream = 1'b1;
+      if (beat.reset == 2'(RESET_ASSERT)) rst_n_stream = 1'b0;
+      if (beat.reset == 2'(RESET_RELEASE)) rst_n_stream = 1'b1;
       chg_valid = beat.valid;
       chg_first = beat.first;
       chg_data = beat.data;
@@ -342,7 +354,7 @@ module conv3d_tb;
       beat.first = (b == 0);
       beat.data = charge[slot][b];
       if (id >= 0) begin
-        beat.grid = 8'(id);
+        beat.grid = 6'(id);
         beat.mark_first = (b == 0);
         beat.mark_last = (b == BEATS - 1);
       end
@@ -450,41 +462,67 @@ module conv3d_tb;
     apb_step_time = $realtime;
   endtask
 
+  // One process drives the bus, so that each access in the tests expands to a single wait.
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  bit          response_error;
+  int          requests = 0;
+  int          responses = 0;
+
+  initial begin
+    forever begin
+      int cycles;
+      wait (requests != responses);
+      if ($realtime != apb_step_time) @(negedge pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_write ? request_data : 32'(junk());
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      cycles = 3;
+      apb_aborted = 1'b0;
+      forever begin
+        @(negedge pclk);
+        if (!presetn) begin
+          apb_aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) break;
+        cycles++;
+        if (cycles > 4000) begin
+          fail($sformatf("APB %s at %h: no apb_pready after 4000 cycles", request_write ? "write" : "read",
+                         request_address));
+          apb_aborted = 1'b1;
+          break;
+        end
+      end
+      response_data = apb_prdata;
+      response_error = apb_pslverr;
+      if (!request_write && !apb_aborted && $isunknown(response_data)) begin
+        fail($sformatf("APB read at %h returned unknown bits %h", request_address, response_data));
+      end
+      if (!apb_aborted) @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_last_cycles = cycles;
+      apb_step_time = $realtime;
+      responses++;
+    end
+  end
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
-    int cycles;
-    if ($realtime != apb_step_time) @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? wdata : 32'(junk());
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    cycles = 3;
-    apb_aborted = 1'b0;
-    forever begin
-      @(negedge pclk);
-      if (!presetn) begin
-        apb_aborted = 1'b1;
-        break;
-      end
-      if (apb_pready === 1'b1) break;
-      cycles++;
-      if (cycles > 4000) begin
-        fail($sformatf("APB %s at %h: no apb_pready after 4000 cycles", write ? "write" : "read", address));
-        apb_aborted = 1'b1;
-        break;
-      end
-    end
-    rdata = apb_prdata;
-    error = apb_pslverr;
-    if (!write && !apb_aborted && $isunknown(rdata)) fail($sformatf("APB read at %h returned unknown bits %h", address, rdata));
-    if (!apb_aborted) @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_last_cycles = cycles;
-    apb_now();
+    request_write = write;
+    request_address = address;
+    request_data = wdata;
+    requests++;
+    wait (responses == requests);
+    rdata = response_data;
+    error = response_error;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -564,7 +602,7 @@ module conv3d_tb;
   task automatic poll_pass(output int pass);
     logic [31:0] status;
     read_status(status);
-    pass = status[3:1];
+    pass = int'(status[3:1]);
     if (pass != last_pass) begin
       if (!(pass == last_pass + 1 || (pass == 0 && last_pass == 6) || (pass == 1 && last_pass == 0))) begin
         fail($sformatf("STATUS.pass went from %0d to %0d", last_pass, pass));
@@ -580,7 +618,7 @@ module conv3d_tb;
     forever begin
       poll_pass(pass);
       if (pass == target) return;
-      if (pclk_cycle - start > limit_cycles) begin
+      if (pclk_cycle - start > longint'(limit_cycles)) begin
         fail($sformatf("STATUS.pass did not reach %0d within %0d pclk cycles (at %0d)", target, limit_cycles, pass));
         return;
       end
@@ -588,11 +626,16 @@ module conv3d_tb;
   endtask
 
   task automatic wait_idle();
+    longint start;
+    start = pclk_cycle;
     last_pass = 0;
     forever begin
       read_status(last_status);
       if (!last_status[0]) break;
-      if (pclk_cycle > 4000000) break;
+      if (pclk_cycle - start > 20000) begin
+        fail($sformatf("STATUS.busy still 1 after 20000 pclk cycles (pass %0d)", last_status[3:1]));
+        break;
+      end
       apb_idle(20);
     end
   endtask
@@ -620,7 +663,7 @@ module conv3d_tb;
     logic [31:0] data;
     settle();
     apb_read(TURNAROUND_ADDRESS, data);
-    value = data[7:0];
+    value = int'(data[7:0]);
     if (data[31:8] != 0) fail($sformatf("%s: TURNAROUND reserved bits set, %h", what, data));
     if (data[7:0] == 0 || data[7:0] > 8) fail($sformatf("%s: TURNAROUND is %0d, expected 1 to 8", what, data[7:0]));
   endtask
@@ -863,7 +906,7 @@ module conv3d_tb;
     check_errors(2 + 6, 1 + 2, 5, 20, "aborts at beat 5000 and 8192, 20 beats past 8192, chg_first in each pass");
 
     // chg_first in every cycle around the end of the grid: dropped while busy, then a start and aborts
-    while (output_beat < BEATS - 100 && !grid_done[id]) #(10.0 * clk_period);
+    wait_output(id, BEATS - 100);
     burst = 200;
     for (int i = 0; i < burst; i++) push_beat(1'b1, 1'b1, junk());
     stream_drain();
@@ -1002,11 +1045,12 @@ module conv3d_tb;
     // rst_n rises: a chg_first on clk edge 4 is ignored, the grid from edge 5 is taken
     core_reset_release_prepare();
     id = new_grid(slot, 1'b1);
-    expect_grid(id);
     push_reset(RESET_RELEASE);
     push_idle(2);
     push_beat(1'b1, 1'b1, junk());
     push_grid(slot, id, GAP_NONE);
+    @(posedge rst_n);
+    expect_grid(id);
     settle();
     check_errors(0, 0, 0, 0, "grid on clk edge 5 after rst_n");
     check_status_flags(7'b0000011, "grid on clk edge 5 after rst_n");
@@ -1024,7 +1068,7 @@ module conv3d_tb;
     expect_grid(id);
     push_grid(slot, id, GAP_NONE);
     wait_pass(6, 20000);
-    while (output_beat < 3000 && !grid_done[id]) #(10.0 * clk_period);
+    wait_output(id, 3000);
     core_reset_assert();
     #(100.0 * clk_period);
     if (grid_done[id] || grids_lost != 1) fail("rst_n during IX: the grid's output did not stop");
@@ -1459,6 +1503,53 @@ module conv3d_tb;
 
   // TEST SELECTION
 
+  // Each test runs in a process of its own, which keeps the simulator's generated code in pieces of moderate size.
+  string test_names [7] = '{"workload", "random", "gaps", "framing", "reset", "apb", "edge"};
+  int    test_selected = 0;
+  bit    test_finished = 1'b0;
+
+  initial begin
+    wait (test_selected == 1);
+    test_workload();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_selected == 2);
+    test_random();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_selected == 3);
+    test_gaps();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_selected == 4);
+    test_framing();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_selected == 5);
+    test_reset();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_selected == 6);
+    test_apb();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_selected == 7);
+    test_edge();
+    test_finished = 1'b1;
+  end
+
   initial begin
     realtime limit;
     int      seed;
@@ -1478,16 +1569,14 @@ module conv3d_tb;
       end
     join_none
     note($sformatf("test %s, clk period %0.3f ns, seed %0d", test_name, clk_period, seed));
-    case (test_name)
-      "workload": test_workload();
-      "random":   test_random();
-      "gaps":     test_gaps();
-      "framing":  test_framing();
-      "reset":    test_reset();
-      "apb":      test_apb();
-      "edge":     test_edge();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (test_names[i] == test_name) test_selected = i + 1;
+    end
+    if (test_selected == 0) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      wait (test_finished);
+    end
     apb_idle(20);
     if (expected_grids.size() != 0) fail($sformatf("%0d expected grid(s) never came out", expected_grids.size()));
     if (error_count == 0) begin
