@@ -529,9 +529,9 @@ any other value.
 unit          function                                                     registers  cells
 ============  ===========================================================  =========  =====
 pass_ctrl     framing, counts, pass sequence, turnaround                   81         358
-addr_gen      read and write counters, bank and address of each access     200        681
+addr_gen      read and write counters, bank and address of each access     205        741
 xbar          bank-side access and read registers, hub registers           864        2,618
-exp_unit      tag queue and port, caches, shared exponent, alignment       821        4,459
+exp_unit      tag queue and port, caches, shared exponent, alignment       824        4,548
 in_packer     pair ring, slots and hold, lane input registers              2,464      8,673
 coef_port     coefficient macro port                                       93         246
 ============  ===========================================================  =========  =====
