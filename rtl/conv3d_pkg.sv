@@ -24,9 +24,6 @@ package conv3d_pkg;
   // output, bank read register, hub register. The hub register drives the lane.
   localparam int READ_STAGES = 5;
 
-  // Write: counter and lane output, address and hub registers, bank-side register.
-  localparam int WRITE_STAGES = 2;
-
   // READ-TO-WRITE DISTANCE
   // The four bank accesses of a cycle are distinct when (m + d) mod 4 is 1 or
   // 2 (m = D div 32, d = D mod 32), and at D = 32, 64 and 96.
