@@ -61,7 +61,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LIB_FILES='$(LIB_SS_ALL)' GDS_FILES='$(GDS_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE)'
 write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(call pnr_script,flow/write_def.tcl,$(2).log,$(THREADS))
 
-FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/write_def.tcl $(FUNC_SDC) tools/tools.mk build/lib/manifest.tsv Makefile
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE

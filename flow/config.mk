@@ -13,6 +13,7 @@ export CORE_AREA         = 2.16 2.16 353.16 236.25
 export FOOTPRINT_TCL     = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export TAPCELL_TCL       = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL           = $(PROJECT_DIR)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
