@@ -13,4 +13,6 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 1      placeholder, 65,723 cells           place       +24.7      0       -7.0      0          not run   58.8%        power_grid
 2      RTL, output stream placeholder      place       +67.0      0       -3.9      1          not run   52.0%        first_place
 3      RTL of the same day, same outline   place       +59.9      0       -3.8      2          not run   52.0%        first_place
+4      as 3, regions for bands, channels   place       -804.9     -18274  -7.7      762        not run   52.8%        regions
+5      as 3, regions for channels only     place       +29.7      0       +1.1      68         not run   52.0%        regions
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
