@@ -31,8 +31,10 @@ smoke:
 	  conv3d_smoke_tb.sv $(SOURCES)
 
 run: smoke
+	cd $(ROOT) && python3 tb/unit/core/bank_images.py tests/cases/$(CASE) $(BUILD)/banks_$(CASE)
 	cd $(ROOT) && $(BUILD)/smoke/Vconv3d_smoke_tb +case=tests/cases/$(CASE) +gaps=$(GAPS) \
-	  +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB) +verilator+rand+reset+2
+	  +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB) +banks=$(BUILD)/banks_$(CASE) \
+	  +verilator+rand+reset+2
 
 # The same bench in the four-state simulator.
 .PHONY: poppy

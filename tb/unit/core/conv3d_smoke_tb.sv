@@ -190,6 +190,59 @@ module conv3d_smoke_tb;
     end
   end
 
+  // BANK IMAGES
+  // With +banks=DIR (from bank_images.py), the banks are compared with the
+  // model's grid after each of FX to IY, which checks the bank map itself.
+  string       bank_dir;
+  logic [38:0] image [8 * 2048];
+  int          image_misses;
+
+  function automatic logic [38:0] bank_word(int b, int address);
+    case (b)
+      0: return u_dut.u_bank0.u_macro.memory[address];
+      1: return u_dut.u_bank1.u_macro.memory[address];
+      2: return u_dut.u_bank2.u_macro.memory[address];
+      3: return u_dut.u_bank3.u_macro.memory[address];
+      4: return u_dut.u_bank4.u_macro.memory[address];
+      5: return u_dut.u_bank5.u_macro.memory[address];
+      6: return u_dut.u_bank6.u_macro.memory[address];
+      default: return u_dut.u_bank7.u_macro.memory[address];
+    endcase
+  endfunction
+
+  task automatic check_banks(string name);
+    int misses;
+    $readmemh({bank_dir, "/", name, ".hex"}, image);
+    misses = 0;
+    for (int b = 0; b < 8; b++) begin
+      for (int address = 0; address < 2048; address++) begin
+        if (bank_word(b, address) !== image[2048 * b + address]) begin
+          misses++;
+          if (misses <= 4)
+            $display("MISMATCH after %s: bank %0d address %0d holds %010h, expected %010h", name, b, address,
+                     bank_word(b, address), image[2048 * b + address]);
+        end
+      end
+    end
+    $display("FIGURE banks after %s: %0d of 16384 words differ", name, misses);
+    image_misses += misses;
+  endtask
+
+  initial begin : bank_watch
+    static string names [7] = '{"", "", "FX", "FY", "FZ", "IZ", "IY"};
+    image_misses = 0;
+    if ($value$plusargs("banks=%s", bank_dir)) begin
+      forever begin
+        @(posedge clk);
+        if (u_dut.pass_start && u_dut.pass >= 3'd2) begin
+          automatic int pass_now = int'(u_dut.pass);
+          repeat (3) @(posedge clk);
+          check_banks(names[pass_now]);
+        end
+      end
+    end
+  end
+
   // WEST STREAM
   // Idle cycles may carry chg_first without chg_valid, which must be ignored.
   task automatic send_beats(int count, int with_first, int timed = 1);
@@ -344,10 +397,11 @@ module conv3d_smoke_tb;
       mismatches++;
       $display("MISMATCH ERRORS %08h, expected %08h", status, errors_expected);
     end
+    mismatches += image_misses;
     if (mismatches == 0)
       $display("PASS %s: %0d beats match", case_dir, received);
     else
-      $display("FAIL %s: %0d of %0d beats differ", case_dir, mismatches, received);
+      $display("FAIL %s: %0d mismatches (beats, bank words and counts) in %0d beats", case_dir, mismatches, received);
     $finish;
   end
 
