@@ -191,10 +191,12 @@ module conv3d_smoke_tb;
   end
 
   // BANK IMAGES
-  // With +banks=DIR (from bank_images.py), the banks are compared with the
-  // model's grid after each of FX to IY, which checks the bank map itself.
+  // With +banks=DIR (from bank_images.py), the banks and the tag macro are
+  // compared with the model's grid and tags after each of FX to IY, which
+  // checks the bank map and the tag layout themselves.
   string       bank_dir;
   logic [38:0] image [8 * 2048];
+  logic [31:0] tag_image [128];
   int          image_misses;
 
   function automatic logic [38:0] bank_word(int b, int address);
@@ -225,6 +227,21 @@ module conv3d_smoke_tb;
       end
     end
     $display("FIGURE banks after %s: %0d of 16384 words differ", name, misses);
+    image_misses += misses;
+
+    // FY and IZ write the upper half of u_tags, the other passes the lower one
+    $readmemh({bank_dir, "/", name, "_tags.hex"}, tag_image);
+    misses = 0;
+    for (int word = 0; word < 128; word++) begin
+      automatic int address = word + (((name == "FY") || (name == "IZ")) ? 128 : 0);
+      if (u_dut.u_tags.u_macro.memory[address] !== tag_image[word]) begin
+        misses++;
+        if (misses <= 4)
+          $display("MISMATCH after %s: tag word %0d holds %08h, expected %08h", name, address,
+                   u_dut.u_tags.u_macro.memory[address], tag_image[word]);
+      end
+    end
+    $display("FIGURE tags after %s: %0d of 128 words differ", name, misses);
     image_misses += misses;
   endtask
 
