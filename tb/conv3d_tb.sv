@@ -133,6 +133,11 @@ module conv3d_tb;
     end
   endfunction
 
+  function automatic string choose(input bit condition, input string when_true, input string when_false);
+    if (condition) return when_true;
+    return when_false;
+  endfunction
+
   function automatic void note(input string message);
     $display("[%0.3f ns] %s", $realtime, message);
   endfunction
@@ -200,6 +205,10 @@ module conv3d_tb;
 
   // GRID RECORDS
 
+  logic [37:0] table_word [WORDS];   // what the core's table holds, as far as the bench knows
+  bit          table_known [WORDS];
+  logic [10:0] index_model = '0;
+
   int     grid_count = 0;
   int     grid_slot [GRIDS];
   bit     grid_gap_free [GRIDS];
@@ -228,7 +237,15 @@ module conv3d_tb;
     return id;
   endfunction
 
+  // The expected output holds only for the case's own table, so the bench's record of the table must match it.
   function automatic void expect_grid(input int id);
+    int differ;
+    differ = 0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (!table_known[w] || table_word[w] !== coefficient[grid_slot[id]][w]) differ++;
+    end
+    if (differ != 0) fail($sformatf("bench: grid %0d expected with %0d table words not those of %s", id, differ,
+                                    case_names[grid_slot[id]]));
     expected_grids.push_back(id);
   endfunction
 
@@ -413,8 +430,6 @@ module conv3d_tb;
         fail($sformatf("grid %0d (%s) beat %0d (pencil y %0d z %0d, x %0d..%0d): expected exp %h data %h, got exp %h data %h",
                        id, case_names[slot], b, (b / 8) % 32, b / 256, 4 * (b % 8), 4 * (b % 8) + 3,
                        exponent[slot][b], potential[slot][b], pot_exp, pot_data));
-      end else begin
-        error_count++;
       end
     end
     output_beat++;
@@ -428,13 +443,15 @@ module conv3d_tb;
   function automatic void finish_grid(input int id);
     longint tail;
     longint whole;
+    string  kind;
     grid_last_out[id] = cycle;
     grid_done[id] = 1'b1;
     tail = cycle - grid_last_in[id];
     whole = cycle - grid_first_in[id];
-    note($sformatf("grid %0d (%s%s) out: %0d mismatching beats, first in to last out %0d cycles, last in to last out %0d",
-                   id, case_names[grid_slot[id]], grid_gap_free[id] ? ", gap-free" : ", with gaps", grid_mismatches[id],
-                   whole, tail));
+    kind = choose(grid_gap_free[id], "gap-free", "with gaps");
+    note($sformatf("grid %0d (%s, %s) out: %0d mismatching beats, first in to last out %0d cycles, last in to last out %0d",
+                   id, case_names[grid_slot[id]], kind, grid_mismatches[id], whole, tail));
+    if (grid_mismatches[id] > 10) fail($sformatf("grid %0d: %0d mismatching beats in all", id, grid_mismatches[id]));
     if (grid_last_in[id] < 0 || grid_first_in[id] < 0) fail($sformatf("grid %0d finished before all its beats went in", id));
     if (last_to_last < 0) begin
       last_to_last = tail;
@@ -494,7 +511,7 @@ module conv3d_tb;
         if (apb_pready === 1'b1) break;
         cycles++;
         if (cycles > 4000) begin
-          fail($sformatf("APB %s at %h: no apb_pready after 4000 cycles", request_write ? "write" : "read",
+          fail($sformatf("APB %s at %h: no apb_pready after 4000 cycles", choose(request_write, "write", "read"),
                          request_address));
           apb_aborted = 1'b1;
           break;
@@ -554,8 +571,8 @@ module conv3d_tb;
     bit          error;
     apb_access(write, address, data, rdata, error);
     if (error !== error_expected) begin
-      fail($sformatf("%s: %s at %h ended %s, expected %s", what, write ? "write" : "read", address,
-                     error ? "with PSLVERR" : "without PSLVERR", error_expected ? "PSLVERR" : "no error"));
+      fail($sformatf("%s: %s at %h ended %s, expected %s", what, choose(write, "write", "read"), address,
+                     choose(error, "with PSLVERR", "without PSLVERR"), choose(error_expected, "PSLVERR", "no error")));
     end
     if (at_once && apb_last_cycles != 3) fail($sformatf("%s: took %0d cycles, expected 3", what, apb_last_cycles));
   endtask
@@ -670,9 +687,6 @@ module conv3d_tb;
 
   // COEFFICIENT TABLE
 
-  logic [37:0] table_word [WORDS];   // what the core's table holds, as far as the bench knows
-  bit          table_known [WORDS];
-  logic [10:0] index_model = '0;
 
   task automatic write_word(input int index, input logic [37:0] word);
     if (index_model != 11'(index)) apb_write(INDEX_ADDRESS, 32'(index));
@@ -971,8 +985,12 @@ module conv3d_tb;
     string       what;
     index = 700 + 3 * kind + edge_number;
     word = {19'($urandom), 19'($urandom)};
-    what = $sformatf("%s on pclk edge %0d after rst_n rises", kind == 0 ? "ERRORS write" : kind == 1 ? "COEF_HI write" :
-                     "COEF_LO read", edge_number);
+    case (kind)
+      0: what = "ERRORS write";
+      1: what = "COEF_HI write";
+      default: what = "COEF_LO read";
+    endcase
+    what = $sformatf("%s on pclk edge %0d after rst_n rises", what, edge_number);
     apb_write(INDEX_ADDRESS, 32'(index));
     apb_write(COEF_LO_ADDRESS, {13'h0, word[18:0]});
     core_reset_assert();
@@ -1063,7 +1081,7 @@ module conv3d_tb;
 
     // rst_n alone while the east stream runs
     for (int i = 0; i < 3; i++) push_beat(1'b1, 1'b0, junk());
-    check_errors(0, 0, 3, 0, "three stray beats");
+    check_errors(0, 0, 0, 3, "three beats after the grid's beat 8192");
     id = new_grid(slot, 1'b1);
     expect_grid(id);
     push_grid(slot, id, GAP_NONE);
@@ -1084,7 +1102,7 @@ module conv3d_tb;
 
     // a rst_n pulse shorter than a clk period
     for (int i = 0; i < 4; i++) push_beat(1'b1, 1'b0, junk());
-    check_errors(0, 0, 4, 0, "four stray beats");
+    check_errors(0, 0, 4, 0, "four stray beats after rst_n");
     @(posedge clk);
     #0.15;
     rst_n_direct = 1'b0;
@@ -1092,10 +1110,13 @@ module conv3d_tb;
     rst_n_direct = 1'b1;
     check_errors(0, 0, 0, 0, "after a 0.3 ns rst_n pulse");
 
-    // accesses that need the core, on pclk edges 4 and 5 after rst_n rises
+    // accesses that need the core, on pclk edges 4 and 5 after rst_n rises, with the engine disabled
+    apb_write(CTRL_ADDRESS, 32'h0);
     for (int edge_number = 4; edge_number <= 5; edge_number++) begin
       for (int kind = 0; kind < 3; kind++) access_after_core_reset(edge_number, kind);
     end
+    program_table(slot);
+    apb_write(CTRL_ADDRESS, 32'h1);
 
     // presetn alone during a grid
     clear_errors();
@@ -1103,7 +1124,7 @@ module conv3d_tb;
     id = new_grid(slot, 1'b1);
     expect_grid(id);
     push_grid(slot, id, GAP_NONE);
-    last_pass = 1;
+    last_pass = 0;
     wait_pass(2, 20000);
     @(negedge pclk);
     apb_psel = 1'b1;
@@ -1190,7 +1211,7 @@ module conv3d_tb;
       fail($sformatf("word in flight at presetn reads %h %h, neither the old %h nor the new %h", high[18:0], low[18:0],
                      saved, word));
     end
-    note($sformatf("word in flight at presetn was %s", {high[18:0], low[18:0]} === word ? "written" : "not written"));
+    note($sformatf("word in flight at presetn was %s", choose({high[18:0], low[18:0]} === word, "written", "not written")));
     table_word[index] = {high[18:0], low[18:0]};
     check_word(0, table_word[0], "word 0 after presetn");
     check_word(index + 1, table_word[index + 1], "the word after the one in flight at presetn");
@@ -1215,7 +1236,7 @@ module conv3d_tb;
       fail($sformatf("word in flight at rst_n reads %h %h, neither the old %h nor the new %h", high[18:0], low[18:0],
                      saved, word));
     end
-    note($sformatf("word in flight at rst_n was %s", {high[18:0], low[18:0]} === word ? "written" : "not written"));
+    note($sformatf("word in flight at rst_n was %s", choose({high[18:0], low[18:0]} === word, "written", "not written")));
     table_word[index] = {high[18:0], low[18:0]};
     check_word(0, table_word[0], "word 0 after rst_n");
     check_word(index + 1, table_word[index + 1], "the word after the one in flight at rst_n");
@@ -1362,6 +1383,7 @@ module conv3d_tb;
     table_word[101] = word;
     check_word(100, coefficient[slot][100], "first of two COEF_HI writes");
     check_word(101, word, "second of two COEF_HI writes");
+    write_word(101, coefficient[slot][101]);
     check_status_flags(7'b0000000, "after the table load");
 
     // coefficient and scale accesses while enabled and idle
