@@ -27,3 +27,21 @@ apb_regs:
 	verilator $(VERILATOR_FLAGS) --top-module apb_regs_tb --Mdir $(BUILD)/apb_regs \
 	  apb_regs_tb.sv $(APB_REGS)
 	$(BUILD)/apb_regs/Vapb_regs_tb +verilator+rand+reset+2
+
+OUT_STREAM := $(ROOT)/rtl/out_stream.sv $(ROOT)/rtl/out_lane.sv $(ROOT)/rtl/out_exponent.sv \
+              $(ROOT)/rtl/out_normalise.sv
+
+all: out_stream
+
+.PHONY: out_stream
+out_stream:
+	python3 out_stream_cases.py --out $(BUILD)/out_stream_cases --seed 1
+	verilator $(VERILATOR_FLAGS) --assert --top-module out_stream_tb --Mdir $(BUILD)/out_stream \
+	  out_stream_tb.sv $(OUT_STREAM)
+	$(BUILD)/out_stream/Vout_stream_tb +verilator+rand+reset+2 +cases=$(BUILD)/out_stream_cases
+
+all: slot_map
+
+.PHONY: slot_map
+slot_map:
+	python3 slot_map.py $(ROOT)/rtl/out_stream.sv

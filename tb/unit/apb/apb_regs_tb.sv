@@ -806,7 +806,7 @@ module apb_regs_tb;
     if (failures == 0) begin
       $display("PASS apb_regs_tb");
     end else begin
-      $display("FAIL apb_regs_tb: %0d misses", failures);
+      $fatal(1, "FAIL apb_regs_tb: %0d misses", failures);
     end
     $finish;
   end

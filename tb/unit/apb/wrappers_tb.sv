@@ -67,7 +67,7 @@ module wrappers_tb;
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       errors++;
-      $error("%s", what);
+      $display("MISS %0t: %s", $time, what);
     end
   endtask
 
@@ -189,7 +189,7 @@ module wrappers_tb;
     if (errors == 0) begin
       $display("PASS wrappers_tb");
     end else begin
-      $display("FAIL wrappers_tb: %0d errors", errors);
+      $fatal(1, "FAIL wrappers_tb: %0d errors", errors);
     end
     $finish;
   end
