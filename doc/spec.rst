@@ -257,6 +257,20 @@ is therefore fixed by the 16-bit input scale and the influence scale; pot_exp
 codes 1 and 31 are clamps, and only the mantissas show where a clamp cut
 precision or saturated.
 
+The east stream sends a pair's real pencil before its imaginary one, while
+both lanes give one point of both pencils a cycle, lane 1 sixteen cycles
+behind lane 0. The last real beat of a pair is complete only with point 31,
+so each pair's 16 beats leave one a cycle from 25 cycles after its first
+normalised mantissa, and the stream runs without gaps. The buffer then holds
+64 mantissas in steady state, one pair's worth. We keep them as whole beats.
+Each lane gathers three mantissas of each pencil in a 48-bit register, and a
+beat is written with its fourth mantissa into one of 19 slots of 64 bits. At
+most 17 beats wait at once, but each beat has a fixed slot that repeats every
+32 cycles, and 19 beats of one period overlap pairwise, so 19 slots is the
+least for a fixed map. The buffer is 1,408 bits (19 x 64 + 4 x 48), and a
+pair's first beat reaches the east port register 29 cycles after the lane's
+first point.
+
 Memories and bank map
 ---------------------
 
