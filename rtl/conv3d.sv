@@ -320,6 +320,8 @@ module conv3d
   logic               tag_take       [2];
   logic [4:0]         align_shift    [2];
   logic               align_zero     [2];
+  logic [4:0]         lane_shift     [2];
+  logic               lane_zero      [2];
   logic signed [7:0]  shared_exp;
   logic               tag_ce;
   logic               tag_we;
@@ -348,6 +350,8 @@ module conv3d
     .tag_info       (lane_tag_info),
     .shift          (align_shift),
     .zero           (align_zero),
+    .lane_shift     (lane_shift),
+    .lane_zero      (lane_zero),
     .shared_exp     (shared_exp),
     .tag_ce         (tag_ce),
     .tag_we         (tag_we),
@@ -432,8 +436,6 @@ module conv3d
     logic               in_first;
     logic signed [17:0] in_re;
     logic signed [17:0] in_im;
-    logic [4:0]         in_shift;
-    logic               in_zero;
     logic [15:0]        in_info;
     logic               z_valid;
     logic               z_first;
@@ -446,8 +448,6 @@ module conv3d
 
     // lane input: packer in FX, scramble in IX, crossbar otherwise
     always_comb begin
-      in_shift = 5'd0;
-      in_zero = 1'b0;
       if (mode_fx) begin
         in_valid = fx_valid[lane];
         in_first = fx_first[lane];
@@ -466,8 +466,6 @@ module conv3d
         in_re = lane_read[lane][17:0];
         in_im = lane_read[lane][35:18];
         in_info = side_info[lane];
-        in_shift = align_shift[lane];
-        in_zero = align_zero[lane];
       end
     end
 
@@ -503,8 +501,8 @@ module conv3d
       .in_first    (in_first),
       .in_re       (in_re),
       .in_im       (in_im),
-      .in_shift    (in_shift),
-      .in_zero     (in_zero),
+      .in_shift    (lane_shift[lane]),
+      .in_zero     (lane_zero[lane]),
       .in_info     (in_info),
       .core_valid  (core_valid[lane]),
       .core_first  (core_first[lane]),

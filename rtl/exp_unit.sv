@@ -17,9 +17,11 @@ module exp_unit
   input  logic               tag_valid      [2],
   input  logic signed [7:0]  tag            [2],
   input  logic [15:0]        tag_info       [2],
-  // alignment at the lane input
+  // alignment at the lane input (lane_ outputs are 0 outside FY to IY)
   output logic [4:0]         shift          [2],
   output logic               zero           [2],
+  output logic [4:0]         lane_shift     [2],
+  output logic               lane_zero      [2],
   output logic signed [7:0]  shared_exp,       // S of the previous pass
   // tag macro
   output logic               tag_ce,
@@ -477,7 +479,11 @@ module exp_unit
   // ALIGNMENT
   localparam int DELAY_STAGES = READ_DELAY - 2;
 
+  logic              middle;
   logic signed [7:0] source_tag  [2];
+
+  assign middle = (mode == PASS_FY) || (mode == PASS_FZ) || (mode == PASS_IZ) || (mode == PASS_IY);
+
   logic [4:0]        align_shift [2][DELAY_STAGES + 1];
   logic              align_zero  [2][DELAY_STAGES + 1];
 
@@ -501,6 +507,13 @@ module exp_unit
 
     assign shift[lane] = align_shift[lane][DELAY_STAGES];
     assign zero[lane] = align_zero[lane][DELAY_STAGES];
+
+    // A copy for the lane's own shifter, which starts at its input pins, so
+    // the pass select sits before this register and not after it.
+    always_ff @(posedge clk) begin
+      lane_shift[lane] <= middle ? align_shift[lane][DELAY_STAGES - 1] : 5'd0;
+      lane_zero[lane] <= middle && align_zero[lane][DELAY_STAGES - 1];
+    end
   end
 
 endmodule
