@@ -159,6 +159,7 @@ COEF_HI write, COEF_LO read, ERRORS write while STATUS.core_reset  PSLVERR at on
 = 1
 coefficient word that reaches the core while it is busy (the       word discarded, STATUS.coef_lost set
 grid started before the enable was seen cleared)
+COEF_LO fetch that reaches the core while it is busy               PSLVERR, STATUS.coef_lost set, COEF_INDEX unchanged
 COEF_LO write, COEF_INDEX write at any time                        taken (pclk only)
 CTRL write during a grid                                           taken; the running grid goes on, the next chg_first sees it
 register reads at any time                                         taken, no wait, no error (COEF_LO aside)
@@ -183,12 +184,16 @@ rst_n alone            the core stops at once and goes idle; a grid in flight is
                        a coefficient word in flight is lost; the memories keep their contents, so the coefficient
                        table survives; CTRL, INFL_SCALE and COEF_INDEX keep their values
 presetn alone          CTRL, INFL_SCALE, COEF_INDEX and the staged coefficients are cleared; apb_pready is 0
-                       while presetn is low; a coefficient word in flight is lost; a running grid goes on and
-                       completes, and the next chg_first is dropped unless CTRL.enable is set again
+                       while presetn is low, except that an access may still end on one of the first two
+                       rising pclk edges after presetn falls; a coefficient word or an ERRORS clear in flight is
+                       lost; a running grid goes on and completes, and the next chg_first is dropped unless
+                       CTRL.enable is set again; ERRORS and STATUS.coef_lost keep their values
 =====================  ============================================================================================
 
 A coefficient word in flight when a reset asserts is either written whole or
-not at all.
+not at all. Because assertion also passes through the synchroniser, logic
+enters reset on the second rising edge of its clock after the reset pin falls,
+and a transfer that ends before then is taken normally.
 
 First transfer after a reset
 ----------------------------
