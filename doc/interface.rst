@@ -191,9 +191,9 @@ presetn alone          CTRL, INFL_SCALE, COEF_INDEX and the staged coefficients 
 =====================  ============================================================================================
 
 A coefficient word in flight when a reset asserts is either written whole or
-not at all. Because assertion also passes through the synchroniser, logic
-enters reset on the second rising edge of its clock after the reset pin falls,
-and a transfer that ends before then is taken normally.
+not at all. Because assertion also passes through the synchroniser, the
+reset reaches the logic two rising edges of its clock after the pin falls, and
+a transfer that ends on either of those two edges is taken normally.
 
 First transfer after a reset
 ----------------------------
