@@ -479,9 +479,11 @@ The time from the first word in to the last word out of a gap-free grid is a
 constant, and for any grid the time from the last word in to the last word
 out is a constant. The target for the first is at most 50,000 cycles at L = 2.
 
-The core's share, measured in simulation, is below. The output stream adds
-its own latency after the last lane output, and the README gives the measured
-total.
+The figures below were measured in simulation of the whole design, from the
+cycle in which the first beat is at the chg_* pins to the cycle in which the
+last beat is at the pot_* pins, both included. Counted between the clock
+edges that sample the two beats, as the README gives it, the same grid takes
+49,780 cycles.
 
 ==========================================================  ===========
 item                                                        cycles
@@ -491,12 +493,13 @@ FX: port register, first pair, lane input, lane 1, lane     120
 FY, FZ, IZ and IY: D = 91 each                              364
 5 turnarounds of 2 cycles (one idle cycle each)             5
 IX: lane 1, read path, rfft_pack, lane                      127
-total to the last lane output, gap-free                     49,768
+output stream and east port register                        14
+total, gap-free                                             49,782
 ==========================================================  ===========
 
-Both figures count the first and the last cycle. The time from the last word
-in to the last word out is the total less 8,192 cycles, for any grid, because
-gaps only hold FX and its work after the last pair is fixed.
+The time from the last word in to the last word out is the total less 8,192
+cycles (41,590 counted the same way), for any grid, because gaps only hold FX
+and its work after the last pair is fixed.
 
 Grid control
 ------------

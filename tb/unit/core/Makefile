@@ -18,7 +18,7 @@ LANE := $(ROOT)/rtl/fft_lane.sv $(ROOT)/rtl/align_shift.sv $(ROOT)/rtl/fft_sdf_c
         $(ROOT)/rtl/fft_reorder.sv $(ROOT)/rtl/fft_normalise.sv $(ROOT)/rtl/infl_mul.sv $(ROOT)/rtl/rfft_pack.sv
 APB := $(ROOT)/rtl/apb_regs.sv $(ROOT)/rtl/coef_crossing.sv $(ROOT)/rtl/pulse_crossing.sv \
        $(ROOT)/rtl/status_crossing.sv
-OUT := $(ROOT)/rtl/out_stream.sv
+OUT := $(ROOT)/rtl/out_stream.sv $(ROOT)/rtl/out_lane.sv $(ROOT)/rtl/out_normalise.sv $(ROOT)/rtl/out_exponent.sv
 WRAPPERS := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/clock_gate.sv \
             $(ROOT)/rtl/sram_2048x39.sv $(ROOT)/rtl/sram_256x32.sv \
             $(ROOT)/tb/models/fakeram7_2048x39.sv $(ROOT)/tb/models/fakeram7_256x32.sv $(KIT_CELLS)

@@ -399,7 +399,7 @@ module conv3d_smoke_tb;
         send_beats(20, 0, 0);
         repeat (12000) @(negedge clk);
         send_beats(30, 1, 0);
-        errors_expected = 32'h141d_0001;
+        errors_expected = {8'(20 * (grid + 1)), 8'(29 * (grid + 1)), 8'd0, 8'(grid + 1)};
       end
       wait_grid(grid);
     end
