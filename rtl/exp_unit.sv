@@ -111,22 +111,33 @@ module exp_unit
     return pass_code + 3'd1;
   endfunction
 
+  // TAG INPUT
+  // The lanes' tags are registered first, with their place in u_tags.
+  logic              take       [2];
+  logic signed [7:0] take_tag   [2];
+  logic [8:0]        take_dest  [2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst || clear)
+        take[lane] <= 1'b0;
+      else
+        take[lane] <= tag_valid[lane] && (mode != PASS_IX) && (mode != PASS_IDLE);
+      take_tag[lane] <= tag[lane];
+      take_dest[lane] <= destination(mode, tag_info[lane]);
+    end
+  end
+
   // SHARED EXPONENT
   logic signed [7:0] shared_running;
   logic signed [7:0] shared_prev;
   logic signed [7:0] shared_next;
-  logic              take       [2];
-  logic [8:0]        take_dest  [2];
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      take[lane] = tag_valid[lane] && (mode != PASS_IX) && (mode != PASS_IDLE);
-      take_dest[lane] = destination(mode, tag_info[lane]);
-    end
     shared_next = shared_running;
     for (int lane = 0; lane < 2; lane++) begin
-      if (take[lane] && (tag[lane] != ZERO_TAG) && (tag[lane] > shared_next))
-        shared_next = tag[lane];
+      if (take[lane] && (take_tag[lane] != ZERO_TAG) && (take_tag[lane] > shared_next))
+        shared_next = take_tag[lane];
     end
   end
 
@@ -157,7 +168,7 @@ module exp_unit
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++)
-      queue_entry[lane] = {write_region(mode), take_dest[lane], tag[lane]};
+      queue_entry[lane] = {write_region(mode), take_dest[lane], take_tag[lane]};
   end
 
   always_ff @(posedge clk) begin
@@ -448,7 +459,7 @@ module exp_unit
       end
       for (int source = 0; source < 2; source++)
         if (hit[source])
-          cache[lane][entry[source]] <= tag[source];
+          cache[lane][entry[source]] <= take_tag[source];
     end
   end
 
