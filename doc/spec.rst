@@ -548,7 +548,7 @@ unit          function                                                     regis
 pass_ctrl     framing, counts, pass sequence, turnaround                   81         358
 addr_gen      read and write counters, bank and address of each access     205        741
 xbar          bank-side access and read registers, hub registers           864        2,618
-exp_unit      tag queue and port, caches, shared exponent, alignment       824        4,548
+exp_unit      tag queue and port, caches, shared exponent, alignment       872        4,199
 in_packer     pair ring, slots and hold, lane input registers              2,464      8,673
 coef_port     coefficient macro port                                       93         246
 ============  ===========================================================  =========  =====
