@@ -142,7 +142,9 @@ access, a full table takes at least 12,288 pclk cycles.
 To read back, software writes COEF_INDEX, then for each word reads COEF_LO,
 which fetches the word from the macro (with wait states) and returns
 G(kx), and then reads COEF_HI, which returns G(kx + 4) from that fetch and
-increments COEF_INDEX.
+increments COEF_INDEX. A COEF_HI read never waits or fails. It increments
+COEF_INDEX even when the last fetch was refused, and then returns what the
+last successful fetch held.
 
 INFL_SCALE must hold the largest exponent of the loaded table. The core takes
 its value at each grid start.
