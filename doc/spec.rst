@@ -770,7 +770,7 @@ change in a scratch copy                              RMS error   worst error
 sign of Im Y2[k] flipped in the separation            0.520       0.608
 the reference's form of Re Y[k] (Zr[k] + Zi[k'])      0.302       0.383
 Z[0] = Xr[0] - j Yr[0] in the scramble                1.006       1.320
-P = S + maxexp - b (the earlier draft's exponent)    0.666       0.908
+P = S + maxexp - b (an earlier draft's exponent)      0.666       0.908
 ====================================================  ==========  ===========
 
 Each of these printed FAIL for the workload and exited with status 1. A case
