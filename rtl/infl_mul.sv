@@ -121,36 +121,37 @@ module infl_mul (
     end
   end
 
-  logic [37:0] coefficients;
-  logic        nyquist;
+  // FACTOR DECODE
+  // The factor, shift and zero flag are decoded from the macro's read data and registered, so the
+  // multipliers and the rounding shifter start from registers. Without multiply the factor is 2^14 and the
+  // shift 14, which gives the value back unchanged.
+  logic [18:0]        coefficient [2];
+  logic [5:0]         excess [2];
+  logic [14:0]        factor [2];
+  logic [4:0]         extra_shift [2];
+  logic               factor_zero [2];
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      coefficients <= coef_data[37:0];
-      nyquist <= nyquist_pipe[1];
+      for (int lane = 0; lane < 2; lane++) begin
+        factor[lane] <= multiply ? {1'b1, coefficient[lane][13:0]} : 15'h4000;
+        extra_shift[lane] <= (!multiply || excess[lane][5]) ? 5'd0 : excess[lane][4:0];
+        factor_zero[lane] <= multiply && (coefficient[lane][18:14] == 5'd0 || nyquist_pipe[1]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      coefficient[lane] = coef_data[19*lane +: 19];
+      excess[lane] = {1'b0, maxexp} - {1'b0, coefficient[lane][18:14]};
     end
   end
 
   // PRODUCTS
-  // Without multiply the factor is 2^14 and the shift 14, which gives the value back unchanged
-  logic [18:0]        coefficient [2];
-  logic [14:0]        factor [2];
-  logic [5:0]         excess [2];
-  logic [4:0]         extra_shift [2];
-  logic               product_zero [2];
   logic signed [38:0] product [2][2];
   logic [4:0]         product_shift [2];
   logic               product_clear [2];
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      coefficient[lane] = coefficients[19*lane +: 19];
-      factor[lane] = multiply ? {1'b1, coefficient[lane][13:0]} : 15'h4000;
-      excess[lane] = {1'b0, maxexp} - {1'b0, coefficient[lane][18:14]};
-      extra_shift[lane] = (!multiply || excess[lane][5]) ? 5'd0 : excess[lane][4:0];
-      product_zero[lane] = multiply && (coefficient[lane][18:14] == 5'd0 || nyquist);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -159,7 +160,7 @@ module infl_mul (
           product[lane][part] <= value_pipe[lane][part][2] * signed'({1'b0, factor[lane]});
         end
         product_shift[lane] <= extra_shift[lane];
-        product_clear[lane] <= product_zero[lane];
+        product_clear[lane] <= factor_zero[lane];
       end
     end
   end
