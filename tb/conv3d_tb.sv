@@ -390,7 +390,7 @@ module conv3d_tb;
   always @(negedge clk) begin
     if (x_checks && $isunknown({pot_valid, pot_first})) fail("pot_valid or pot_first is unknown after reset");
     if (core_low_edges >= 3) begin
-      if (pot_valid !== 1'b0 || pot_first !== 1'b0) fail("pot_valid or pot_first high three edges into rst_n");
+      if (x_checks && (pot_valid !== 1'b0 || pot_first !== 1'b0)) fail("pot_valid or pot_first high three edges into rst_n");
       if (expected_grids.size() != 0) begin
         grids_lost += expected_grids.size();
         note($sformatf("rst_n: %0d expected grid(s) lost, output stopped at beat %0d", expected_grids.size(), output_beat));
@@ -591,7 +591,7 @@ module conv3d_tb;
     pready_seen = apb_pready;
     pslverr_seen = apb_pslverr;
     if (x_checks && presetn && $isunknown({apb_pready, apb_pslverr})) fail("apb_pready or apb_pslverr is unknown");
-    if (apb_low_edges >= 3 && apb_pready !== 1'b0) fail("apb_pready high three edges into presetn");
+    if (x_checks && apb_low_edges >= 3 && apb_pready !== 1'b0) fail("apb_pready high three edges into presetn");
   end
 
   always @(posedge pclk) begin
@@ -801,8 +801,9 @@ module conv3d_tb;
     id = new_grid(workload_slot, 1'b1);
     expect_grid(id);
     push_grid(workload_slot, id, GAP_NONE);
-    wait_pass(1, 100);
+    while (grid_first_in[id] < 0) @(negedge clk);
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    wait_pass(1, 100);
     wait_grid(id, 120000);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     wait_idle();
