@@ -553,15 +553,15 @@ module conv3d_tb;
     bit error;
     apb_access(1'b0, address, 32'h0, data, error);
     if (error) fail($sformatf("APB read at %h ended with PSLVERR", address));
+    if (apb_last_cycles != 3 && address[11:2] != COEF_LO_ADDRESS[11:2]) begin
+      fail($sformatf("APB read at %h took %0d cycles, expected 3", address, apb_last_cycles));
+    end
   endtask
 
   task automatic apb_check(input logic [11:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     apb_read(address, data);
     if (data !== expected) fail($sformatf("%s: read %h at %h, expected %h", what, data, address, expected));
-    if (apb_last_cycles != 3 && address != COEF_LO_ADDRESS) begin
-      fail($sformatf("%s: read at %h took %0d cycles, expected 3", what, address, apb_last_cycles));
-    end
   endtask
 
   // An access that must end with PSLVERR (or must not), and at once where the interface says so.
@@ -910,7 +910,7 @@ module conv3d_tb;
     push_grid(slot, -1, GAP_NONE, 5000);
     push_grid(slot, -1, GAP_NONE, 8191);
     push_grid(slot, id, GAP_NONE);
-    for (int i = 0; i < 20; i++) push_beat(1'b1, 1'b0, junk());
+    for (int i = 0; i < 300; i++) push_beat(1'b1, 1'b0, junk());
     push_beat(1'b1, 1'b1, junk());
     last_pass = 1;
     stream_drain();
@@ -918,7 +918,7 @@ module conv3d_tb;
       wait_pass(pass, 20000);
       push_beat(1'b1, 1'b1, junk());
     end
-    check_errors(2 + 6, 1 + 2, 5, 20, "aborts at beat 5000 and 8192, 20 beats past 8192, chg_first in each pass");
+    check_errors(2 + 6, 1 + 2, 5, 255, "aborts at beat 5000 and 8192, 300 beats past 8192, chg_first in each pass");
 
     // chg_first in every cycle around the end of the grid: dropped while busy, then a start and aborts
     wait_output(id, BEATS - 100);
@@ -933,7 +933,7 @@ module conv3d_tb;
     read_status(status);
     note($sformatf("burst of %0d chg_first beats over the end of the grid: %0d dropped, %0d aborted, STATUS %h", burst,
                    dropped, aborted, status));
-    if (data[31:16] != {8'd20, 8'd5}) fail($sformatf("framing burst: ERRORS %h, stray and past counts changed", data));
+    if (data[31:16] != {8'd255, 8'd5}) fail($sformatf("framing burst: ERRORS %h, stray and past counts changed", data));
     if (status[0]) begin
       if (dropped + aborted != burst - 1 || dropped < 1) begin
         fail($sformatf("framing burst: %0d dropped and %0d aborted, expected %0d together", dropped, aborted, burst - 1));
@@ -953,10 +953,14 @@ module conv3d_tb;
     push_beat(1'b1, 1'b1, junk());
     wait_grid(id, 120000);
     wait_idle();
-    check_errors(8 + dropped + 1, 3 + aborted + (status[0] ? 1 : 0), 5, 20, "grid with chg_first during gaps");
+    check_errors(8 + dropped + 1, 3 + aborted + (status[0] ? 1 : 0), 5, 255, "grid with chg_first during gaps");
     check_turnaround("grid after the burst", turnaround);
 
     // saturation
+    clear_errors();
+    for (int i = 0; i < 300; i++) push_beat(1'b1, 1'b1, junk());
+    stream_drain();
+    check_errors(0, 255, 0, 0, "aborted count saturates");
     apb_write(CTRL_ADDRESS, 32'h0);
     clear_errors();
     for (int i = 0; i < 300; i++) begin
@@ -964,7 +968,7 @@ module conv3d_tb;
       push_beat(1'b1, 1'b0, junk());
     end
     stream_drain();
-    check_errors(255, 0, 255, 0, "counts saturate");
+    check_errors(255, 1, 255, 0, "dropped and stray counts saturate");
     apb_write(ERRORS_ADDRESS, 32'hFFFFFFFF);
     check_errors(0, 0, 0, 0, "ERRORS after a clear");
   endtask
