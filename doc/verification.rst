@@ -96,10 +96,10 @@ cycles (default 1).
      - chg_first while disabled, stray beats, a short grid waiting in FX,
        an abort while disabled (aborted and dropped), a grid aborted in
        mid-grid and one aborted by a chg_first in place of its beat 8,192,
-       20 beats past 8,192, a chg_first after the last beat and in each of FY
-       to IX, a chg_first in every cycle across the end of a grid, a grid with
+       300 beats past 8,192, a chg_first after them and in each of FY to IX,
+       a chg_first in every cycle across the end of a grid, a grid with
        chg_first high in its gaps, a chg_first in the cycle after beat 8,192,
-       and saturation of the counts at 255. ERRORS is checked after each
+       and saturation of all four counts at 255. ERRORS is checked after each
        step, and both complete grids are checked bit for bit.
      - R7, R27
    * - reset
@@ -127,3 +127,133 @@ cycles (default 1).
      - zero, fullscale, negfull, nyquist, single and sparse_table, each with
        its own table where it has one.
      - R2, R4, R13, R14
+
+Readings of the interface notes
+-------------------------------
+
+Where the interface notes leave room, the bench takes these readings:
+
+- A valid beat without chg_first after a grid's beat 8,192 counts as past
+  8,192 until the next chg_first, even when the engine has gone idle. Beats
+  after a reset, or after a chg_first that was dropped, count as stray.
+- Beats that follow a chg_first dropped during FY to IX are not sent, because
+  the outcome table could be read either way for them.
+- "pot_valid and pot_first are 0" under rst_n, and "apb_pready is 0 while
+  presetn is low", are taken from the third rising edge after the reset falls,
+  as explained above.
+- A COEF_HI write that meets a grid start may be refused (PSLVERR), or taken
+  and then discarded with STATUS.coef_lost set, or written if the word reached
+  the core before the grid started. The apb run accepts each of these, checks
+  the table word and coef_lost for the one that happened, and prints how often
+  each occurred.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - finding
+     - coverage at the top level
+   * - R1
+     - Every run. A bank collision would corrupt the output, which is
+       compared bit for bit.
+   * - R2
+     - Every run compares with the reference model, which uses the corrected
+       equations; single (an impulse) and nyquist exercise them most.
+       Accuracy against the double-precision convolution is the model's own
+       check.
+   * - R3
+     - workload, random and sparse_table.
+   * - R4
+     - fullscale and negfull.
+   * - R5
+     - reset (outputs low from the third edge of rst_n, no beat without an
+       expected grid) and the four-state run in the simulator (pot_valid and
+       pot_first never unknown after reset).
+   * - R6
+     - Every run (bit-exact output) and TURNAROUND at most 8 after every
+       complete grid.
+   * - R7
+     - framing.
+   * - R8
+     - reset and apb (accesses while the core alone is in reset).
+   * - R9
+     - apb (refused accesses in FY and FZ, the sweep against a grid start,
+       and the next convolution) and random (reload between grids).
+   * - R10
+     - reset (words in flight at either reset, word 0 and the next word
+       unchanged, and a final grid).
+   * - R11
+     - reset.
+   * - R12
+     - gaps.
+   * - R13
+     - fullscale and negfull.
+   * - R14
+     - zero, single and sparse_table.
+   * - R17
+     - apb prints the load time of a full table (12,291 pclk cycles with the
+       COEF_INDEX write).
+   * - R20
+     - Every run (order of the east stream).
+   * - R21
+     - reset (a 0.3 ns rst_n pulse between two clk edges clears ERRORS).
+   * - R25
+     - gaps (last-in to last-out time equal to the gap-free grid's,
+       TURNAROUND at most 8).
+   * - R26
+     - reset (resets asserted during an access and with a word in flight).
+   * - R27
+     - framing (a chg_first after beat 8,192 in FX and in the cycle after it
+       is dropped).
+
+The other findings cannot be seen at the ports, and the bench does not cover
+them. R15, R16, R22, R23 and R24 concern synthesis, the floorplan, the power
+grid and routing. R18 (scan shift must not write the memories) needs scan_en,
+which the bench holds at 0; the scan shift simulation covers it. R19 is
+covered by the schedule check, and at the ports only through the bit-exact
+output.
+
+Not tested
+----------
+
+- An ERRORS write in the cycle a count changes: the bench cannot place a
+  write in a chosen clk cycle from pclk.
+- The age of clk-domain STATUS fields (at most 8 pclk cycles). The bench
+  waits 12 pclk cycles before it reads a field that should have changed.
+- STATUS.coef_pending is printed after two COEF_HI writes, and must be 0 once
+  the word has crossed, but its value while a word crosses is not checked.
+- Scan shift and the scan outputs.
+- Any clk period other than the one given by ``+period_ns``.
+
+Results
+-------
+
+The figures below come from the RTL at the time the bench was written, on
+Verilator 5.046 (build about 40 s with four jobs). Every run also runs in the
+project's four-state simulator with the same results.
+
+=========  ======  ===================================================
+run        time    result
+=========  ======  ===================================================
+workload   1.2 s   pass; conv_cycles 49,780, turnaround_cycles 2
+random     2.6 s   pass
+gaps       1.7 s   pass; last-in to last-out 41,589 with and without gaps
+framing    2.0 s   pass
+reset      2.5 s   pass
+apb        2.0 s   fail: a COEF_HI write refused while the core alone is in
+                   reset still increments COEF_INDEX
+edge       6.5 s   pass
+=========  ======  ===================================================
+
+The seven runs take about 18 s together on a loaded machine and 13 s on an
+idle one.
+
+Each kind of check was seen to fail once on a bad input: a flipped bit in an
+expected potential file, a short charge file and a missing scale file, and
+faults put at the ports of the design (an output one cycle late for the second
+grid, a lost pot_first, pot_valid held into rst_n, apb_pready held a second
+cycle, apb_pslverr outside an access, a miscounted ERRORS field, the west
+stream one cycle early after rst_n, and rst_n released one edge late).
