@@ -288,8 +288,7 @@ module conv3d_tb;
     logic [1:0]  reset;
   } beat_t;
 
-  beat_t stream [$];
-  bit    idle_first_noise = 1'b1;
+  beat_t stream [$];   // idle entries carry random data and a random chg_first
 
   function automatic logic [63:0] junk();
     return {$urandom, $urandom};
@@ -308,7 +307,7 @@ module conv3d_tb;
       if (beat.mark_last) grid_last_in[beat.grid] = cycle + 1;
     end else begin
       chg_valid = 1'b0;
-      chg_first = idle_first_noise ? 1'($urandom_range(0, 1)) : 1'b0;
+      chg_first = 1'($urandom_range(0, 1));
       chg_data = junk();
     end
   end
@@ -323,13 +322,13 @@ module conv3d_tb;
   endfunction
 
   function automatic void push_idle(input int count);
-    for (int i = 0; i < count; i++) push_beat(1'b0, idle_first_noise ? 1'($urandom_range(0, 1)) : 1'b0, junk());
+    for (int i = 0; i < count; i++) push_beat(1'b0, 1'($urandom_range(0, 1)), junk());
   endfunction
 
   function automatic void push_reset(input int action);
     beat_t beat;
     beat = '0;
-    beat.first = idle_first_noise ? 1'($urandom_range(0, 1)) : 1'b0;
+    beat.first = 1'($urandom_range(0, 1));
     beat.data = junk();
     beat.reset = 2'(action);
     stream.push_back(beat);
@@ -364,7 +363,7 @@ module conv3d_tb;
       int gap;
       gap = gap_before(mode, b);
       for (int i = 0; i < gap; i++) begin
-        push_beat(1'b0, mode == GAP_FIRST ? 1'b1 : (idle_first_noise ? 1'($urandom_range(0, 1)) : 1'b0), junk());
+        push_beat(1'b0, mode == GAP_FIRST ? 1'b1 : 1'($urandom_range(0, 1)), junk());
       end
       beat = '0;
       beat.valid = 1'b1;
@@ -387,10 +386,13 @@ module conv3d_tb;
 
   logic [4:0] pencil_exp;
 
+  // Nothing is judged before the power-up reset has acted.
   always @(negedge clk) begin
-    if (x_checks && $isunknown({pot_valid, pot_first})) fail("pot_valid or pot_first is unknown after reset");
-    if (core_low_edges >= 3) begin
-      if (x_checks && (pot_valid !== 1'b0 || pot_first !== 1'b0)) fail("pot_valid or pot_first high three edges into rst_n");
+    if (!x_checks) begin
+    end else if ($isunknown({pot_valid, pot_first})) begin
+      fail("pot_valid or pot_first is unknown after reset");
+    end else if (core_low_edges >= 3) begin
+      if (pot_valid !== 1'b0 || pot_first !== 1'b0) fail("pot_valid or pot_first high three edges into rst_n");
       if (expected_grids.size() != 0) begin
         grids_lost += expected_grids.size();
         note($sformatf("rst_n: %0d expected grid(s) lost, output stopped at beat %0d", expected_grids.size(), output_beat));
@@ -399,7 +401,7 @@ module conv3d_tb;
       output_beat = 0;
     end else if (pot_valid === 1'b1) begin
       check_beat();
-    end else if (pot_first !== 1'b0 && x_checks) begin
+    end else if (pot_first !== 1'b0) begin
       fail("pot_first without pot_valid");
     end
   end
@@ -687,7 +689,6 @@ module conv3d_tb;
 
   // COEFFICIENT TABLE
 
-
   task automatic write_word(input int index, input logic [37:0] word);
     if (index_model != 11'(index)) apb_write(INDEX_ADDRESS, 32'(index));
     apb_write(COEF_LO_ADDRESS, {13'h0, word[18:0]});
@@ -698,12 +699,10 @@ module conv3d_tb;
   endtask
 
   task automatic program_table(input int slot);
-    int      written;
-    longint  start;
-    realtime begin_time;
+    int     written;
+    longint start;
     written = 0;
     start = pclk_cycle;
-    begin_time = $realtime;
     apb_write(INDEX_ADDRESS, 32'h0);
     index_model = '0;
     for (int w = 0; w < WORDS; w++) begin
@@ -877,7 +876,6 @@ module conv3d_tb;
     clear_errors();
 
     // idle and disabled
-    idle_first_noise = 1'b1;
     push_beat(1'b1, 1'b1, junk());
     push_idle(5);
     for (int i = 0; i < 5; i++) push_beat(1'b1, 1'b0, junk());
