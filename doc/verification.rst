@@ -35,17 +35,17 @@ beat.
 
 The bench also checks these rules at the ports in every run:
 
-- pot_valid and pot_first are never unknown after the first reset;
-- pot_first comes only with pot_valid, on the first beat of a grid;
-- pot_exp is the same on all eight beats of a pencil;
+- pot_valid and pot_first are never unknown after the first reset
+- pot_first comes only with pot_valid, on the first beat of a grid
+- pot_exp is the same on all eight beats of a pencil
 - pot_valid and pot_first are low from the third clk edge after rst_n falls,
-  until a grid is expected again;
+  until a grid is expected again
 - apb_pready is low from the third pclk edge after presetn falls, for as long
-  as presetn is low;
+  as presetn is low
 - apb_pready is high only in the access phase of an access, and apb_pslverr
-  only with apb_pready;
+  only with apb_pready
 - register reads other than COEF_LO take three pclk cycles and return no
-  unknown bits;
+  unknown bits
 - the passes in STATUS.pass follow FX to IX, and STATUS.busy is set exactly
   when STATUS.pass is not 0.
 
@@ -124,8 +124,8 @@ cycles (default 1).
        shows that no refused access had an effect.
      - R8, R9, R17
    * - edge
-     - zero, fullscale, negfull, nyquist, single and sparse_table, each with
-       its own table where it has one.
+     - zero, fullscale, negfull, overrange, nyquist, single and
+       sparse_table, each with its own table where it has one.
      - R2, R4, R13, R14
 
 Readings of the interface notes
@@ -161,7 +161,7 @@ Review findings
        compared bit for bit.
    * - R2
      - Every run compares with the reference model, which uses the corrected
-       equations; single (an impulse) and nyquist exercise them most.
+       equations. single (one charge) and nyquist exercise them most.
        Accuracy against the double-precision convolution is the model's own
        check.
    * - R3
@@ -192,7 +192,8 @@ Review findings
    * - R13
      - fullscale and negfull.
    * - R14
-     - zero, single and sparse_table.
+     - zero, single and sparse_table, and overrange for the clamp of pot_exp
+       at 31 and saturated mantissas.
    * - R17
      - apb prints the load time of a full table (12,291 pclk cycles with the
        COEF_INDEX write).
@@ -238,18 +239,18 @@ project's four-state simulator with the same results.
 =========  ======  ===================================================
 run        time    result
 =========  ======  ===================================================
-workload   1.2 s   pass; conv_cycles 49,780, turnaround_cycles 2
-random     2.6 s   pass
-gaps       1.7 s   pass; last-in to last-out 41,589 with and without gaps
-framing    2.0 s   pass
+workload   1.3 s   pass, conv_cycles 49,780, turnaround_cycles 2
+random     2.5 s   pass
+gaps       1.7 s   pass, last-in to last-out 41,589 with and without gaps
+framing    1.8 s   pass
 reset      2.5 s   pass
 apb        2.0 s   fail: a COEF_HI write refused while the core alone is in
                    reset still increments COEF_INDEX
-edge       6.5 s   pass
+edge       7.7 s   pass
 =========  ======  ===================================================
 
-The seven runs take about 18 s together on a loaded machine and 13 s on an
-idle one.
+The seven runs take about 20 s together on a machine with other jobs running
+(load average 4). Under the signoff command they took 16.5 s.
 
 Each kind of check was seen to fail once on a bad input: a flipped bit in an
 expected potential file, a short charge file and a missing scale file, and

@@ -1508,7 +1508,7 @@ module conv3d_tb;
   endtask
 
   task automatic test_edge();
-    string names [6] = '{"zero", "fullscale", "negfull", "nyquist", "single", "sparse_table"};
+    string names [7] = '{"zero", "fullscale", "negfull", "overrange", "nyquist", "single", "sparse_table"};
     int    slot;
     int    id;
     int    turnaround;
