@@ -250,7 +250,7 @@ edge       7.7 s   pass
 =========  ======  ===================================================
 
 The seven runs take about 20 s together on a machine with other jobs running
-(load average 4). Under the signoff command they took 16.5 s.
+(load average 4). Under the signoff command they took 18 s.
 
 Each kind of check was seen to fail once on a bad input: a flipped bit in an
 expected potential file, a short charge file and a missing scale file, and
