@@ -244,10 +244,15 @@ random     2.5 s   pass
 gaps       1.7 s   pass, last-in to last-out 41,589 with and without gaps
 framing    1.8 s   pass
 reset      2.5 s   pass
-apb        2.0 s   fail: a COEF_HI write refused while the core alone is in
-                   reset still increments COEF_INDEX
+apb        2.0 s   pass
 edge       7.7 s   pass
 =========  ======  ===================================================
+
+The apb run first failed on COEF_INDEX after a COEF_HI write refused in core
+reset. The write had not moved the index; the COEF_HI read just before it had,
+as the interface notes now state, and the bench expected the old reading. The
+check was corrected to expect the increment of the read and none from the
+write.
 
 The seven runs take about 20 s together on a machine with other jobs running
 (load average 4). Under the signoff command they took 18 s.
