@@ -7,7 +7,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all lib synth floorplan place check-floorplan vt-mix eqcheck early clean FORCE
+.PHONY: all lib cases sim synth floorplan place check-floorplan vt-mix eqcheck early ci clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -29,6 +29,22 @@ build/lib/libs.mk: build/stamps/lib.sum
 	python3 flow/lib_subset.py --platform $(KIT_PLATFORM) --out build/lib
 
 lib: build/lib/libs.mk
+
+# TEST CASES AND SIMULATION
+# The cases come from the reference model. The top-level bench runs in Verilator, as sign-off
+# runs it, with the kit's model of the clock gate cell.
+cases:
+	python3 model/make_cases.py
+
+TEST        ?= workload
+SIM_DIR     := $(OUT)/sim
+BENCH       := tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/conv3d_tb.sv
+KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+sim:
+	verilator --binary --timing --top-module conv3d_tb --Mdir $(SIM_DIR) -j $(THREADS) --build-jobs $(THREADS) \
+		--x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		$(RTL_SOURCES) $(BENCH) $(KIT_MODELS) > $(SIM_DIR).build.log 2>&1 || { tail -20 $(SIM_DIR).build.log; exit 1; }
+	$(SIM_DIR)/Vconv3d_tb +test=$(TEST) +verilator+rand+reset+2
 
 # SYNTHESIS
 RTL_SOURCES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
@@ -113,6 +129,9 @@ eqcheck: $(ORFS_RESULTS)/3_place.def
 # Constraints and taps of the placed design, before routing.
 early: $(ORFS_RESULTS)/3_place.def
 	signoff run signoff/conv3d.toml --early $<
+
+# Continuous integration: the flow through placement and its checks.
+ci: check-floorplan eqcheck early
 
 clean:
 	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports

@@ -25,11 +25,11 @@ def main():
     header = f"module {args.top} (" + ",\n    ".join(kept) + ");"
     text = text[:module.start()] + header + text[module.end():]
 
-    # The driving nets stay, unread, so the netlist's cells are unchanged.
+    # The port becomes an internal wire, so the cells and nets that drive it stay as they are.
     for port in args.port:
-        name = re.escape(port)
-        text = re.sub(rf"^\s*output\s+(\[[^\]]*\]\s*)?{name}\s*;\s*\n", "", text, flags=re.M)
-        text = re.sub(rf"^\s*assign\s+{name}(\s*\[[^\]]*\])?\s*=.*?;\s*\n", "", text, flags=re.M)
+        text, count = re.subn(rf"^(\s*)output(\s+(\[[^\]]*\]\s*)?{re.escape(port)}\s*;)", r"\1wire\2", text, flags=re.M)
+        if count != 1:
+            sys.exit(f"drop_ports: no single output declaration of {port}")
     with open(args.out, "w") as handle:
         handle.write(text)
 
