@@ -969,6 +969,15 @@ module conv3d_tb;
     check_errors(255, 1, 255, 0, "dropped and stray counts saturate");
     apb_write(ERRORS_ADDRESS, 32'hFFFFFFFF);
     check_errors(0, 0, 0, 0, "ERRORS after a clear");
+
+    // an ERRORS write soon after another, with stray beats between them, still clears them
+    for (int gap = 0; gap < 4; gap++) begin
+      apb_write(ERRORS_ADDRESS, 32'h0);
+      for (int i = 0; i < 4; i++) push_beat(1'b1, 1'b0, junk());
+      apb_idle(gap);
+      apb_write(ERRORS_ADDRESS, 32'h0);
+      check_errors(0, 0, 0, 0, $sformatf("second ERRORS write %0d pclk cycles after the first, stray beats between", gap));
+    end
   endtask
 
   task automatic check_status_flags(input logic [6:0] expected, input string what);
