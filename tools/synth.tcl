@@ -20,7 +20,9 @@ set_reset_inputs {rst_n presetn}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# Port registers stay on the ungated clock, so that their clock arrival is the tree's mean
+# against which the port budgets count.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {beat_data* pot_data* pot_exp* u_apb_regs.prdata*}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
