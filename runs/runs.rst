@@ -15,4 +15,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 3      RTL of the same day, same outline   place       +59.9      0       -3.8      2          not run   52.0%        first_place
 4      as 3, regions for bands, channels   place       -804.9     -18274  -7.7      762        not run   52.8%        regions
 5      as 3, regions for channels only     place       +29.7      0       +1.1      68         not run   52.0%        regions
+6      complete RTL, 59,729 cells          place       +48.7      0       +1.6      84         not run   52.0%        first_place
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
