@@ -99,8 +99,10 @@ cycles (default 1).
        300 beats past 8,192, a chg_first after them and in each of FY to IX,
        a chg_first in every cycle across the end of a grid, a grid with
        chg_first high in its gaps, a chg_first in the cycle after beat 8,192,
-       and saturation of all four counts at 255. ERRORS is checked after each
-       step, and both complete grids are checked bit for bit.
+       saturation of all four counts at 255, and a second ERRORS write 0 to 3
+       pclk cycles after another with stray beats between them. ERRORS is
+       checked after each step, and both complete grids are checked bit for
+       bit.
      - R7, R27
    * - reset
      - rst_n alone while the west stream runs and while the east stream runs,
@@ -136,6 +138,9 @@ Where the interface notes leave room, the bench takes these readings:
 - A valid beat without chg_first after a grid's beat 8,192 counts as past
   8,192 until the next chg_first, even when the engine has gone idle. Beats
   after a reset, or after a chg_first that was dropped, count as stray.
+- An ERRORS write clears every count that changed before the write ended,
+  even when the clear of an earlier write may still be on its way to the
+  core.
 - Beats that follow a chg_first dropped during FY to IX are not sent, because
   the outcome table could be read either way for them.
 - "pot_valid and pot_first are 0" under rst_n, and "apb_pready is 0 while
@@ -255,7 +260,10 @@ check was corrected to expect the increment of the read and none from the
 write.
 
 The seven runs take about 20 s together on a machine with other jobs running
-(load average 4). Under the signoff command they took 18 s.
+(load average 4). With the second ERRORS write added to the framing run, they
+took 15.8 s together under the signoff command (workload 1.0 s, random 2.3 s,
+gaps 1.5 s, framing 1.4 s, reset 2.0 s, apb 1.5 s, edge 6.1 s), and the
+framing run also passed in the four-state simulator.
 
 Each kind of check was seen to fail once on a bad input: a flipped bit in an
 expected potential file, a short charge file and a missing scale file, and
@@ -263,3 +271,59 @@ faults put at the ports of the design (an output one cycle late for the second
 grid, a lost pot_first, pot_valid held into rst_n, apb_pready held a second
 cycle, apb_pslverr outside an access, a miscounted ERRORS field, the west
 stream one cycle early after rst_n, and rst_n released one edge late).
+
+Surviving mutants
+-----------------
+
+The mutant check of the signoff command puts single-bit faults into the RTL
+and runs the bench against each. We answer a survivor with a test at the
+ports where the specification gives the behaviour that the faulty logic
+protects.
+
+One earlier survivor is answered this way. With the repeat of the ERRORS
+clear removed (``pulse_crossing.sv`` line 41, ``waiting`` stuck at 0), an
+ERRORS write that arrives while the previous clear still crosses to the core
+is lost. The framing run now writes ERRORS twice, 0 to 3 pclk cycles apart,
+with four stray beats between the writes, and expects ERRORS to read 0. With
+the fault the check failed at 0 and 1 pclk cycles, and the mutant check now
+counts the mutant as caught by the framing run.
+
+Three survivors cannot change any port, so no test can catch them. We leave
+them listed as survivors. The mutant check's proof of equivalence did not
+finish on this design, so the reasons below are our own. We confirmed each in
+all seven runs with a scratch copy of the RTL (not kept) that reported every
+cycle in which the fault could act. None was reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no port can see it
+   * - ``rfft_pack.sv`` line 66, lane 0, ``input_valid`` inverted where it
+       holds its value
+     - The register toggles on every advancing cycle between pair boundaries
+       instead of holding. z_valid takes it only at the output boundary,
+       after 18 toggles since the pair boundary that loaded it, so z_valid
+       gets the loaded value. Toggles and positions both step on advancing
+       edges only, so a hold would not change this. z_valid is its only
+       reader, so the lane sees the same flag in every cycle.
+   * - ``conv3d.sv`` line 334, ``advance`` stuck at 1 in ``tag_take`` (tags
+       taken during the FX hold)
+     - A lane's tag_valid changes only on advancing cycles, and is high for
+       one cycle, at input position 20 of the lane. In FX that is always
+       phase 5 of the 16-cycle slot. The hold stops the packer and the
+       lanes together and falls only at a slot boundary, where every lane
+       is at input position 15 or 31. So a tag is never valid during a
+       hold, and the term guards nothing. The one cycle without advance
+       after a grid start follows the lane clear.
+   * - ``exp_unit.sv`` line 291, lane 0, the start of the opening cache load
+       at the pass's last read stuck at 0 in the logic of ``job_active``
+     - The fault acts only where the branch had priority, which is when lane
+       0 grants the last word of an in-pass cache load in the cycle of the
+       pass's last read. In-pass loads fill the next group during the last
+       pencil of a group that is not the pass's last, so in FY to IY the
+       last of them ends at least 16 pencils before the last read. FX has
+       none, and in IX the branch is never taken. Lane 0 has no load under
+       way at any last read.
+
