@@ -191,7 +191,7 @@ def trace_chain(netlist, chain):
 
 
 # HARNESS
-def harness(netlist, chains, cycles, memories):
+def harness(netlist, cycles, memories):
     ports = sorted(netlist.ports)
     inputs = [port for port in ports if netlist.ports[port] == "input"]
     driven = {"clk", "pclk", "scan_en", "scan_in", "rst_n", "presetn"}
@@ -351,7 +351,7 @@ def main():
 
     # SIMULATION
     bench = args.work / "scan_shift_tb.sv"
-    bench.write_text(harness(design, chains, cycles, memories))
+    bench.write_text(harness(design, cycles, memories))
     file_list = args.work / "files.f"
     file_list.write_text("".join(f"{path.resolve()}\n" for path in [bench, args.netlist] + files))
     command = [word.format(files=file_list, top="scan_shift_tb") for word in shlex.split(args.simulate)]
