@@ -51,7 +51,9 @@ free of collisions, and the coefficient fold exactly 2,048 words.
      - high
      - Gate enables ORed with the synchronised reset; port, framing and count
        registers never gated.
-     - reset runs; four-state simulation after reset
+     - reset run; ``make xcheck`` (four-state, no control output unknown
+       after reset; it does not see a gate enable that lacks the reset, see
+       the own checks notes)
    * - R6
      - Tag caches cannot hold the next pass's groups, and unmasked tag writes
        erase each other.
@@ -131,7 +133,7 @@ free of collisions, and the coefficient fold exactly 2,048 words.
      - Scan shift writes the memories.
      - low
      - Chip and write enables forced off while scan_en is 1.
-     - scan shift simulation (not built yet)
+     - ``make scan-sim`` (no memory enable rises in 2,740 shift cycles)
    * - R19
      - The D budget allowed D = 104 and 105, which collide.
      - low
