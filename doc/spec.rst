@@ -653,11 +653,16 @@ README with the synthesis run.
 Floorplan
 ---------
 
-Standard cells after scan are estimated at 7,200 um2 (about 9,800 scan flops at
-0.36 um2 and 42,000 other cells at 0.085 um2) and the macros at 30,834 um2.
-At 52% utilisation (cells and macros over the core) the core is about
-73,100 um2, about 332 by 222 um at 3:2, long side west to east. The outline is
-set from the first synthesis.
+The plan estimated 7,200 um2 of standard cells after scan (about 9,800 scan
+flops and 42,000 other cells). The first synthesis of the complete RTL gave
+59,729 cells with about 18,000 registers, so the planned size is corrected to
+about 60,000 cells. The registers are nearly twice the plan's count, mostly in
+the lanes' delay lines and reorder buffers (about 4,000 a lane), the input
+packer's pair buffer and the output stream's buffer. With the macros at
+30,834 um2, the cells take about 11,900 um2 after the scan swap, and 52%
+utilisation (cells, taps and macros over the core) at 3:2 sets the core to
+351.0 by 234.09 um (6,500 sites by 867 rows), long side west to east. The
+runs record gives the figures of each run.
 
 The 2048x39 macros are 20.3 by 166.6 um with every pin on one long edge (M4).
 They stand upright, centred in y, in face-to-face pairs so that two pin edges
