@@ -17,9 +17,11 @@ read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
 set_reset_inputs {rst_n presetn}
 
 # Registers keep their names and their polarity, so the netlist pairs with the RTL register by register.
+# As a block, the netlist also takes no power-up value for granted: with chosen power-up values
+# the placed netlist could not be proved equal to the RTL from power-up within an hour.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -block
 # Port registers stay on the ungated clock, so that their clock arrival is the tree's mean
 # against which the port budgets count.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {beat_data* pot_data* pot_exp* u_apb_regs.prdata*}
