@@ -13,17 +13,18 @@ all: place
 # CONTENT STAMPS
 # A stage's stamp changes only when the content of its inputs does, so a stage reruns only then.
 STAMPS := $(OUT)/stamps
-refresh = @mkdir -p $(STAMPS); { sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new; \
-	if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).new; \
-	else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; echo "$(1): inputs changed"; fi
+$(shell mkdir -p $(STAMPS))
+refresh = @$(file >$(STAMPS)/$(1).words,$(3))sha256sum $(2) $(STAMPS)/$(1).words > $(STAMPS)/$(1).$$$$; \
+	if cmp -s $(STAMPS)/$(1).$$$$ $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).$$$$; \
+	else mv $(STAMPS)/$(1).$$$$ $(STAMPS)/$(1).sum; echo "$(1): inputs changed"; fi
 
 # LIBRARY SET
 LIB_DIR := $(PROJECT_DIR)/build/lib
 -include build/lib/libs.mk
 
 build/stamps/lib.sum: FORCE
-	@mkdir -p build/stamps; { sha256sum flow/lib_subset.py; echo '$(KIT_PLATFORM)'; } > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p build/stamps; { sha256sum flow/lib_subset.py; echo '$(KIT_PLATFORM)'; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 build/lib/libs.mk: build/stamps/lib.sum
 	python3 flow/lib_subset.py --platform $(KIT_PLATFORM) --out build/lib
@@ -78,10 +79,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(call pnr_script,flow/write_def.tcl,$(2).log,$(THREADS))
 
 FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/write_def.tcl $(FUNC_SDC) tools/tools.mk build/lib/manifest.tsv Makefile
+	flow/pdn.tcl flow/pdn_check.tcl flow/write_def.tcl $(FUNC_SDC) tools/tools.mk build/lib/manifest.tsv
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call refresh,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS))
+	$(call refresh,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
 
 $(ORFS_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 	mkdir -p $(ORFS_RESULTS)
@@ -95,7 +96,7 @@ floorplan: $(ORFS_RESULTS)/2_floorplan.def
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl flow/congestion_map.tcl
 
 $(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.def FORCE
-	$(call refresh,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS))
+	$(call refresh,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(ORFS))
 
 $(ORFS_RESULTS)/3_place.def: $(STAMPS)/place.sum
 	$(ORFS) do-place

@@ -16,6 +16,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export TAPCELL_TCL       = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL           = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL      = $(PROJECT_DIR)/flow/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
