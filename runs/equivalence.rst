@@ -24,8 +24,8 @@ Synthesis took power-up values for granted where that saved logic (its default
 for registers that 8 clocks of reset do not set). The netlist then agrees with
 the RTL only after a reset, and from power-up the checker finds no relation
 between the registers. Synthesizing the design as a block
-(``set_design_rules -block``) keeps every power-up state open, at 0.1% more
-area:
+(``set_design_rules -block``) keeps every power-up state open; the area moved
+by under 0.1%:
 
 =======================  ===============  ===============
 figure                   default          as a block
