@@ -67,3 +67,20 @@ Checks
   failed ``sdc``: the configuration has no ``[[timing.port]]`` entry for the
   scan ports, for any port in shift mode, or for the drivers and loads that the
   SDC sets. These entries belong in the sign-off configuration.
+
+Run 7
+-----
+
+After the sign-off configuration gained the port entries, the early run on run
+7's placed DEF passed every check that it runs (6 min 16 s)::
+
+    PASS  exceptions   3 of 3 items passed, 373 s
+    PASS  constrained  19 of 19 items passed, 373 s
+    PASS  sdc          21 of 21 items passed, 374 s
+    SIGNOFF PARTIAL conv3d (not signed off): 5 passed
+
+``check_floorplan.py`` passed on run 7 with 52.3% utilisation and chains of
+2,537 to 2,539 clk flops and 233 pclk flops, and the global route overflowed on
+45 gcell edges, 52 of its 54 tracks on M6, the only west-to-east layer over the
+macros. The worst setup path (+24.1 ps) runs from the packer's ``phase``
+register through 17 cells of its read selection to ``u_in_packer.in_im``.

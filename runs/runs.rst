@@ -16,4 +16,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 4      as 3, regions for bands, channels   place       -804.9     -18274  -7.7      762        not run   52.8%        regions
 5      as 3, regions for channels only     place       +29.7      0       +1.1      68         not run   52.0%        regions
 6      complete RTL, 59,729 cells          place       +48.7      0       +1.6      84         not run   52.0%        first_place
+7      as 6, synthesized as a block        place       +24.1      0       -1.2      54         not run   52.3%        equivalence
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
