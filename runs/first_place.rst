@@ -84,3 +84,7 @@ After the sign-off configuration gained the port entries, the early run on run
 45 gcell edges, 52 of its 54 tracks on M6, the only west-to-east layer over the
 macros. The worst setup path (+24.1 ps) runs from the packer's ``phase``
 register through 17 cells of its read selection to ``u_in_packer.in_im``.
+
+From a clean checkout, ``make ci`` (library set, synthesis, floorplan,
+placement, floorplan check, equivalence and the early run) passed in 7 min 53
+s on 8 threads, 6 min 16 s of it in the early run.
