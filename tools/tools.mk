@@ -3,6 +3,9 @@ PNR_EXE     := /usr/local/bin/laypnr
 EQUIV_EXE   := eqcheck
 SIM_EXE     := poppy
 
+# Four-state simulation of a bench: {files} is its file list, {top} its top module.
+SIM_FOUR_STATE = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads 4
+
 # SYNTHESIS
 # $(call synthesize,TOP,SOURCES,LIBS,SDC,OUT_DIR,THREADS)
 synthesize = mkdir -p $(5) && SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LIBS='$(3)' SYNTH_SDC='$(4)' \
