@@ -131,8 +131,29 @@ eqcheck: $(ORFS_RESULTS)/3_place.def
 early: $(ORFS_RESULTS)/3_place.def
 	signoff run signoff/conv3d.toml --early $<
 
-# Continuous integration: the flow through placement and its checks.
-ci: check-floorplan eqcheck early
+include checks/checks.mk
+
+# FUNCTION AND MODEL
+# The testbench, coverage and mutants under the sign-off command, in a folder of their own.
+signoff-function:
+	signoff run signoff/conv3d.toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff-function
+
+model-checks:
+	python3 model/schedule_check.py
+	python3 model/accuracy.py
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := signoff-function model-checks check-floorplan eqcheck early scan-sim xcheck
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports
