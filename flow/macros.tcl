@@ -15,6 +15,9 @@ set input_band 20.0
 set pair_channel 8.0
 set output_band 14.0
 set site_width 0.054
+# Macros that stand back to back keep their M4 obstructions, which reach their edges, 0.072 um
+# apart: the M4 spacing to wide metal. Snapped to the site grid alone they came 0.028 um apart.
+set back_gap 0.072
 # Macro corners sit on a 2.16 um grid from the die origin, the common multiple of the rows and
 # of the M4 tracks that the macros' pins lie on. The core starts on that grid too.
 set macro_grid 2.16
@@ -61,7 +64,7 @@ foreach {left right} {0 1 2 3} {
     put_macro [macro_named $bank_master "u_bank$left*"] $x $bank_y MY
     set x [snap_up [expr {$x + $bank_width + $pair_channel}] $site_width]
     put_macro [macro_named $bank_master "u_bank$right*"] $x $bank_y R0
-    set x [snap_up [expr {$x + $bank_width}] $site_width]
+    set x [snap_up [expr {$x + $bank_width + $back_gap}] $site_width]
 }
 set centre_west $x
 
@@ -70,7 +73,7 @@ set coef_x [snap_down [expr {$core_x + $core_width - $output_band - $pair_channe
 put_macro [macro_named $bank_master u_coef*] $coef_x $bank_y MY
 set x $coef_x
 foreach {right left} {7 6 5 4} {
-    set x [snap_down [expr {$x - $bank_width}] $site_width]
+    set x [snap_down [expr {$x - $bank_width - $back_gap}] $site_width]
     put_macro [macro_named $bank_master "u_bank$right*"] $x $bank_y R0
     set x [snap_down [expr {$x - $pair_channel - $bank_width}] $site_width]
     put_macro [macro_named $bank_master "u_bank$left*"] $x $bank_y MY
