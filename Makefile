@@ -7,7 +7,8 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all lib cases sim synth floorplan place check-floorplan vt-mix eqcheck early ci clean FORCE
+.PHONY: all lib cases sim synth floorplan place cts route final gds ir-sources handoff check-floorplan vt-mix eqcheck \
+	early ci signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -110,6 +111,81 @@ $(ORFS_RESULTS)/3_place.def: $(STAMPS)/place.sum
 
 place: $(ORFS_RESULTS)/3_place.def
 
+# CLOCK TREE AND ROUTING
+# From the clock tree on, the flow reads the stage settings of flow/route.mk and repairs at the
+# slow and the fast corner.
+ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/route.mk \
+	CORNERS='slow fast' SLOW_LIB_FILES='$(LIB_SS_ALL)' FAST_LIB_FILES='$(LIB_FF_ALL)'
+
+CTS_INPUTS := flow/config.mk flow/route.mk flow/cts.tcl flow/post_cts.tcl $(FUNC_SDC)
+
+$(STAMPS)/cts.sum: $(ORFS_RESULTS)/3_place.def FORCE
+	$(call refresh,cts,$(ORFS_RESULTS)/3_place.odb $(CTS_INPUTS),$(ORFS_ROUTE))
+
+$(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS_ROUTE) do-cts
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/fill.tcl
+
+$(STAMPS)/route.sum: $(ORFS_RESULTS)/4_cts.odb FORCE
+	$(call refresh,route,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_INPUTS),$(ORFS_ROUTE))
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS_ROUTE) do-route
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+# FINAL LAYOUT AND GDS
+# The GDS is merged from the kit's cells; the macros have no layout in the kit and stay empty
+# cells of their abstract's size.
+FINAL_DIR    := $(OUT)/final
+FINAL_INPUTS := flow/route.mk flow/final.tcl flow/layout_image.tcl
+LAYOUT_PICTURE := $(OUT)/reports/layout.png
+
+$(STAMPS)/final.sum: $(ORFS_RESULTS)/5_route.odb FORCE
+	$(call refresh,final,$(ORFS_RESULTS)/5_route.odb $(FINAL_INPUTS),$(ORFS_ROUTE))
+
+$(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final.sum
+	$(ORFS_ROUTE) do-finish do-gds
+	mkdir -p $(FINAL_DIR) $(OUT)/reports
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	LEFS='$(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)' LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def IMAGE=$(OUT)/reports/layout_full.png \
+		IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(OUT)/reports/layout_image.log 2>&1
+	convert $(OUT)/reports/layout_full.png -colors 32 PNG8:$(LAYOUT_PICTURE)
+
+$(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/$(TOP).gds
+
+final gds: $(FINAL_DIR)/$(TOP).gds
+
+# Feed points for the static IR drop, as [power] sources lines of the sign-off configuration.
+ir-sources: $(FINAL_DIR)/$(TOP).def
+	python3 flow/ir_sources.py $<
+
+# HAND-OFF VIEWS
+# Each corner's timing view and parasitics come from a session with that corner alone. The views
+# are written from the functional constraints without the port drivers, which the chip sets.
+HANDOFF_DIR  := $(OUT)/handoff
+VIEW_SDC     := $(OUT)/reports/conv3d_views.sdc
+RCX_RULES    := $(KIT_PLATFORM)/rcx_patterns.rules
+write_views = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_FIRST=$(3) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
+	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) \
+	$(call pnr_script,flow/handoff.tcl,$(HANDOFF_DIR)/views_$(1).log,$(THREADS))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds flow/handoff.tcl $(FUNC_SDC) constraints/conv3d_shift.sdc
+	mkdir -p $(HANDOFF_DIR) $(OUT)/reports
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	$(call write_views,SS,$(LIB_SS_ALL),1)
+	$(call write_views,TT,$(LIB_TT_ALL),0)
+	$(call write_views,FF,$(LIB_FF_ALL),0)
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/conv3d_func.sdc
+	cp constraints/conv3d_shift.sdc $(HANDOFF_DIR)/conv3d_shift.sdc
+	cp $(FINAL_DIR)/$(TOP).gds $@
+
+handoff: $(HANDOFF_DIR)/$(TOP).gds
+
 # CHECKS
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	python3 flow/check_floorplan.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
@@ -155,8 +231,24 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGN-OFF
+# A rebuild from the synthesized RTL to GDS in a clean build folder, the sign-off command, and the
+# project's own checks; every step runs, and the last line counts them.
+SIGNOFF_STEPS := scan-sim xcheck vt-mix check-floorplan
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds
+	@passed=0; failed=0; \
+	if signoff run signoff/conv3d.toml; then passed=1; else failed=1; echo "signoff: sign-off command failed"; fi; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 clean:
-	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports
+	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports $(OUT)/final $(OUT)/handoff
 
 FORCE:
 

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def read_straps(def_path, layer):
+    """Return the database units per micron, the die box and {net: [(x, y0, y1)]} in microns."""
+    units = None
+    die = None
+    straps = {}
+    net = None
+    in_special = False
+    stripe = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(def_path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif in_special:
+                start = re.match(r"\s*-\s+(\S+)", line)
+                if start:
+                    net = start.group(1)
+                for match in stripe.finditer(line):
+                    if match.group(1) != layer:
+                        continue
+                    x0, y0 = int(match.group(3)), int(match.group(4))
+                    x1 = x0 if match.group(5) == "*" else int(match.group(5))
+                    y1 = y0 if match.group(6) == "*" else int(match.group(6))
+                    if x0 != x1:
+                        continue
+                    straps.setdefault(net, []).append((x0 / units, min(y0, y1) / units, max(y0, y1) / units))
+    if units is None or die is None:
+        sys.exit(f"FAIL: {def_path} has no UNITS or DIEAREA")
+    return units, [value / units for value in die], straps
+
+
+def bump_sites(die, pitch, offset):
+    """Centres of a square bump grid over the die, the grid centred and then moved by offset."""
+    x_low, y_low, x_high, y_high = die
+    sites = []
+    for axis_low, axis_high, shift in ((x_low, x_high, offset), (y_low, y_high, offset)):
+        span = axis_high - axis_low
+        count = int(span // pitch) + 1
+        first = axis_low + (span - (count - 1) * pitch) / 2 + shift
+        positions = [first + index * pitch for index in range(count)]
+        sites.append([value for value in positions if axis_low < value < axis_high])
+    return [(x, y) for y in sites[1] for x in sites[0]]
+
+
+# A bump feeds every strap of its net that passes under its pad, at the bump's height, or the
+# nearest strap of its net where none does.
+def feed_points(sites, straps, pad):
+    points = []
+    for x, y in sites:
+        under = [strap for strap in straps if abs(strap[0] - x) <= pad / 2 and strap[1] <= y <= strap[2]]
+        if not under:
+            under = [min(straps, key=lambda strap: abs(strap[0] - x))]
+        for strap_x, strap_y0, strap_y1 in under:
+            points.append((round(strap_x, 3), round(min(max(y, strap_y0), strap_y1), 3)))
+    return sorted(set(points))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each supply, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
+    parser.add_argument("--power", default="VDD")
+    parser.add_argument("--ground", default="VSS")
+    arguments = parser.parse_args()
+
+    units, die, straps = read_straps(arguments.def_file, arguments.layer)
+
+    # Each supply's bumps lie on a square grid of one pitch; the ground grid is moved by half a
+    # pitch in both directions, so the two supplies are staggered.
+    lines = []
+    for net, offset in ((arguments.power, 0.0), (arguments.ground, arguments.pitch / 2)):
+        if not straps.get(net):
+            sys.exit(f"FAIL: no {arguments.layer} strap of {net} in {arguments.def_file}")
+        points = feed_points(bump_sites(die, arguments.pitch, offset), straps[net], arguments.pad)
+        body = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
+        lines.append(f"sources.{net} = [{body}]")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
