@@ -32,6 +32,10 @@ module in_packer
     return (sum >= 6'(ROWS)) ? 5'(sum - 6'(ROWS)) : sum[4:0];
   endfunction
 
+  function automatic logic [ROWS-1:0] ring_rotate(logic [ROWS-1:0] rows, int step);
+    return (rows << step) | (rows >> (ROWS - step));
+  endfunction
+
   // WRITE SIDE
   logic [3:0]  fill_beat;       // beat within the pair being filled
   logic [4:0]  fill_base;       // its first row
@@ -67,109 +71,160 @@ module in_packer
   end
 
   // SLOTS AND HOLD
-  logic [3:0]  phase;           // advancing cycles within the slot
-  logic        turn;            // lane that starts the next pair
-  logic [9:0]  started_pairs;
-  logic [4:0]  start_base;      // first row of the next pair to start
-  logic        start_pair;
-  logic        phase_step;
-  logic [3:0]  phase_next;
-  logic [9:0]  started_next;
-  logic [9:0]  ready_next;
+  // The read side keeps its rows one-hot, so a step along the ring is a
+  // rotation. Its next state is formed for an advancing cycle from registers
+  // alone, and the late step only chooses whether it is taken.
+  logic            clear;
+  logic            step;            // the lanes advance in FX
+  logic [3:0]      phase;           // advancing cycles within the slot
+  logic            turn;            // lane that starts the next pair
+  logic [9:0]      started_pairs;
+  logic [ROWS-1:0] start_rows;      // first row of the next pair to start, one-hot
+  logic            pairs_left;      // fewer than 512 pairs started
+  logic            slot_open;       // a pair starts if the lanes advance
+  logic            slot_end;        // a slot with a pair left ends if the lanes advance
+  logic [3:0]      phase_stepped;
+  logic            turn_stepped;
+  logic [9:0]      started_stepped;
+  logic [ROWS-1:0] start_stepped;
+  logic [3:0]      phase_next;
+  logic [9:0]      started_next;
+  logic [9:0]      ready_next;
 
-  assign start_pair = fx && advance && (phase == 4'd0) && (started_pairs != 10'(PAIRS));
-  assign phase_step = fx && advance && ((started_pairs != 10'd0) || start_pair);
-  assign phase_next = phase_step ? phase + 4'd1 : phase;
-  assign started_next = started_pairs + 10'(start_pair);
+  assign clear = rst || grid_start;
+  assign step = fx && advance;
+  // the count stops at 512, its only value with bit 9 set
+  assign pairs_left = !started_pairs[9];
+  assign slot_open = (phase == 4'd0) && pairs_left;
+  assign slot_end = (phase == 4'd15) && pairs_left;
+
+  assign phase_stepped = phase + 4'((started_pairs != 10'd0) || slot_open);
+  assign turn_stepped = turn ^ slot_open;
+  assign started_stepped = started_pairs + 10'(slot_open);
+  assign start_stepped = slot_open ? ring_rotate(start_rows, 8) : start_rows;
+
+  assign phase_next = step ? phase_stepped : phase;
+  assign started_next = step ? started_stepped : started_pairs;
   assign ready_next = (grid_start ? 10'd0 : ready_pairs) + 10'(pair_complete);
 
   always_ff @(posedge clk) begin
-    if (rst || grid_start) begin
+    if (clear) begin
       phase <= '0;
       turn <= 1'b0;
       started_pairs <= '0;
-      start_base <= '0;
+      start_rows <= ROWS'(1);
       advance <= !grid_start;
     end else begin
-      phase <= phase_next;
-      if (start_pair) begin
-        turn <= !turn;
-        start_base <= ring_add(start_base, 5'd8);
+      if (step) begin
+        phase <= phase_stepped;
+        turn <= turn_stepped;
+        started_pairs <= started_stepped;
+        start_rows <= start_stepped;
       end
-      started_pairs <= started_next;
       // hold at a slot boundary until the next pair is buffered
       advance <= !(fx && (phase_next == 4'd0) && (started_next != 10'(PAIRS)) && (ready_next <= started_next));
     end
   end
 
   // FEED
-  logic        feed_active [2];
-  logic [4:0]  feed_point  [2];
-  logic [4:0]  feed_row    [2];   // row of the next point
-  logic [8:0]  feed_pair   [2];
-  logic [4:0]  read_row    [2];
-  logic [1:0]  read_col    [2];
-  logic signed [15:0] read_even [2];
-  logic signed [15:0] read_odd  [2];
-  logic        lane_start  [2];
-  logic [4:0]  point_now   [2];
+  logic            feed_active   [2];
+  logic [4:0]      feed_point    [2];
+  logic [ROWS-1:0] feed_rows     [2];   // row of the next point, one-hot
+  logic [8:0]      feed_pair     [2];
+  logic            lane_opens    [2];   // the lane starts a pair if the lanes advance
+  logic [4:0]      point_stepped [2];
+  logic [ROWS-1:0] rows_stepped  [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_feed
-    assign lane_start[lane] = start_pair && (turn == lane[0]);
-    assign point_now[lane] = lane_start[lane] ? 5'd0 : feed_point[lane];
-    assign read_row[lane] = lane_start[lane] ? start_base : feed_row[lane];
-    assign read_col[lane] = point_now[lane][1:0];
+    assign lane_opens[lane] = slot_open && (turn == lane[0]);
 
-    always_ff @(posedge clk) begin
-      if (rst || grid_start) begin
-        feed_active[lane] <= 1'b0;
-        feed_point[lane] <= '0;
-        in_valid[lane] <= 1'b0;
-        in_first[lane] <= 1'b0;
-      end else if (fx && advance) begin
-        if (lane_start[lane]) begin
-          feed_active[lane] <= 1'b1;
-          feed_point[lane] <= 5'd1;
-          feed_row[lane] <= start_base;
-          feed_pair[lane] <= started_pairs[8:0];
-        end else if (feed_active[lane]) begin
-          feed_point[lane] <= feed_point[lane] + 5'd1;
-          if (feed_point[lane][1:0] == 2'd3)
-            feed_row[lane] <= ring_add(feed_row[lane], 5'd1);
-          if (feed_point[lane] == 5'd31)
-            feed_active[lane] <= 1'b0;
-        end
-        in_valid[lane] <= lane_start[lane] || feed_active[lane];
-        in_first[lane] <= lane_start[lane];
+    always_comb begin
+      point_stepped[lane] = feed_point[lane];
+      rows_stepped[lane] = feed_rows[lane];
+      if (lane_opens[lane]) begin
+        point_stepped[lane] = 5'd1;
+        rows_stepped[lane] = start_rows;
+      end else if (feed_active[lane]) begin
+        point_stepped[lane] = feed_point[lane] + 5'd1;
+        if (feed_point[lane][1:0] == 2'd3)
+          rows_stepped[lane] = ring_rotate(feed_rows[lane], 1);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (fx && advance) begin
+      if (clear) begin
+        feed_active[lane] <= 1'b0;
+        feed_point[lane] <= '0;
+        in_valid[lane] <= 1'b0;
+        in_first[lane] <= 1'b0;
+      end else if (step) begin
+        if (lane_opens[lane]) begin
+          feed_active[lane] <= 1'b1;
+          feed_pair[lane] <= started_pairs[8:0];
+        end else if (feed_active[lane] && (feed_point[lane] == 5'd31)) begin
+          feed_active[lane] <= 1'b0;
+        end
+        feed_point[lane] <= point_stepped[lane];
+        feed_rows[lane] <= rows_stepped[lane];
+        in_valid[lane] <= lane_opens[lane] || feed_active[lane];
+        in_first[lane] <= lane_opens[lane];
+      end
+    end
+  end
+
+  // READ SELECT
+  // Registered a cycle ahead, so the slot decode stays out of the read path.
+  // Each select holds the row and column that its lane reads in the next
+  // advancing cycle. A slot that opens then starts at start_rows as it
+  // stands, because no pair starts in the last cycle of a slot. After a clear
+  // lane 0 opens at the first row, and lane 1 waits for its own slot.
+  logic               opens_stepped  [2];
+  logic [1:0]         column_stepped [2];
+  logic [ROWS-1:0]    row_select     [2];
+  logic [3:0]         column_select  [2];
+  logic signed [15:0] read_even      [2];
+  logic signed [15:0] read_odd       [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_select
+    assign opens_stepped[lane] = slot_end && (turn == lane[0]);
+    assign column_stepped[lane] = opens_stepped[lane] ? 2'd0 : point_stepped[lane][1:0];
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        row_select[lane] <= ROWS'(1);
+        column_select[lane] <= 4'b0001;
+      end else if (step) begin
+        row_select[lane] <= opens_stepped[lane] ? start_rows : rows_stepped[lane];
+        column_select[lane] <= 4'(1) << column_stepped[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (step) begin
         in_re[lane] <= 18'(read_even[lane]);
         in_im[lane] <= 18'(read_odd[lane]);
-        if (lane_start[lane])
+        if (lane_opens[lane])
           in_info[lane] <= {7'd0, started_pairs[8:4], started_pairs[3:0]};
       end
     end
   end
 
-  assign feed_done = fx && advance && feed_active[1] && (feed_point[1] == 5'd31)
+  assign feed_done = step && feed_active[1] && (feed_point[1] == 5'd31)
                      && (feed_pair[1] == 9'(PAIRS - 1));
 
   // BUFFER
   in_buffer #(
     .ROWS (ROWS)
   ) u_buffer (
-    .clk        (buffer_clk),
-    .write      (beat_take),
-    .write_row  (row_now),
-    .write_half (beat_now[3]),
-    .write_data (beat_data),
-    .read_row   (read_row),
-    .read_col   (read_col),
-    .read_even  (read_even),
-    .read_odd   (read_odd)
+    .clk           (buffer_clk),
+    .write         (beat_take),
+    .write_row     (row_now),
+    .write_half    (beat_now[3]),
+    .write_data    (beat_data),
+    .row_select    (row_select),
+    .column_select (column_select),
+    .read_even     (read_even),
+    .read_odd      (read_odd)
   );
 
 endmodule
