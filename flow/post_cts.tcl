@@ -115,6 +115,33 @@ foreach entry $::sram_clock_pins {
     hang_macro $inst_name $clock_net $target $index
     incr index
 }
+# PORT BUFFERS
+# The scan outputs were joined to their chains' last flops after the flow buffered the ports, so
+# an output that a register drives directly gets a buffer of its own beside its pin. The
+# register's other loads stay where they are.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach port [$::block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driven_by_buffer 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+            set driven_by_buffer 1
+        }
+    }
+    if {$driven_by_buffer} continue
+    set name [regsub -all {[^A-Za-z0-9]} [$port getName] _]
+    set buffer [odb::dbInst_create $::block $port_buffer "port_buffer_$name"]
+    set port_net [odb::dbNet_create $::block "port_net_$name"]
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$port getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 954 "buffer added at output [$port getName]"
+}
+
 global_connect
 detailed_placement
 
