@@ -79,10 +79,11 @@ def main():
 
     units, die, straps = read_straps(arguments.def_file, arguments.layer)
 
-    # Each supply's bumps lie on a square grid of one pitch; the ground grid is moved by half a
-    # pitch in both directions, so the two supplies are staggered.
+    # Each supply's bumps lie on a square grid of one pitch. The two grids stand a quarter pitch
+    # either side of the die's centre in both directions, so they are staggered by half a pitch
+    # and each keeps the same number of bumps on the die.
     lines = []
-    for net, offset in ((arguments.power, 0.0), (arguments.ground, arguments.pitch / 2)):
+    for net, offset in ((arguments.power, -arguments.pitch / 4), (arguments.ground, arguments.pitch / 4)):
         if not straps.get(net):
             sys.exit(f"FAIL: no {arguments.layer} strap of {net} in {arguments.def_file}")
         points = feed_points(bump_sites(die, arguments.pitch, offset), straps[net], arguments.pad)

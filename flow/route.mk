@@ -10,8 +10,10 @@ export CONSTRAINTS_SDC   = $(PROJECT_DIR)/constraints/conv3d_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS          = -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
 	-root_buf BUFx16f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The repairs run on estimated wires. Hold kept 10 ps in hand there and read +2 ps at the fast
+# corner once extracted, so it keeps 15.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
