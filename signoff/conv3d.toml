@@ -73,3 +73,60 @@ load_ff = 4
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned, so the byte address bits are ignored; no register is wider than 19 bits, so the upper write data bits are not stored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_clk.front", "u_rst_core_pclk.front"]
+reason = "rst_n is asserted asynchronously and enters each domain through its own four-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_rst_apb_clk.front", "u_rst_pclk.front"]
+reason = "presetn is asserted asynchronously and enters each domain through its own four-stage reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_enable", "u_apb_regs.u_clear_crossing.request", "u_apb_regs.u_clear_crossing.seen", "u_apb_regs.u_coef_crossing.answer", "u_apb_regs.u_coef_crossing.request", "u_apb_regs.u_status_crossing.taken", "u_apb_regs.u_status_crossing.toggle"]
+reason = "CTRL.enable as a level, and the request and acknowledge flags of the coefficient, ERRORS-clear and status handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_coef_crossing.held_data", "u_apb_regs.u_coef_crossing.held_index", "u_apb_regs.u_coef_crossing.held_fetch"]
+reason = "coefficient word, index and kind are held in pclk from the request until its acknowledge, and taken in clk only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef_port.coef_rdata", "u_apb_regs.u_coef_crossing.answer_lost"]
+reason = "the fetched word and the lost flag are held in clk from the answer until the next request, and taken in pclk only on the synchronised answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_status_crossing.held"]
+reason = "the status snapshot is held in clk from its toggle until the pclk side has taken it, and taken only on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.infl_scale"]
+reason = "INFL_SCALE is written only while CTRL.enable is clear and the engine idle, and the core takes it only at a grid start, which needs the synchronised enable"
+
+# STATIC IR DROP
+# Bumps at a 50 um pitch, VDD and VSS staggered by a quarter pitch each way, written by make ir-sources
+[power]
+sources.VDD = [["M9", 44.690, 6.705], ["M9", 44.690, 56.705], ["M9", 44.690, 106.705], ["M9", 44.690, 156.705], ["M9", 44.690, 206.705], ["M9", 93.442, 6.705], ["M9", 93.442, 56.705], ["M9", 93.442, 106.705], ["M9", 93.442, 156.705], ["M9", 93.442, 206.705], ["M9", 133.790, 6.705], ["M9", 133.790, 56.705], ["M9", 133.790, 106.705], ["M9", 133.790, 156.705], ["M9", 133.790, 206.705], ["M9", 144.462, 6.705], ["M9", 144.462, 56.705], ["M9", 144.462, 106.705], ["M9", 144.462, 156.705], ["M9", 144.462, 206.705], ["M9", 184.831, 6.705], ["M9", 184.831, 56.705], ["M9", 184.831, 106.705], ["M9", 184.831, 156.705], ["M9", 184.831, 206.705], ["M9", 195.499, 6.705], ["M9", 195.499, 56.705], ["M9", 195.499, 106.705], ["M9", 195.499, 156.705], ["M9", 195.499, 206.705], ["M9", 235.840, 6.705], ["M9", 235.840, 56.705], ["M9", 235.840, 106.705], ["M9", 235.840, 156.705], ["M9", 235.840, 206.705], ["M9", 284.602, 6.705], ["M9", 284.602, 56.705], ["M9", 284.602, 106.705], ["M9", 284.602, 156.705], ["M9", 284.602, 206.705], ["M9", 334.855, 6.705], ["M9", 334.855, 56.705], ["M9", 334.855, 106.705], ["M9", 334.855, 156.705], ["M9", 334.855, 206.705], ["M9", 345.858, 6.705], ["M9", 345.858, 56.705], ["M9", 345.858, 106.705], ["M9", 345.858, 156.705], ["M9", 345.858, 206.705]]
+sources.VSS = [["M9", 7.760, 31.705], ["M9", 7.760, 81.705], ["M9", 7.760, 131.705], ["M9", 7.760, 181.705], ["M9", 7.760, 231.705], ["M9", 17.760, 31.705], ["M9", 17.760, 81.705], ["M9", 17.760, 131.705], ["M9", 17.760, 181.705], ["M9", 17.760, 231.705], ["M9", 61.255, 31.705], ["M9", 61.255, 81.705], ["M9", 61.255, 131.705], ["M9", 61.255, 181.705], ["M9", 61.255, 231.705], ["M9", 110.017, 31.705], ["M9", 110.017, 81.705], ["M9", 110.017, 131.705], ["M9", 110.017, 181.705], ["M9", 110.017, 231.705], ["M9", 157.534, 31.705], ["M9", 157.534, 81.705], ["M9", 157.534, 131.705], ["M9", 157.534, 181.705], ["M9", 157.534, 231.705], ["M9", 167.050, 31.705], ["M9", 167.050, 81.705], ["M9", 167.050, 131.705], ["M9", 167.050, 181.705], ["M9", 167.050, 231.705], ["M9", 208.566, 31.705], ["M9", 208.566, 81.705], ["M9", 208.566, 131.705], ["M9", 208.566, 181.705], ["M9", 208.566, 231.705], ["M9", 272.827, 31.705], ["M9", 272.827, 81.705], ["M9", 272.827, 131.705], ["M9", 272.827, 181.705], ["M9", 272.827, 231.705], ["M9", 321.589, 31.705], ["M9", 321.589, 81.705], ["M9", 321.589, 131.705], ["M9", 321.589, 181.705], ["M9", 321.589, 231.705]]
+
+# RETIMED REGISTERS
+[[retimed]]
+registers = ["u_exp_unit.align_zero*", "g_lane*.u_lane.in_zero*", "g_lane*.u_lane.u_align.*", "g_lane*.u_rfft_pack.u_align.*", "u_infl_mul.product*"]
+reason = "synthesis moves the zero-pencil gating of the alignment shifters across their input registers and splits the multipliers' product registers; the equivalence proof of the netlist against the RTL and the gate simulation of every bench run cover them"
