@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 # it avoids the V6 cut spacing that pdngen's two-cut arrays break.
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
-# One VDD and VSS pair over each macro, and pairs at about 12 um in every channel and band, so
-# that each row meets a strap of both nets.
+# Three VDD and VSS pairs over each macro, and pairs at about 12 um in every channel and band, so
+# that each row meets a strap of both nets. With one pair a macro, fed from bumps at a 50 um
+# pitch, the drop at the bank centres came to 7.6% (estimate after the tree, 75 mW); three pairs
+# put a bump's pad over a macro strap more often and carry the macros' current in parallel.
 set strap_width 1.2
 set strap_gap 1.2
 set pair_span [expr {2 * $strap_width + $strap_gap}]
@@ -56,7 +58,10 @@ foreach span [concat $spans [list [list $core_x1 $core_x1 east_edge]]] {
         }
     }
     if {$name ne "east_edge" && $east - $west >= $pair_span} {
-        add_pair [expr {($west + $east) / 2}]
+        set macro_pairs [expr {max(1, min(3, int(($east - $west) / ($pair_span + 1.2))))}]
+        for {set i 0} {$i < $macro_pairs} {incr i} {
+            add_pair [expr {$west + ($east - $west) * ($i + 0.5) / $macro_pairs}]
+        }
     }
     set free_from [expr {max($free_from, $east)}]
 }
@@ -69,14 +74,16 @@ add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
 pdngen
 
 # M8 MESH
-# Each M8 strap lies exactly over a rail of its own net, 10 rows apart per net, and is narrow
-# enough to clear the other net's via stacks a row away. It joins M9 through the stack of its
-# own rail under each M9 strap. It stops 0.5 um short of the macros, whose stacks stand on their
-# M4 stripes, off the row grid. pdngen takes M8 parallel to the rails as channels that it cannot
-# repair, so the straps are drawn here, and a second pass over the finished grid adds cuts
-# wherever an M8 strap crosses M9 with no rail stack under it.
+# Each M8 strap lies exactly over a rail of its own net, 6 rows apart per net with the nets 3 rows
+# apart, and is narrow enough to clear the other net's via stacks a row away. At 10 rows the
+# lateral drop to the die edges, which the staggered bumps leave 25 to 40 um from a pad, was
+# 0.5 points higher. A strap joins M9 through the stack of its own rail under each M9 strap. It
+# stops 0.5 um short of the macros, whose stacks stand on their M4 stripes, off the row grid.
+# pdngen takes M8 parallel to the rails as channels that it cannot repair, so the straps are
+# drawn here, and a second pass over the finished grid adds cuts wherever an M8 strap crosses M9
+# with no rail stack under it.
 set mesh_width 0.36
-set mesh_pitch [expr {10 * $row_height}]
+set mesh_pitch [expr {6 * $row_height}]
 set clearance 0.5
 set first_row [lindex [$block getRows] 0]
 set vss_low [expr {[$first_row getOrient] in {R0 N}}]
@@ -89,7 +96,7 @@ proc to_dbu {microns} {
     return [expr {int(round($microns * $dbu))}]
 }
 
-foreach {net_name first} [list VDD $vdd_rail VSS [expr {$vdd_rail + 5 * $row_height}]] {
+foreach {net_name first} [list VDD $vdd_rail VSS [expr {$vdd_rail + 3 * $row_height}]] {
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
     for {set y $first} {$y < $core_y1} {set y [expr {$y + $mesh_pitch}]} {
         set blocked {}
