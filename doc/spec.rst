@@ -674,6 +674,14 @@ The bank-side registers of the crossbar sit in the pair channels next to the
 pins. The charge stream crosses the west bank group and the potential stream
 the east group on M6 over the macros, with one register stage at each end.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 09e9860. The outline at freeze is a die of
+355.32 by 238.41 um and a core of 351.0 by 234.09 um. From then on an RTL change
+needs a reason from a report, a review or a failing test, written in its commit
+message and in the runs record.
+
 Power grid
 ----------
 
