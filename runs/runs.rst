@@ -1,11 +1,14 @@
 Runs
 ====
 
-One line per layout run. Slack is setup at SS in functional mode with placement
-parasitics and ideal clocks; hold is before any hold repair. Overflow is the
-global route's, in gcell edges. Utilisation counts cells, taps and macros over
-the core. The SRAM timing view is typical only, so every slack here is an
-estimate.
+One line per layout run. Up to run 7, slack is setup at SS in functional mode
+with placement parasitics and ideal clocks, and hold is before any hold repair.
+From run 8 on, slack is the sign-off's on the extracted routed layout (setup at
+SS, hold the worst over corners and modes), where it was run. Overflow is the
+global route's, in gcell edges; from run 8 on it counts edges over the adjusted
+capacity, none of which was short of tracks. DRC is the router's marker count.
+Utilisation counts cells, taps and macros over the core. The SRAM timing view
+is typical only, so every slack here is an estimate.
 
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
 run    netlist                             stage       WNS (ps)   TNS     hold      overflow   DRC       utilisation  record
@@ -17,4 +20,8 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 5      as 3, regions for channels only     place       +29.7      0       +1.1      68         not run   52.0%        regions
 6      complete RTL, 59,729 cells          place       +48.7      0       +1.6      84         not run   52.0%        first_place
 7      as 6, synthesized as a block        place       +24.1      0       -1.2      54         not run   52.3%        equivalence
+8      run 7's placed database             route       +49.6      0       +6.3      50         3         54.3%        first_route
+9      as 7, macro backs 0.072 um apart    route       +53.1      0       +1.9      8          0         54.5%        first_route
+10     as 9, port buffers, hold margin 15  sign-off    +54.3      0       +7.7      19         0         54.7%        first_route
+11     as 10, denser power grid            route       not run    -       -         21         0         54.7%        first_route
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
