@@ -123,8 +123,8 @@ reason = "INFL_SCALE is written only while CTRL.enable is clear and the engine i
 # STATIC IR DROP
 # Bumps at a 50 um pitch, VDD and VSS staggered by a quarter pitch each way, written by make ir-sources
 [power]
-sources.VDD = [["M9", 44.690, 6.705], ["M9", 44.690, 56.705], ["M9", 44.690, 106.705], ["M9", 44.690, 156.705], ["M9", 44.690, 206.705], ["M9", 93.442, 6.705], ["M9", 93.442, 56.705], ["M9", 93.442, 106.705], ["M9", 93.442, 156.705], ["M9", 93.442, 206.705], ["M9", 133.790, 6.705], ["M9", 133.790, 56.705], ["M9", 133.790, 106.705], ["M9", 133.790, 156.705], ["M9", 133.790, 206.705], ["M9", 144.462, 6.705], ["M9", 144.462, 56.705], ["M9", 144.462, 106.705], ["M9", 144.462, 156.705], ["M9", 144.462, 206.705], ["M9", 184.831, 6.705], ["M9", 184.831, 56.705], ["M9", 184.831, 106.705], ["M9", 184.831, 156.705], ["M9", 184.831, 206.705], ["M9", 195.499, 6.705], ["M9", 195.499, 56.705], ["M9", 195.499, 106.705], ["M9", 195.499, 156.705], ["M9", 195.499, 206.705], ["M9", 235.840, 6.705], ["M9", 235.840, 56.705], ["M9", 235.840, 106.705], ["M9", 235.840, 156.705], ["M9", 235.840, 206.705], ["M9", 284.602, 6.705], ["M9", 284.602, 56.705], ["M9", 284.602, 106.705], ["M9", 284.602, 156.705], ["M9", 284.602, 206.705], ["M9", 334.855, 6.705], ["M9", 334.855, 56.705], ["M9", 334.855, 106.705], ["M9", 334.855, 156.705], ["M9", 334.855, 206.705], ["M9", 345.858, 6.705], ["M9", 345.858, 56.705], ["M9", 345.858, 106.705], ["M9", 345.858, 156.705], ["M9", 345.858, 206.705]]
-sources.VSS = [["M9", 7.760, 31.705], ["M9", 7.760, 81.705], ["M9", 7.760, 131.705], ["M9", 7.760, 181.705], ["M9", 7.760, 231.705], ["M9", 17.760, 31.705], ["M9", 17.760, 81.705], ["M9", 17.760, 131.705], ["M9", 17.760, 181.705], ["M9", 17.760, 231.705], ["M9", 61.255, 31.705], ["M9", 61.255, 81.705], ["M9", 61.255, 131.705], ["M9", 61.255, 181.705], ["M9", 61.255, 231.705], ["M9", 110.017, 31.705], ["M9", 110.017, 81.705], ["M9", 110.017, 131.705], ["M9", 110.017, 181.705], ["M9", 110.017, 231.705], ["M9", 157.534, 31.705], ["M9", 157.534, 81.705], ["M9", 157.534, 131.705], ["M9", 157.534, 181.705], ["M9", 157.534, 231.705], ["M9", 167.050, 31.705], ["M9", 167.050, 81.705], ["M9", 167.050, 131.705], ["M9", 167.050, 181.705], ["M9", 167.050, 231.705], ["M9", 208.566, 31.705], ["M9", 208.566, 81.705], ["M9", 208.566, 131.705], ["M9", 208.566, 181.705], ["M9", 208.566, 231.705], ["M9", 272.827, 31.705], ["M9", 272.827, 81.705], ["M9", 272.827, 131.705], ["M9", 272.827, 181.705], ["M9", 272.827, 231.705], ["M9", 321.589, 31.705], ["M9", 321.589, 81.705], ["M9", 321.589, 131.705], ["M9", 321.589, 181.705], ["M9", 321.589, 231.705]]
+sources.VDD = [["M9", 37.302, 6.705], ["M9", 37.302, 56.705], ["M9", 37.302, 106.705], ["M9", 37.302, 156.705], ["M9", 37.302, 206.705], ["M9", 44.690, 6.705], ["M9", 44.690, 56.705], ["M9", 44.690, 106.705], ["M9", 44.690, 156.705], ["M9", 44.690, 206.705], ["M9", 86.044, 6.705], ["M9", 86.044, 56.705], ["M9", 86.044, 106.705], ["M9", 86.044, 156.705], ["M9", 86.044, 206.705], ["M9", 93.442, 6.705], ["M9", 93.442, 56.705], ["M9", 93.442, 106.705], ["M9", 93.442, 156.705], ["M9", 93.442, 206.705], ["M9", 133.790, 6.705], ["M9", 133.790, 56.705], ["M9", 133.790, 106.705], ["M9", 133.790, 156.705], ["M9", 133.790, 206.705], ["M9", 144.462, 6.705], ["M9", 144.462, 56.705], ["M9", 144.462, 106.705], ["M9", 144.462, 156.705], ["M9", 144.462, 206.705], ["M9", 184.831, 6.705], ["M9", 184.831, 56.705], ["M9", 184.831, 106.705], ["M9", 184.831, 156.705], ["M9", 184.831, 206.705], ["M9", 195.499, 6.705], ["M9", 195.499, 56.705], ["M9", 195.499, 106.705], ["M9", 195.499, 156.705], ["M9", 195.499, 206.705], ["M9", 235.840, 6.705], ["M9", 235.840, 56.705], ["M9", 235.840, 106.705], ["M9", 235.840, 156.705], ["M9", 235.840, 206.705], ["M9", 243.238, 6.705], ["M9", 243.238, 56.705], ["M9", 243.238, 106.705], ["M9", 243.238, 156.705], ["M9", 243.238, 206.705], ["M9", 284.602, 6.705], ["M9", 284.602, 56.705], ["M9", 284.602, 106.705], ["M9", 284.602, 156.705], ["M9", 284.602, 206.705], ["M9", 292.000, 6.705], ["M9", 292.000, 56.705], ["M9", 292.000, 106.705], ["M9", 292.000, 156.705], ["M9", 292.000, 206.705], ["M9", 334.855, 6.705], ["M9", 334.855, 56.705], ["M9", 334.855, 106.705], ["M9", 334.855, 156.705], ["M9", 334.855, 206.705], ["M9", 345.858, 6.705], ["M9", 345.858, 56.705], ["M9", 345.858, 106.705], ["M9", 345.858, 156.705], ["M9", 345.858, 206.705]]
+sources.VSS = [["M9", 7.760, 31.705], ["M9", 7.760, 81.705], ["M9", 7.760, 131.705], ["M9", 7.760, 181.705], ["M9", 7.760, 231.705], ["M9", 17.760, 31.705], ["M9", 17.760, 81.705], ["M9", 17.760, 131.705], ["M9", 17.760, 181.705], ["M9", 17.760, 231.705], ["M9", 61.255, 31.705], ["M9", 61.255, 81.705], ["M9", 61.255, 131.705], ["M9", 61.255, 181.705], ["M9", 61.255, 231.705], ["M9", 68.032, 31.705], ["M9", 68.032, 81.705], ["M9", 68.032, 131.705], ["M9", 68.032, 181.705], ["M9", 68.032, 231.705], ["M9", 110.017, 31.705], ["M9", 110.017, 81.705], ["M9", 110.017, 131.705], ["M9", 110.017, 181.705], ["M9", 110.017, 231.705], ["M9", 116.794, 31.705], ["M9", 116.794, 81.705], ["M9", 116.794, 131.705], ["M9", 116.794, 181.705], ["M9", 116.794, 231.705], ["M9", 157.534, 31.705], ["M9", 157.534, 81.705], ["M9", 157.534, 131.705], ["M9", 157.534, 181.705], ["M9", 157.534, 231.705], ["M9", 167.050, 31.705], ["M9", 167.050, 81.705], ["M9", 167.050, 131.705], ["M9", 167.050, 181.705], ["M9", 167.050, 231.705], ["M9", 208.566, 31.705], ["M9", 208.566, 81.705], ["M9", 208.566, 131.705], ["M9", 208.566, 181.705], ["M9", 208.566, 231.705], ["M9", 217.288, 31.705], ["M9", 217.288, 81.705], ["M9", 217.288, 131.705], ["M9", 217.288, 181.705], ["M9", 217.288, 231.705], ["M9", 259.192, 31.705], ["M9", 259.192, 81.705], ["M9", 259.192, 131.705], ["M9", 259.192, 181.705], ["M9", 259.192, 231.705], ["M9", 266.050, 31.705], ["M9", 266.050, 81.705], ["M9", 266.050, 131.705], ["M9", 266.050, 181.705], ["M9", 266.050, 231.705], ["M9", 272.827, 31.705], ["M9", 272.827, 81.705], ["M9", 272.827, 131.705], ["M9", 272.827, 181.705], ["M9", 272.827, 231.705], ["M9", 307.954, 31.705], ["M9", 307.954, 81.705], ["M9", 307.954, 131.705], ["M9", 307.954, 181.705], ["M9", 307.954, 231.705], ["M9", 314.812, 31.705], ["M9", 314.812, 81.705], ["M9", 314.812, 131.705], ["M9", 314.812, 181.705], ["M9", 314.812, 231.705], ["M9", 321.589, 31.705], ["M9", 321.589, 81.705], ["M9", 321.589, 131.705], ["M9", 321.589, 181.705], ["M9", 321.589, 231.705]]
 
 # RETIMED REGISTERS
 [[retimed]]
