@@ -153,7 +153,8 @@ free of collisions, and the coefficient fold exactly 2,048 words.
      - The IR-drop figure had no stated feed and read falsely low.
      - medium
      - Feed points at a 50 um bump pitch on the M9 straps, given to sign-off.
-     - IR-drop run (not built yet)
+     - sign-off ir with the bump feed; it still fails on run 10 (10.28% on
+       VDD, 9.71% on VSS) and stays open
    * - R23
      - infl_mul was undercounted.
      - low
@@ -165,7 +166,7 @@ free of collisions, and the coefficient fold exactly 2,048 words.
      - low
      - M6 named for the streams over the macros; SRAM paths keep margin;
        figures on the typical view marked as estimates.
-     - routing run (not built yet)
+     - sign-off routing and slack on run 10
    * - R25
      - With FX slots, one idle cycle before the last beat delays the last FX
        write by 31 cycles, so a fixed output time and an 8-cycle turnaround
