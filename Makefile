@@ -7,7 +7,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all lib cases sim synth floorplan place cts route final gds ir-sources handoff check-floorplan vt-mix eqcheck \
+.PHONY: all lib cases sim synth floorplan place cts route final gds ir-sources handoff check-floorplan vt-mix equiv \
 	early ci signoff clean FORCE
 all: place
 
@@ -195,8 +195,8 @@ vt-mix: $(ORFS_RESULTS)/3_place.def
 	python3 flow/vt_mix.py $<
 
 # The last netlist of the flow against the RTL, in functional mode, without the scan outputs.
-EQUIV_DIR := $(OUT)/eqcheck
-eqcheck: $(ORFS_RESULTS)/3_place.def
+EQUIV_DIR := $(OUT)/equiv
+equiv: $(ORFS_RESULTS)/3_place.def
 	mkdir -p $(EQUIV_DIR)/in
 	LAYOUT_DB=$(ORFS_RESULTS)/3_place.odb LAYOUT_NETLIST=$(EQUIV_DIR)/in/layout_full.v \
 		$(call pnr_script,flow/write_netlist.tcl,$(EQUIV_DIR)/netlist.log,$(THREADS))
@@ -220,7 +220,7 @@ model-checks:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := signoff-function model-checks check-floorplan eqcheck early scan-sim xcheck
+CI_STEPS := signoff-function model-checks check-floorplan equiv early scan-sim xcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,7 +1,7 @@
 Equivalence of the placed netlist
 =================================
 
-``make eqcheck`` proves the placed netlist, without taps and with ``scan_out``
+``make equiv`` proves the placed netlist, without taps and with ``scan_out``
 kept as an internal wire, equal to the RTL with ``scan_en`` held at 0, in mode
 ``replace`` with both clocks named.
 

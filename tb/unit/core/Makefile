@@ -36,12 +36,15 @@ run: smoke
 	  +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB) +banks=$(BUILD)/banks_$(CASE) \
 	  +verilator+rand+reset+2
 
-# The same bench in the four-state simulator.
-.PHONY: poppy
-poppy:
-	mkdir -p $(BUILD)/poppy
-	printf '%s\n' $(CURDIR)/conv3d_smoke_tb.sv $(SOURCES) > $(BUILD)/poppy/files.f
-	cd $(ROOT) && poppy sim -f $(BUILD)/poppy/files.f --top conv3d_smoke_tb --seed $(SEED) --threads 4 \
+# The same bench in the four-state simulator, with the command line that the tool include gives.
+include $(ROOT)/tools/tools.mk
+FOUR_STATE_FILES := $(BUILD)/four_state/files.f
+
+.PHONY: four-state
+four-state:
+	mkdir -p $(BUILD)/four_state
+	printf '%s\n' $(CURDIR)/conv3d_smoke_tb.sv $(SOURCES) > $(FOUR_STATE_FILES)
+	cd $(ROOT) && $(subst {top},conv3d_smoke_tb,$(subst {files},$(FOUR_STATE_FILES),$(SIM_FOUR_STATE))) \
 	  +case=tests/cases/$(CASE) +gaps=$(GAPS) +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB)
 
 # The top-level bench against the current tree (integration check of the core).
