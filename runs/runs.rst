@@ -23,5 +23,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 8      run 7's placed database             route       +49.6      0       +6.3      50         3         54.3%        first_route
 9      as 7, macro backs 0.072 um apart    route       +53.1      0       +1.9      8          0         54.5%        first_route
 10     as 9, port buffers, hold margin 15  sign-off    +54.3      0       +7.7      19         0         54.7%        first_route
-11     as 10, denser power grid            route       not run    -       -         21         0         54.7%        first_route
+11     as 10, denser power grid            route       not run    -       -         21         0         54.7%        ir_drop
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
