@@ -5,7 +5,7 @@ import sys
 
 
 def read_straps(def_path, layer):
-    """Return the database units per micron, the die box and {net: [(x, y0, y1)]} in microns."""
+    """Return the database units per micron, the die box and {net: [(x, y0, y1, width)]} in microns."""
     units = None
     die = None
     straps = {}
@@ -35,7 +35,8 @@ def read_straps(def_path, layer):
                     y1 = y0 if match.group(6) == "*" else int(match.group(6))
                     if x0 != x1:
                         continue
-                    straps.setdefault(net, []).append((x0 / units, min(y0, y1) / units, max(y0, y1) / units))
+                    width = int(match.group(2)) / units
+                    straps.setdefault(net, []).append((x0 / units, min(y0, y1) / units, max(y0, y1) / units, width))
     if units is None or die is None:
         sys.exit(f"FAIL: {def_path} has no UNITS or DIEAREA")
     return units, [value / units for value in die], straps
@@ -54,16 +55,28 @@ def bump_sites(die, pitch, offset):
     return [(x, y) for y in sites[1] for x in sites[0]]
 
 
-# A bump feeds every strap of its net that passes under its pad, at the bump's height, or the
-# nearest strap of its net where none does.
+# A bump's pad covers every strap of its net that passes under it, over the pad's whole height,
+# so the bump feeds each such strap at evenly spaced points along that overlap, at least one and
+# less than two strap widths apart, so that the square feed areas do not overlap. Where no strap
+# of its net passes under the pad, it feeds the nearest one at the bump's height.
 def feed_points(sites, straps, pad):
     points = []
     for x, y in sites:
-        under = [strap for strap in straps if abs(strap[0] - x) <= pad / 2 and strap[1] <= y <= strap[2]]
+        under = [strap for strap in straps if abs(strap[0] - x) <= pad / 2 and strap[1] <= y + pad / 2 and y - pad / 2 <= strap[2]]
         if not under:
-            under = [min(straps, key=lambda strap: abs(strap[0] - x))]
-        for strap_x, strap_y0, strap_y1 in under:
+            strap_x, strap_y0, strap_y1, _ = min(straps, key=lambda strap: abs(strap[0] - x))
             points.append((round(strap_x, 3), round(min(max(y, strap_y0), strap_y1), 3)))
+            continue
+        for strap_x, strap_y0, strap_y1, width in under:
+            low = max(y - pad / 2, strap_y0) + width / 2
+            high = min(y + pad / 2, strap_y1) - width / 2
+            if high <= low:
+                points.append((round(strap_x, 3), round((low + high) / 2, 3)))
+                continue
+            count = int((high - low) // width) + 1
+            step = (high - low) / max(count - 1, 1)
+            for index in range(count):
+                points.append((round(strap_x, 3), round(low + index * step, 3)))
     return sorted(set(points))
 
 
