@@ -56,9 +56,10 @@ from are given in the README's results table once routed.
 Power
 -----
 
-The grid is M8 (horizontal, on the row grid) and M9 (vertical straps). The
-chip feeds it from bumps at a 50 um pitch, VDD and VSS staggered, on the M9
-straps. The whole 3% static IR-drop budget of the specification is taken by
+The grid is M8 (horizontal, on the row grid and over the macros) and M9
+(vertical straps, 1.6 um wide). The chip feeds it from bumps at a 50 um pitch,
+VDD and VSS staggered by a quarter pitch each way, through 16 um pads on the M9
+straps; the sign-off configuration lists the feed points that this assumes. The whole 3% static IR-drop budget of the specification is taken by
 the block, because it is the only level below the bumps. A chip that adds a
 level of its own grid must share the 3% between the levels, because their
 drops add.

@@ -687,11 +687,15 @@ Power grid
 
 Signals use M1 to M7 and the grid M8 and M9. The cell rails and the macros' M4
 supply stripes run parallel to M8, so they are joined by via stacks under the
-vertical M9 straps, and M8 forms the cross mesh on the row grid. Every pair
-channel and every band gets at least one VDD and one VSS M9 strap. The block
-is the only level, so the whole 3% static IR-drop limit is its own. It is fed
-at points on its M9 straps at a 50 um pitch, VDD and VSS staggered, which
-stand for the chip's bumps.
+vertical M9 straps. M8 forms the cross mesh: over the rows it lies on the
+rails, and over each macro on the macro's own supply stripes, so that it
+crosses the whole core. M9 straps are 1.6 um wide, in VDD and VSS pairs: three
+pairs over each 2048x39 macro, two over the tag macro, and at least one in
+every pair channel and band. The tag macro's stacks have up to four cuts a
+layer, the others one. The block is the only level, so the whole 3% static
+IR-drop limit is its own. It is fed by the chip's bumps at a 50 um pitch, VDD
+and VSS staggered by a quarter pitch each way, each bump over a 16 um pad that
+feeds the M9 straps of its net under it.
 
 Library set
 -----------

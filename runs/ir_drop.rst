@@ -31,16 +31,57 @@ straps (70 VDD and 80 VSS points), ``--only grid,ir`` on run 11 gave::
     fail drop/VDD: 7.8024 % (at most 3), 49.2 mV at u_tags.u_macro (166.45, 118.368)
     fail drop/VSS: 3.5687 % (at most 3), 22.5 mV at u_bank0.u_macro (32.325, 119.712)
 
-==========  ===========  ===========
-run         VDD          VSS
-==========  ===========  ===========
-10          10.28%       9.71%
-11          7.80%        3.57%
-==========  ===========  ===========
+Run 12
+------
 
-The VDD peak has moved to the tag macro in the centre, which sits between the
-two lanes away from the bank straps, where the VDD bumps of the staggered
-pattern are furthest. Both rails still miss 3%. The next step is M8 over the
-centre and over the macros, where the macros' own M4 to M9 stacks allow it,
-judged with ``--only power,ir`` before routing. Run 11 has not been through the
-whole sign-off.
+The drop at run 11 came from the shape of the floorplan. The 2048x39 macros
+stand 166.6 um of the core's 234 um, and the M8 mesh stopped 0.5 um short of
+each, so over most of the core's height no horizontal path crossed a macro
+column and each column between macros was fed down its own M9 straps. The
+kit's M9 also has M8's sheet resistance (0.401 ohm a square in the sign-off's
+analysis), so M9 alone does not spread the current.
+
+Commit bbc037e's first step (run 12) drew M8 over every macro, each strap
+exactly over one of the macro's own M4 supply stripes of its net, every third
+stripe a net, 0.48 um wide; the macro's stacks then stand on a stripe of the
+strap's own net or 0.384 um from its centre. The M9 straps became 1.6 um wide,
+and each bump fed the straps under its pad at points along the whole 16 um of
+the pad rather than at one point. ``--only power,ir`` on run 12 gave::
+
+    fail drop/VDD: 5.0843 % (at most 3), 32 mV at u_tags.u_macro (166.45, 118.368)
+    pass drop/VSS: 2.8484 % (at most 3), 17.9 mV at u_bank0.u_macro (32.325, 119.712)
+
+Every cell stayed within 2.5%; only the tag macro missed. Its current at
+sign-off is 3.4 mW (2.4 mW of Liberty internal power and the specified 1 mW),
+5.4 mA, and with one pair over it all of that came down one VDD strap and its
+55 single-cut stacks, fed only where the M8 mesh meets the strap above and
+below the macro. A VSS bump stands over the tag macro in the staggered
+pattern, and the nearest VDD bumps are 25 um away, which is why VSS passed.
+
+Runs 13 and 14
+--------------
+
+Run 13 put two pairs over the tag macro (VDD VSS VDD VSS, overhanging its
+edges by 0.8 um), and run 14 gave the tag macro's stacks up to four cuts a
+layer at a cut pitch of 0.114 um, which keeps the V6 and V8 cut spacing. Both
+routed with no marker. Each was judged by an estimate: the router's own
+static grid analysis on the layout, with run 12's instance powers from the
+sign-off, the specified macro powers, the sign-off's layer resistances and
+the same feed points, run from a scratch script outside the repository. On
+run 12's layout the estimate gave 31.9 mV for VDD, against the sign-off's
+32.0 mV.
+
+==========  ===========  ===========  ====================================
+run         VDD          VSS          source
+==========  ===========  ===========  ====================================
+10          10.28%       9.71%        sign-off
+11          7.80%        3.57%        sign-off
+12          5.08%        2.85%        sign-off (power and ir only)
+13          3.31%        2.85%        estimate
+14          2.68%        2.85%        estimate
+==========  ===========  ===========  ====================================
+
+In the estimates, the stacks and M9 straps over the tag macro gave most of
+the remaining drop: with the resistance of V4 to V8 cut to a quarter, run 13
+read 13.4 mV, and with M9 at half its resistance, 16.2 mV. Run 14 is the
+committed grid; its sign-off figures follow.
