@@ -153,8 +153,9 @@ free of collisions, and the coefficient fold exactly 2,048 words.
      - The IR-drop figure had no stated feed and read falsely low.
      - medium
      - Feed points at a 50 um bump pitch on the M9 straps, given to sign-off.
-     - sign-off ir with the bump feed; it still fails on run 10 (10.28% on
-       VDD, 9.71% on VSS) and stays open
+     - sign-off ir with the bump feed: failed on run 10 (10.28% on VDD,
+       9.71% on VSS); passes on run 14 with M8 over the macros (2.71% and
+       2.85%)
    * - R23
      - infl_mul was undercounted.
      - low

@@ -79,9 +79,19 @@ run         VDD          VSS          source
 12          5.08%        2.85%        sign-off (power and ir only)
 13          3.31%        2.85%        estimate
 14          2.68%        2.85%        estimate
+14          2.71%        2.85%        sign-off, clean checkout
 ==========  ===========  ===========  ====================================
 
 In the estimates, the stacks and M9 straps over the tag macro gave most of
 the remaining drop: with the resistance of V4 to V8 cut to a quarter, run 13
 read 13.4 mV, and with M9 at half its resistance, 16.2 mV. Run 14 is the
-committed grid; its sign-off figures follow.
+committed grid (commit bbc037e). The whole sign-off from a clean checkout
+(``runs/clean_signoff.rst``) read::
+
+    pass drop/VDD : 2.711 % (at most 3), 17.1 mV at u_tags.u_macro (166.45, 118.368)
+    pass drop/VSS : 2.849 % (at most 3), 17.9 mV at u_bank0.u_macro (32.325, 119.712)
+
+Both rails pass, with 1.8 mV and 1.0 mV to spare. The margin is small: the
+drop rests on the macros' powers, which are the specified figures plus the
+typical-only Liberty's internal power, and a layout change that moves the
+straps or the macros needs the check again.

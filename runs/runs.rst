@@ -24,6 +24,7 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 9      as 7, macro backs 0.072 um apart    route       +53.1      0       +1.9      8          0         54.5%        first_route
 10     as 9, port buffers, hold margin 15  sign-off    +54.3      0       +7.7      19         0         54.7%        first_route
 11     as 10, denser power grid            route       not run    -       -         21         0         54.7%        ir_drop
-12     as 11, M8 over macros, wider M9     route       not run    -       -         32         0         54.7%        ir_drop
-13     as 12, two pairs over tag macro     route       not run    -       -         22         0         54.7%        ir_drop
+12     as 11, M8 over macros, wider M9     route       not run    -       -         32         0         54.6%        ir_drop
+13     as 12, two pairs over tag macro     route       not run    -       -         22         0         54.9%        ir_drop
+14     as 13, four-cut stacks, tag macro   sign-off    +50.4      0       +9.9      19         0         54.8%        clean_signoff
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
