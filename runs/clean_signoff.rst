@@ -78,7 +78,10 @@ What this run does not show
 ---------------------------
 
 - The DRC deck ran on a sample of 173 of the die's 864 windows, as the
-  sign-off command chooses; the other windows were not checked in this run.
+  sign-off command chooses. Two more draws on the same GDS
+  (``--only drc --seed 1`` and ``--seed 2``, 173 windows each) also passed;
+  how far the three draws overlap was not measured, so not every window is
+  known to have been checked.
 - LVS traced metal and vias to the cells' pins; the kit has no LVS deck and no
   device was extracted.
 - The SRAM timing views are typical only, so every slack that touches a macro,
