@@ -127,7 +127,10 @@ cycles (default 1).
      - R8, R9, R17
    * - edge
      - zero, fullscale, negfull, overrange, nyquist, single and
-       sparse_table, each with its own table where it has one.
+       sparse_table, each with its own table where it has one. Then
+       overrange again with every charge negated, which must give the
+       negated overrange output to within 2^-6 of full scale, so the
+       saturated mantissas now show negative saturation.
      - R2, R4, R13, R14
 
 Readings of the interface notes
@@ -327,3 +330,64 @@ cycle in which the fault could act. None was reported.
        none, and in IX the branch is never taken. Lane 0 has no load under
        way at any last read.
 
+Second draw
+~~~~~~~~~~~
+
+We ran the mutant check a second time with another draw (seed 1). It left
+six survivors that the first draw did not contain. One now has a test, four
+cannot change any port, and one is not yet answered.
+
+No case drives an output mantissa below -32,768, so the negative saturation
+of the output stage was never exercised. The edge run now streams the
+overrange grid with every charge negated and compares each mantissa with the
+negated expected overrange output. Both outputs lie within 2^-7 of the
+clipped reference's peak, so we allow 2^-6 of full scale (512 LSB at pot_exp
+31) for their sum. With the fault put by hand into a scratch copy, the edge
+run failed on the first beat of pencil y = 0, where mantissas that should
+saturate at -32,768 came out positive. The real RTL passes.
+
+We confirmed the four unseen faults as before, with scratch copies that
+reported every cycle in which the fault could act, in all seven runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - ``coef_crossing.sv`` line 84, ``serving`` stuck at 0 in
+       ``coef_write``
+     - No port can see it. The request is sent again in every cycle until
+       the answer, so the core writes the same word to the same address up
+       to four more times. That differs from one write only if the core
+       starts or ends a grid within those cycles. A COEF_HI write is sent
+       only while CTRL.enable is 0 on the APB side, and the core saw that
+       value several clk cycles before the word reaches it, so no grid can
+       start. A grid that discarded the word runs for thousands of cycles.
+       No repeated write met a change of busy.
+   * - ``out_normalise.sv`` line 40, lane 0 real part, ``low`` stuck at 0
+     - Caught by the negated overrange grid in the edge run.
+   * - ``sram_2048x39.sv`` line 15, ``u_bank4``, ``ce`` stuck at 1
+     - No port can see it. The macro reads in its idle cycles, but the
+       crossbar takes read data only on the edge after a real read, and a
+       write enable always comes with the chip enable. No read data was
+       taken after an idle macro cycle.
+   * - ``align_shift.sv`` line 19, lane 0 scramble, ``zero`` stuck at 0 in
+       ``shifted_re``
+     - No port can see it. A zero pencil is stored with every mantissa 0,
+       so its words shift to 0 as the flag would give. Outside IX the lane
+       does not take the scramble's output. The scratch copy found 84
+       cycles with a non-zero word under the flag, all in the zero grid of
+       the edge run and none in IX.
+   * - ``exp_unit.sv`` line 291, lane 0, ``job_kind`` not updated at the
+       start of an in-pass cache load
+     - No port can see it. An in-pass load sets job_kind to the running
+       pass, and the opening load at the end of the previous pass has
+       already set it to that pass. FX has no in-pass loads. No load
+       started with another value.
+   * - ``exp_unit.sv`` line 265, ``open_go`` stuck at 1
+     - Not yet answered. The opening cache loads then start without waiting
+       for the tag queue to drain. In FY to IY this happens in one cycle
+       per pass, with one tag queued and its read-modify-write under way,
+       and we have not shown whether that tag can belong to a word the
+       loads fetch.

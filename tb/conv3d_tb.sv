@@ -217,6 +217,7 @@ module conv3d_tb;
   longint grid_last_out [GRIDS];
   bit     grid_done [GRIDS];
   int     grid_mismatches [GRIDS];
+  bit     grid_negated [GRIDS];     // charges negated, output checked against the negated potential
   int     expected_grids [$];
   int     output_beat = 0;
   longint first_to_last = -1;    // first beat in to last beat out, gap-free grids
@@ -234,6 +235,7 @@ module conv3d_tb;
     grid_last_out[id] = -1;
     grid_done[id] = 1'b0;
     grid_mismatches[id] = 0;
+    grid_negated[id] = 1'b0;
     return id;
   endfunction
 
@@ -357,7 +359,7 @@ module conv3d_tb;
 
   // Beats start..start+count-1 of a case; the grid record gets the cycles of beat 0 and beat 8191.
   function automatic void push_grid(input int slot, input int id, input int mode, input int count = BEATS,
-                                    input int start = 0);
+                                    input int start = 0, input bit negate = 1'b0);
     beat_t beat;
     for (int b = start; b < start + count; b++) begin
       int gap;
@@ -369,6 +371,9 @@ module conv3d_tb;
       beat.valid = 1'b1;
       beat.first = (b == 0);
       beat.data = charge[slot][b];
+      if (negate) begin
+        for (int x = 0; x < 4; x++) beat.data[16 * x +: 16] = -charge[slot][b][16 * x +: 16];
+      end
       if (id >= 0) begin
         beat.grid = 6'(id);
         beat.mark_first = (b == 0);
@@ -426,7 +431,16 @@ module conv3d_tb;
                      pot_exp, pencil_exp));
     end
     pencil_exp = pot_exp;
-    if (pot_exp !== exponent[slot][b] || pot_data !== potential[slot][b]) begin
+    if (grid_negated[id]) begin
+      if (!negation_close(slot, b)) begin
+        grid_mismatches[id]++;
+        if (grid_mismatches[id] <= 10) begin
+          fail($sformatf("grid %0d (%s negated) beat %0d (pencil y %0d z %0d): exp %h data %h is not the negation of exp %h data %h",
+                         id, case_names[slot], b, (b / 8) % 32, b / 256, pot_exp, pot_data, exponent[slot][b],
+                         potential[slot][b]));
+        end
+      end
+    end else if (pot_exp !== exponent[slot][b] || pot_data !== potential[slot][b]) begin
       grid_mismatches[id]++;
       if (grid_mismatches[id] <= 10) begin
         fail($sformatf("grid %0d (%s) beat %0d (pencil y %0d z %0d, x %0d..%0d): expected exp %h data %h, got exp %h data %h",
@@ -440,6 +454,19 @@ module conv3d_tb;
       void'(expected_grids.pop_front());
       finish_grid(id);
     end
+  endfunction
+
+  // Both outputs lie within 2^-7 of the clipped reference's peak (2^30 at pot_exp 31), so their sum within 2^-6 of it.
+  function automatic bit negation_close(input int slot, input int b);
+    longint own;
+    longint negated;
+    if ($isunknown({pot_exp, pot_data})) return 1'b0;
+    for (int x = 0; x < 4; x++) begin
+      own = longint'($signed(potential[slot][b][16 * x +: 16])) <<< exponent[slot][b];
+      negated = longint'($signed(pot_data[16 * x +: 16])) <<< pot_exp;
+      if (own + negated > (longint'(1) <<< 40) || own + negated < -(longint'(1) <<< 40)) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic void finish_grid(input int id);
@@ -1533,6 +1560,17 @@ module conv3d_tb;
       wait_idle();
       check_turnaround(names[i], turnaround);
     end
+
+    // overrange negated, for negative saturation
+    load_case("overrange", slot);
+    reload_table(slot);
+    id = new_grid(slot, 1'b1);
+    grid_negated[id] = 1'b1;
+    expect_grid(id);
+    push_grid(slot, id, GAP_NONE, BEATS, 0, 1'b1);
+    wait_grid(id, 120000);
+    wait_idle();
+    check_turnaround("overrange negated", turnaround);
     check_errors(0, 0, 0, 0, "edge");
   endtask
 
