@@ -256,6 +256,10 @@ apb        2.0 s   pass
 edge       7.7 s   pass
 =========  ======  ===================================================
 
+The edge run gained the negated overrange grid after these figures were
+taken. With it the edge run passes in Verilator and in the four-state
+simulator (seed 1); its time was not measured again.
+
 The apb run first failed on COEF_INDEX after a COEF_HI write refused in core
 reset. The write had not moved the index; the COEF_HI read just before it had,
 as the interface notes now state, and the bench expected the old reading. The

@@ -102,3 +102,21 @@ LEF abstract, the netlist, Liberty and SPEF for SS, TT and FF (one session a
 corner) and both modes' SDC, in 36 s. The clock-to-output of ``pot_valid`` in
 the three Liberty views is 605, 425 and 322 ps at the smallest load, so each
 view carries its own corner's delays.
+
+After the sign-off
+------------------
+
+Commit e89e4fd added a negated overrange grid to the bench's edge run, to
+catch a surviving mutant of a second mutant draw (``doc/verification.rst``).
+The RTL and the layout did not change. With that bench, on the same
+netlists, we ran the sign-off command's function checks once more:
+
+::
+
+    PASS  bench        11 of 11 items passed, 93 s
+    PASS  coverage     3 of 3 items passed, 117 s
+    PASS  mutants      2 of 2 items passed, 487 s
+    PASS  gatesim      14 of 14 items passed, 1956 s
+
+The second draw (``--only mutants --seed 1``) then caught 27 of 30 and 18 of
+20. The whole sign-off was not run again with the new bench.
