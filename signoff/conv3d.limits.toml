@@ -60,3 +60,8 @@ max = 50000
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 8
+
+# Outline at RTL freeze, core 351.0 by 234.09 um at 52% starting utilisation inside a 2.16 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 84712
