@@ -191,8 +191,10 @@ check-floorplan: $(ORFS_RESULTS)/3_place.def
 	python3 flow/check_floorplan.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
 		--config flow/config.mk --limits signoff/conv3d.limits.toml
 
-vt-mix: $(ORFS_RESULTS)/3_place.def
-	python3 flow/vt_mix.py $<
+# Vt mix of the routed database, as it is handed off: instances and cell area of each Vt.
+vt-mix: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(OUT)/reports
+	python3 flow/vt_mix.py $< --lef $(LEF_CELLS) $(LEF_MACROS) --out $(OUT)/reports/vt_mix.txt
 
 # The last netlist of the flow against the RTL, in functional mode, without the scan outputs.
 EQUIV_DIR := $(OUT)/equiv

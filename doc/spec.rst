@@ -702,7 +702,7 @@ Library set
 
 A script derives the RVT and LVT Liberty, LEF and GDS set from the installed
 kit at build time. Synthesis, placement, routing and sign-off read only that
-set, so an SLVT cell cannot appear. A report counts instances by Vt.
+set, so an SLVT cell cannot appear. A report counts the instances and the cell area of each Vt in the routed database, logic and physical cells apart.
 
 Accuracy
 --------

@@ -7,6 +7,7 @@ VT_TAGS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 BARRED = ("SLVT", "SRAM")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 CELL = re.compile(r"_ASAP7_75t_(SL|SRAM|R|L)$")
+PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
 
 
 def masters_from_def(text):
@@ -23,6 +24,22 @@ def masters_from_verilog(text):
     return [name for name in found if name not in KEYWORDS]
 
 
+def read_sizes(lef_paths):
+    """Return {master: area in um2} from the SIZE lines of the LEF macros."""
+    sizes = {}
+    for path in lef_paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            sys.exit(f"vt_mix: {error}")
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)(?:(?!^END\s).)*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.S | re.M):
+            sizes[name] = float(width) * float(height)
+    if not sizes:
+        sys.exit("vt_mix: no MACRO SIZE found in the LEF files")
+    return sizes
+
+
 def classify(master):
     match = CELL.search(master)
     if match:
@@ -34,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="a gate netlist (.v) or a DEF")
     parser.add_argument("--out", help="also write the table here")
+    parser.add_argument("--lef", nargs="*", help="cell LEF files, for the area of each class")
     args = parser.parse_args()
 
     try:
@@ -47,18 +65,41 @@ def main():
         sys.exit(f"vt_mix: no instances found in {args.design}")
 
     # COUNT BY VT
+    # Logic cells and physical cells (taps, decaps, fillers) are counted apart, so that the share
+    # of LVT speaks of the cells that time.
+    sizes = read_sizes(args.lef) if args.lef else None
     counts = {}
+    areas = {}
     for master in masters:
         kind = classify(master)
-        counts[kind] = counts.get(kind, 0) + 1
-    cells = sum(counts.get(vt, 0) for vt in VT_TAGS.values())
+        group = "physical" if PHYSICAL.match(master) else "logic"
+        counts[(group, kind)] = counts.get((group, kind), 0) + 1
+        if sizes is not None:
+            if master not in sizes:
+                sys.exit(f"vt_mix: {master} has no SIZE in the LEF files")
+            areas[(group, kind)] = areas.get((group, kind), 0.0) + sizes[master]
 
-    lines = [f"Vt mix of {args.design}", "", f"{'class':8} {'instances':>10} {'share':>8}"]
-    for kind in ("RVT", "LVT", "SLVT", "SRAM", "macro", "other"):
-        count = counts.get(kind, 0)
-        share = f"{100.0 * count / cells:7.2f}%" if kind in VT_TAGS.values() and cells else "       -"
-        lines.append(f"{kind:8} {count:10d} {share}")
-    barred = sum(counts.get(kind, 0) for kind in BARRED)
+    lines = [f"Vt mix of {args.design}", ""]
+    header = f"{'cells':9} {'class':6} {'instances':>10} {'share':>8}"
+    if sizes is not None:
+        header += f" {'area um2':>12} {'share':>8}"
+    lines.append(header)
+    for group in ("logic", "physical"):
+        group_cells = sum(counts.get((group, vt), 0) for vt in VT_TAGS.values())
+        group_area = sum(areas.get((group, vt), 0.0) for vt in VT_TAGS.values())
+        for kind in ("RVT", "LVT", "SLVT", "SRAM", "macro", "other"):
+            count = counts.get((group, kind), 0)
+            if group == "physical" and kind in ("macro", "other") and not count:
+                continue
+            is_cell = kind in VT_TAGS.values()
+            line = f"{group:9} {kind:6} {count:10d}"
+            line += f" {100.0 * count / group_cells:7.2f}%" if is_cell and group_cells else "        -"
+            if sizes is not None:
+                area = areas.get((group, kind), 0.0)
+                line += f" {area:12.1f}"
+                line += f" {100.0 * area / group_area:7.2f}%" if is_cell and group_area else "        -"
+            lines.append(line)
+    barred = sum(count for (group, kind), count in counts.items() if kind in BARRED)
     lines.append("")
     lines.append("FAIL: cells outside the RVT and LVT set" if barred else "PASS: no SLVT or SRAM-Vt cell")
     report = "\n".join(lines) + "\n"
