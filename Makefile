@@ -160,9 +160,20 @@ $(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/$(TOP).gds
 
 final gds: $(FINAL_DIR)/$(TOP).gds
 
-# Feed points for the static IR drop, as [power] sources lines of the sign-off configuration.
+# Feed points for the static IR drop, one [power] table for each alignment of the chip's bump grid
+# over the block (name:east:north, in um). The sign-off reads the centred one; the others serve
+# the second configuration, signoff/conv3d_bumps.toml.
+BUMP_ALIGNMENTS := centre:0:0 half_x:25:0 half_y:0:25 half_xy:25:25 quarter_x:12.5:0 quarter_y:0:12.5
 ir-sources: $(FINAL_DIR)/$(TOP).def
-	python3 flow/ir_sources.py $<
+	mkdir -p signoff/bumps
+	$(foreach alignment,$(BUMP_ALIGNMENTS),python3 flow/ir_sources.py $< \
+		--shift $(word 2,$(subst :, ,$(alignment))) $(word 3,$(subst :, ,$(alignment))) \
+		--toml signoff/bumps/$(word 1,$(subst :, ,$(alignment))).toml &&) true
+
+# The drop at each alignment, the ir check alone, each in a folder of its own.
+ir-alignments:
+	$(foreach alignment,$(filter-out centre,$(foreach entry,$(BUMP_ALIGNMENTS),$(word 1,$(subst :, ,$(entry))))), \
+		signoff run signoff/conv3d_bumps.toml -D alignment=$(alignment) --only ir --out $(OUT)/ir-$(alignment) &&) true
 
 # HAND-OFF VIEWS
 # Each corner's timing view and parasitics come from a session with that corner alone. The views

@@ -42,15 +42,15 @@ def read_straps(def_path, layer):
     return units, [value / units for value in die], straps
 
 
-def bump_sites(die, pitch, offset):
-    """Centres of a square bump grid over the die, the grid centred and then moved by offset."""
+def bump_sites(die, pitch, offset_x, offset_y):
+    """Centres of a square bump grid over the die, the grid centred and then moved by the offsets."""
     x_low, y_low, x_high, y_high = die
     sites = []
-    for axis_low, axis_high, shift in ((x_low, x_high, offset), (y_low, y_high, offset)):
+    for axis_low, axis_high, shift in ((x_low, x_high, offset_x), (y_low, y_high, offset_y)):
         span = axis_high - axis_low
         count = int(span // pitch) + 1
         first = axis_low + (span - (count - 1) * pitch) / 2 + shift
-        positions = [first + index * pitch for index in range(count)]
+        positions = [first + index * pitch for index in range(-1, count + 1)]
         sites.append([value for value in positions if axis_low < value < axis_high])
     return [(x, y) for y in sites[1] for x in sites[0]]
 
@@ -88,21 +88,42 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
+    parser.add_argument("--shift", type=float, nargs=2, default=(0.0, 0.0), metavar=("X", "Y"),
+                        help="move both bump grids by this much, um, for another alignment")
+    parser.add_argument("--points", action="store_true", help="print x y width lines instead")
+    parser.add_argument("--toml", help="write a [power] table to this file, titled with the alignment")
     arguments = parser.parse_args()
 
     units, die, straps = read_straps(arguments.def_file, arguments.layer)
 
     # Each supply's bumps lie on a square grid of one pitch. The two grids stand a quarter pitch
     # either side of the die's centre in both directions, so they are staggered by half a pitch
-    # and each keeps the same number of bumps on the die.
+    # and each keeps the same number of bumps on the die. The chip places the bumps, so other
+    # alignments move both grids together.
     lines = []
     for net, offset in ((arguments.power, -arguments.pitch / 4), (arguments.ground, arguments.pitch / 4)):
         if not straps.get(net):
             sys.exit(f"FAIL: no {arguments.layer} strap of {net} in {arguments.def_file}")
-        points = feed_points(bump_sites(die, arguments.pitch, offset), straps[net], arguments.pad)
+        shift_x, shift_y = arguments.shift
+        sites = bump_sites(die, arguments.pitch, offset + shift_x, offset + shift_y)
+        points = feed_points(sites, straps[net], arguments.pad)
+        if arguments.points:
+            width = {round(strap[0], 3): strap[3] for strap in straps[net]}
+            lines.extend(f"{net} {x:.3f} {y:.3f} {width[x]}" for x, y in points)
+            continue
         body = ", ".join(f'["{arguments.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{body}]")
-    print("\n".join(lines))
+    if not arguments.toml:
+        print("\n".join(lines))
+        return
+    shift_x, shift_y = arguments.shift
+    with open(arguments.toml, "w") as handle:
+        if shift_x or shift_y:
+            handle.write(f"# Feed points with both bump grids {shift_x:g} um east and {shift_y:g} um north of the centred pattern\n")
+        else:
+            handle.write("# Feed points of the centred bump pattern\n")
+        handle.write("# Written by make ir-sources (flow/ir_sources.py) from the final DEF\n")
+        handle.write("[power]\n" + "\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
