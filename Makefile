@@ -8,7 +8,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 .PHONY: all lib cases sim synth floorplan place cts route final gds ir-sources handoff check-floorplan vt-mix equiv \
-	early ci signoff clean FORCE
+	clock-report early ci signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -197,6 +197,25 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds flow/handoff.tcl $(FUNC_SDC) 
 
 handoff: $(HANDOFF_DIR)/$(TOP).gds
 
+# CLOCK FIGURES
+# Insertion delay, skew and utilisation of the routed block, one corner per session. CLOCK_DB
+# can name another routed database.
+REPORT_DIR  := $(OUT)/reports
+CLOCK_DB    ?= $(ORFS_RESULTS)/6_final.odb
+CLOCK_NAMES ?= clk pclk
+clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(2)' CLOCK_TABLE_FIRST=$(3) CLOCKS='$(CLOCK_NAMES)' \
+	LAYOUT_DB=$(CLOCK_DB) CLOCK_SDC=$(FUNC_SDC) RCX_RULES=$(RCX_RULES) \
+	CLOCK_REPORT=$(REPORT_DIR)/clock_$(1).txt CLOCK_TABLE=$(REPORT_DIR)/clock_table.txt \
+	$(call pnr_script,flow/clock_report.tcl,$(REPORT_DIR)/clock_$(1).log,$(THREADS)) \
+	|| { tail -n 2 $(REPORT_DIR)/clock_$(1).log; echo "clock-report: $(1) failed"; exit 1; }
+
+clock-report: $(if $(filter $(ORFS_RESULTS)/6_final.odb,$(CLOCK_DB)),$(FINAL_DIR)/$(TOP).gds)
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/clock_table.txt $(REPORT_DIR)/clock_SS.txt $(REPORT_DIR)/clock_FF.txt
+	$(call clock_report,SS,$(LIB_SS_ALL),1)
+	$(call clock_report,FF,$(LIB_FF_ALL),0)
+	@cat $(REPORT_DIR)/clock_table.txt
+
 # CHECKS
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	python3 flow/check_floorplan.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
@@ -247,7 +266,7 @@ ci:
 # SIGN-OFF
 # A rebuild from the synthesized RTL to GDS in a clean build folder, the sign-off command, and the
 # project's own checks; every step runs, and the last line counts them.
-SIGNOFF_STEPS := scan-sim xcheck vt-mix check-floorplan
+SIGNOFF_STEPS := scan-sim xcheck vt-mix check-floorplan clock-report
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds
