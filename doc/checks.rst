@@ -7,17 +7,21 @@ every chain of the placed netlist, and a four-state simulation of the RTL in
 which no control output may be unknown after reset. Both run from the
 repository root, each prints one line that starts with PASS or FAIL, and each
 exits with a non-zero status when it fails or cannot run (a missing netlist or
-model, a simulator error, a timeout).
+model, a simulator error, a timeout). A third script measures the clock trees
+and the utilisation of the routed block, which the integration notes quote. It
+has no limit to pass, but it fails in the same way when it cannot measure.
 
-==============  ======================================  ==============================
-target          script                                  input
-==============  ======================================  ==============================
-``scan-sim``    ``checks/scan_shift/scan_shift.py``     placed, scan-stitched netlist
-``xcheck``      ``checks/reset_x/reset_x.py``           RTL of ``design.json``
-==============  ======================================  ==============================
+================  ======================================  ==============================
+target            script                                  input
+================  ======================================  ==============================
+``scan-sim``      ``checks/scan_shift/scan_shift.py``     placed, scan-stitched netlist
+``xcheck``        ``checks/reset_x/reset_x.py``           RTL of ``design.json``
+``clock-report``  ``flow/clock_report.tcl``               routed database, SS and FF
+================  ======================================  ==============================
 
-Both use the simulator command that the tool include defines as
-``SIM_FOUR_STATE``. The scripts write everything under ``build/checks/``.
+The two simulations use the simulator command that the tool include defines as
+``SIM_FOUR_STATE`` and write everything under ``build/checks/``. The clock
+report runs in the router and writes to ``build/conv3d/reports/``.
 
 Scan shift simulation
 ---------------------
@@ -143,3 +147,119 @@ Limits
   that unit's clock stays off until IX and pot_valid itself is reset.
 - The chain simulation has no delays, so it shows the connection and order of
   each chain, not its hold timing in shift mode, which sign-off times.
+
+Clock figures
+-------------
+
+``make clock-report`` measures the routed database of the build
+(``6_final.odb``, or another one named with ``CLOCK_DB=path``) in two sessions
+of the router's timer, one with the SS and one with the FF libraries of the
+derived set. Each session extracts parasitics with the kit's RC rules, as the
+hand-off views do, then reads the functional constraints and propagates the
+clocks. The report of each corner goes to ``clock_SS.txt`` and
+``clock_FF.txt``, and the rows of both to ``clock_table.txt``, which the
+target also prints. ``make signoff`` runs it after the sign-off command. Both
+corners take about 22 seconds on 4 threads.
+
+The report uses these definitions:
+
+- The insertion delay at a clock pin is the arrival of the clock's rising
+  edge there, less its arrival at the clock port, taken midway between the
+  early and the late arrival. The 5% derates of the constraints put those
+  about 80 ps apart at SS. The midpoint is also what sign-off reports as the
+  clock arrival and what the port budgets count from. It includes the driver
+  cell that the constraints put on the clock port.
+- The registers of a clock are the flops that it reaches. Clock gates are
+  not counted, and the ten memories are listed on their own, each by
+  instance.
+- The skew of a clock is its largest minus its smallest register insertion
+  delay, over all its registers whether a path joins them or not, without
+  uncertainty or reconvergence credit.
+- The reference is the insertion delay at the register that the port budgets
+  count from, as the constraints pick it in the same session.
+- The utilisation is the standard-cell area (logic, registers, clock buffers,
+  clock gates and tie cells, without well taps, decaps and fillers) over the
+  core area less the macros' outlines. The report also gives cells, taps and
+  macros over the whole core, which is how the 52% floorplan target is
+  counted.
+
+The script fails, with a message and exit status 1, when a database, rules
+file, constraints file or library is missing, when extraction finds the
+layout unrouted, when a listed clock is undefined or reaches no register,
+when any register gets none of the listed clocks, when a register is clocked
+on the falling edge, when an arrival cannot be read for a pin, when a macro
+lacks exactly one clock pin with one listed clock, when a clock has no
+reference register for its budgets, or when the database holds no macro. It
+writes its files only once every figure stands, so a failed run leaves none.
+
+Result on the routed database of run 14 (commit bbc037e), times in ps:
+
+=====  ======  =========  =====  =====  =====  =====  =========
+clock  corner  registers  min    mean   max    skew   reference
+=====  ======  =========  =====  =====  =====  =====  =========
+clk    SS      17,858     456.1  472.4  529.2  73.1   472.5
+clk    FF      17,858     242.5  257.0  295.4  53.0   257.1
+pclk   SS      237        258.3  264.2  269.2  10.9   264.2
+pclk   FF      237        141.4  144.5  148.0  6.5    144.5
+=====  ======  =========  =====  =====  =====  =====  =========
+
+===============  ================  =====  =====
+memory           cell              SS     FF
+===============  ================  =====  =====
+u_bank0.u_macro  fakeram7_2048x39  540.7  305.5
+u_bank1.u_macro  fakeram7_2048x39  539.9  305.3
+u_bank2.u_macro  fakeram7_2048x39  531.7  290.3
+u_bank3.u_macro  fakeram7_2048x39  530.4  288.9
+u_bank4.u_macro  fakeram7_2048x39  537.9  298.9
+u_bank5.u_macro  fakeram7_2048x39  534.8  293.5
+u_bank6.u_macro  fakeram7_2048x39  551.9  313.7
+u_bank7.u_macro  fakeram7_2048x39  550.7  312.4
+u_coef.u_macro   fakeram7_2048x39  558.0  321.7
+u_tags.u_macro   fakeram7_256x32   525.9  301.8
+===============  ================  =====  =====
+
+All ten memories are on clk, each behind a buffer of its own, and reach the
+clock 54 to 86 ps (SS) after the mean register. The standard cells take
+13,872.24 um2 of the 51,331.67 um2 that the macros leave of the core, which is
+27.0%. With the 354.09 um2 of taps and the 30,833.92 um2 of macros over the
+whole core of 82,165.59 um2 it is 54.8%, the figure that sign-off reports.
+Sign-off's own timer, on its own extraction, gives mean register arrivals of
+475.7 ps (SS) and 259.9 ps (FF) for clk and 268.0 and 147.1 ps for pclk, so
+the two agree within 4 ps.
+
+The report was seen to fail on these inputs, none of which were kept. The
+last three are copies of the functional constraints with one line added: a
+set_disable_timing on the named buffer, or a create_clock on the port with
+``stray`` added to ``CLOCK_NAMES``.
+
+=================================  ===========================================================
+input                              what the script printed
+=================================  ===========================================================
+``CLOCK_NAMES='clk core_clk'``     "clock core_clk is not defined in constraints/conv3d_func.sdc"
+run 14's placed database           extraction refused the layout, with 67,729 faults (unrouted
+                                   nets), before any figure
+a database path that is missing    "LAYOUT_DB names no file (...)"
+a missing library file             "library .../asap7sc7p5t_INVBUF_RVT_SS_nldm_999999.lib is
+                                   missing"
+``sram_clock_buffer_9`` disabled   "macro u_tags.u_macro has no arrival of one listed clock
+                                   (clocks: '')"
+``clkbuf_leaf_43_clk`` disabled    "10 registers get none of the clocks clk pclk,
+                                   beat_data[0]$_DFFE_PP\_/CLK first"
+a clock ``stray`` on ``apb_psel``  "clock stray reaches no register"
+=================================  ===========================================================
+
+Each ended with ``clock-report: SS failed`` and a non-zero exit status, and
+left no report.
+
+Limits
+~~~~~~
+
+- The figures come from the router's timer and extraction, not from
+  sign-off's, which differ by up to 4 ps in the mean.
+- Registers clocked on the falling edge are refused rather than measured.
+  The block has none.
+- The skew is global. The skew that sign-off holds at the port registers
+  counts only registers on port paths.
+- In the router's session the constraints' helper counts the ten memories
+  among the registers when it picks the reference register. That moves its
+  mean by 0.04 ps at SS and 0.03 ps at FF, which is negligible.

@@ -50,8 +50,46 @@ asynchronously and released through the block's own synchronisers, so the
 chip may drive rst_n and presetn from any clock. The first transfer taken after
 each reset is given in the interface notes.
 
-The block's clock insertion delay and the latency that the port budgets count
-from are given in the README's results table once routed.
+Each clock enters at its pin on the north edge and runs through a buffered
+tree, with the clock gates inside it, to the registers. On clk the ten
+memories hang at the ends of the tree, each behind a buffer of its own. The
+insertion delay is the arrival of the clock's rising edge at a register's
+clock pin, counted from the edge at the block's clock pin, midway between the
+early and the late arrival. The skew is the largest minus the smallest
+insertion delay over all registers of the clock. We measured both on run 14's
+routed database (commit bbc037e) with extracted parasitics and the functional
+constraints, one corner per session (``make clock-report``; the definitions
+and the memories' figures are in the own checks notes, section Clock
+figures). Times are in ps.
+
+=====  ======  =========  =========  =====  =====  ====  ==========
+clock  corner  registers  min        mean   max    skew  memories
+=====  ======  =========  =========  =====  =====  ====  ==========
+clk    SS      17,858     456        472    529    73    526 to 558
+clk    FF      17,858     243        257    295    53    289 to 322
+pclk   SS      237        258        264    269    11    none
+pclk   FF      237        141        145    148    6.5   none
+=====  ======  =========  =========  =====  =====  ====  ==========
+
+The port budgets do not count from the clock pins. In the functional
+constraints every input and output delay (streams, APB and scan ports) is
+set against the clock at one register of the block, the register whose
+insertion delay is nearest the mean of its clock's registers at the corner
+being timed. The 410 ps input budget of the west stream and the 590 ps output
+budget of the east stream therefore start when the clk edge reaches the
+block's registers, 472 ps after it reaches the clk pin at SS and 257 ps at FF.
+The APB budgets start 264 ps (SS) and 145 ps (FF) after the edge at pclk.
+
+For the chip this means:
+
+- The chip's tree should reach the block's clk pin 472 ps (SS) before it
+  reaches the registers of the spreading and interpolation units that face
+  the block. Where it does not, the difference comes out of the chip's side
+  of the 410 ps and 590 ps budgets.
+- The insertion delay falls by 215 ps from SS to FF. A chip tree balanced at
+  SS keeps that relation at FF only as far as its own delay scales alike.
+- The Liberty views time every port from the clock pins, so they carry the
+  insertion delay, and a chip timing run with them needs no correction.
 
 Power
 -----
