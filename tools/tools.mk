@@ -3,8 +3,13 @@ PNR_EXE     := /usr/local/bin/laypnr
 EQUIV_EXE   := eqcheck
 SIM_EXE     := poppy
 
+# SIMULATION
 # Four-state simulation of a bench: {files} is its file list, {top} its top module.
 SIM_FOUR_STATE = $(SIM_EXE) sim -f {files} --top {top} --seed 1 --threads 4
+
+# $(call simulate,FILES,TOP,SEED) runs a bench from its file list in four states, with its plusargs
+# after the call. Units without a timescale take 1ns/1ps, the bench's timescale in sign-off.
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 4 --timescale 1ns/1ps
 
 # SYNTHESIS
 # $(call synthesize,TOP,SOURCES,LIBS,SDC,OUT_DIR,THREADS)
