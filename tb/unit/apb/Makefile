@@ -1,8 +1,9 @@
-# Unit benches of the APB registers, output stream and wrappers, built with Verilator.
+# Unit benches of the APB registers, output stream and wrappers, in the four-state simulator.
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/apb
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-VERILATOR_FLAGS := --binary --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY --x-assign unique --x-initial unique
+
+include $(ROOT)/tools/tools.mk
 
 WRAPPERS := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/clock_gate.sv \
             $(ROOT)/rtl/sram_2048x39.sv $(ROOT)/rtl/sram_256x32.sv \
@@ -13,9 +14,9 @@ WRAPPERS := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/clock_
 all: wrappers
 
 wrappers:
-	verilator $(VERILATOR_FLAGS) --top-module wrappers_tb --Mdir $(BUILD)/wrappers \
-	  wrappers_tb.sv $(WRAPPERS)
-	$(BUILD)/wrappers/Vwrappers_tb +verilator+rand+reset+2
+	mkdir -p $(BUILD)
+	printf '%s\n' wrappers_tb.sv $(WRAPPERS) > $(BUILD)/wrappers.f
+	$(call simulate,$(BUILD)/wrappers.f,wrappers_tb,1)
 
 APB_REGS := $(ROOT)/rtl/apb_regs.sv $(ROOT)/rtl/coef_crossing.sv $(ROOT)/rtl/pulse_crossing.sv \
             $(ROOT)/rtl/status_crossing.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/reset_sync.sv
@@ -24,9 +25,9 @@ all: apb_regs
 
 .PHONY: apb_regs
 apb_regs:
-	verilator $(VERILATOR_FLAGS) --top-module apb_regs_tb --Mdir $(BUILD)/apb_regs \
-	  apb_regs_tb.sv $(APB_REGS)
-	$(BUILD)/apb_regs/Vapb_regs_tb +verilator+rand+reset+2
+	mkdir -p $(BUILD)
+	printf '%s\n' apb_regs_tb.sv $(APB_REGS) > $(BUILD)/apb_regs.f
+	$(call simulate,$(BUILD)/apb_regs.f,apb_regs_tb,1)
 
 OUT_STREAM := $(ROOT)/rtl/out_stream.sv $(ROOT)/rtl/out_lane.sv $(ROOT)/rtl/out_exponent.sv \
               $(ROOT)/rtl/out_normalise.sv
@@ -36,9 +37,8 @@ all: out_stream
 .PHONY: out_stream
 out_stream:
 	python3 out_stream_cases.py --out $(BUILD)/out_stream_cases --seed 1
-	verilator $(VERILATOR_FLAGS) --assert --top-module out_stream_tb --Mdir $(BUILD)/out_stream \
-	  out_stream_tb.sv $(OUT_STREAM)
-	$(BUILD)/out_stream/Vout_stream_tb +verilator+rand+reset+2 +cases=$(BUILD)/out_stream_cases
+	printf '%s\n' out_stream_tb.sv $(OUT_STREAM) > $(BUILD)/out_stream.f
+	$(call simulate,$(BUILD)/out_stream.f,out_stream_tb,1) +cases=$(BUILD)/out_stream_cases
 
 all: slot_map
 

@@ -1,9 +1,10 @@
-# Smoke bench of the core units and the top, built with Verilator.
+# Smoke bench of the core units and the top, in the four-state simulator.
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/core
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-VERILATOR_FLAGS := --binary --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-fatal \
-                   --x-assign unique --x-initial unique --assert -j 4 --build-jobs 4
+
+include $(ROOT)/tools/tools.mk
+
 CASE ?= workload
 GAPS ?= 0
 SEED ?= 1
@@ -26,32 +27,26 @@ SOURCES := $(PACKAGES) $(CORE) $(LANE) $(APB) $(OUT) $(WRAPPERS)
 
 .PHONY: smoke run
 
+# Both benches end with status 0 after a miss too, so a run passes only on its last line.
 smoke:
-	verilator $(VERILATOR_FLAGS) --top-module conv3d_smoke_tb --Mdir $(BUILD)/smoke \
-	  conv3d_smoke_tb.sv $(SOURCES)
+	mkdir -p $(BUILD)
+	printf '%s\n' $(CURDIR)/conv3d_smoke_tb.sv $(SOURCES) > $(BUILD)/smoke.f
 
 run: smoke
 	cd $(ROOT) && python3 tb/unit/core/bank_images.py tests/cases/$(CASE) $(BUILD)/banks_$(CASE)
-	cd $(ROOT) && $(BUILD)/smoke/Vconv3d_smoke_tb +case=tests/cases/$(CASE) +gaps=$(GAPS) \
-	  +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB) +banks=$(BUILD)/banks_$(CASE) \
-	  +verilator+rand+reset+2
-
-# The same bench in the four-state simulator, with the command line that the tool include gives.
-include $(ROOT)/tools/tools.mk
-FOUR_STATE_FILES := $(BUILD)/four_state/files.f
-
-.PHONY: four-state
-four-state:
-	mkdir -p $(BUILD)/four_state
-	printf '%s\n' $(CURDIR)/conv3d_smoke_tb.sv $(SOURCES) > $(FOUR_STATE_FILES)
-	cd $(ROOT) && $(subst {top},conv3d_smoke_tb,$(subst {files},$(FOUR_STATE_FILES),$(SIM_FOUR_STATE))) \
-	  +case=tests/cases/$(CASE) +gaps=$(GAPS) +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB)
+	cd $(ROOT) && $(call simulate,$(BUILD)/smoke.f,conv3d_smoke_tb,$(SEED)) +case=tests/cases/$(CASE) \
+	  +gaps=$(GAPS) +seed=$(SEED) +grids=$(GRIDS) +coef_apb=$(COEF_APB) +banks=$(BUILD)/banks_$(CASE) \
+	  > $(BUILD)/smoke.log 2>&1; status=$$?; cat $(BUILD)/smoke.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/smoke.log | grep -q '^PASS '
 
 # The top-level bench against the current tree (integration check of the core).
 .PHONY: top top_run
 TEST ?= workload
 top:
-	verilator $(VERILATOR_FLAGS) --top-module conv3d_tb --Mdir $(BUILD)/top $(ROOT)/tb/conv3d_tb.sv $(SOURCES)
+	mkdir -p $(BUILD)
+	printf '%s\n' $(ROOT)/tb/conv3d_tb.sv $(SOURCES) > $(BUILD)/top.f
 
 top_run: top
-	cd $(ROOT) && $(BUILD)/top/Vconv3d_tb +test=$(TEST) +seed=$(SEED) +verilator+rand+reset+2
+	cd $(ROOT) && $(call simulate,$(BUILD)/top.f,conv3d_tb,$(SEED)) +test=$(TEST) +seed=$(SEED) \
+	  > $(BUILD)/top.log 2>&1; status=$$?; cat $(BUILD)/top.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BUILD)/top.log)" = "BENCH PASS" ]
