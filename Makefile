@@ -7,8 +7,8 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all lib cases sim synth floorplan place cts route final gds ir-sources handoff check-floorplan vt-mix equiv \
-	clock-report early ci signoff clean FORCE
+.PHONY: all lib cases sim sim-all sim-verilator unit synth floorplan place cts route final gds ir-sources handoff \
+	check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -33,20 +33,52 @@ build/lib/libs.mk: build/stamps/lib.sum
 lib: build/lib/libs.mk
 
 # TEST CASES AND SIMULATION
-# The cases come from the reference model. The top-level bench runs in Verilator, as sign-off
-# runs it, with the kit's model of the clock gate cell.
+# The cases come from the reference model. The top-level bench runs in the four-state simulator
+# with the kit's model of the clock gate cell. sim-verilator builds it in Verilator, as sign-off does.
 cases:
 	python3 model/make_cases.py
 
 TEST        ?= workload
 SIM_DIR     := $(OUT)/sim
+SIM_FILES   := $(SIM_DIR)/files.f
 BENCH       := tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/conv3d_tb.sv
 KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-sim:
-	verilator --binary --timing --top-module conv3d_tb --Mdir $(SIM_DIR) -j $(THREADS) --build-jobs $(THREADS) \
-		--x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-		$(RTL_SOURCES) $(BENCH) $(KIT_MODELS) > $(SIM_DIR).build.log 2>&1 || { tail -20 $(SIM_DIR).build.log; exit 1; }
-	$(SIM_DIR)/Vconv3d_tb +test=$(TEST) +verilator+rand+reset+2
+BENCH_TESTS  = $(patsubst +test=%,%,$(filter +test=%,$(shell python3 -c \
+	'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])')))
+
+# A failing bench still ends with status 0, so a run passes only when its last line is BENCH PASS.
+bench_run = $(call simulate,$(SIM_FILES),conv3d_tb,1) +test=$(1) > $(SIM_DIR)/$(1).log 2>&1 \
+	&& [ "$$(tail -n 1 $(SIM_DIR)/$(1).log)" = "BENCH PASS" ]
+
+$(SIM_FILES): FORCE
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_SOURCES) $(BENCH) $(KIT_MODELS) > $@
+
+sim: $(SIM_FILES)
+	$(call bench_run,$(TEST)); status=$$?; cat $(SIM_DIR)/$(TEST).log; exit $$status
+
+sim-all: $(SIM_FILES)
+	@passed=0; failed=0; for test in $(BENCH_TESTS); do \
+		start=$$(date +%s%N); \
+		if $(call bench_run,$$test); then result=pass; passed=$$((passed + 1)); \
+		else result=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$test: $$result in $$((($$(date +%s%N) - start) / 1000000)) ms, log $(SIM_DIR)/$$test.log"; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+sim-verilator:
+	mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing --top-module conv3d_tb --Mdir $(SIM_DIR)/verilator -j $(THREADS) \
+		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
+		-Wno-TIMESCALEMOD $(RTL_SOURCES) $(BENCH) $(KIT_MODELS) > $(SIM_DIR)/verilator.log 2>&1 \
+		|| { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
+	$(SIM_DIR)/verilator/Vconv3d_tb +test=$(TEST) +verilator+rand+reset+2
+
+# UNIT BENCHES
+# The lane script takes the simulator's command with {files}, {top} and {seed} still open.
+unit:
+	$(MAKE) -C tb/unit/apb
+	$(MAKE) -C tb/unit/core run
+	SIMULATE='$(call simulate,{files},{top},{seed})' tb/unit/lane/run.sh
 
 # SYNTHESIS
 RTL_SOURCES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))

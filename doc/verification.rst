@@ -242,7 +242,8 @@ Results
 
 The figures below come from the RTL at the time the bench was written, on
 Verilator 5.046 (build about 40 s with four jobs). Every run also runs in the
-project's four-state simulator with the same results.
+project's four-state simulator with the same results, apart from the gap
+pattern of the gaps run (below).
 
 =========  ======  ===================================================
 run        time    result
@@ -271,6 +272,16 @@ The seven runs take about 20 s together on a machine with other jobs running
 took 15.8 s together under the signoff command (workload 1.0 s, random 2.3 s,
 gaps 1.5 s, framing 1.4 s, reset 2.0 s, apb 1.5 s, edge 6.1 s), and the
 framing run also passed in the four-state simulator.
+
+``make sim`` runs the bench in the four-state simulator and ``make sim-all``
+runs all seven, while sign-off and ``make sim-verilator`` build it in
+Verilator. The bench ends with status 0 after BENCH FAIL, so the Makefile
+passes a run only when its last line is BENCH PASS. An unknown test name and
+a flipped word in the workload's expected potential were both seen to fail
+``make sim``. In the simulator the gapped grid of the gaps run took 11,327
+stream cycles against 11,132 in Verilator, because each simulator draws its
+own $urandom sequence. Its last-in to last-out time is 41,589 cycles in both.
+The run times in the simulator are given in Tools, section Simulation.
 
 Each kind of check was seen to fail once on a bad input: a flipped bit in an
 expected potential file, a short charge file and a missing scale file, and
