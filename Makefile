@@ -173,8 +173,7 @@ route: $(ORFS_RESULTS)/5_route.odb
 # The GDS is merged from the kit's cells; the macros have no layout in the kit and stay empty
 # cells of their abstract's size.
 FINAL_DIR    := $(OUT)/final
-FINAL_INPUTS := flow/route.mk flow/final.tcl flow/layout_image.tcl
-LAYOUT_PICTURE := $(OUT)/reports/layout.png
+FINAL_INPUTS := flow/route.mk flow/final.tcl
 
 $(STAMPS)/final.sum: $(ORFS_RESULTS)/5_route.odb FORCE
 	$(call refresh,final,$(ORFS_RESULTS)/5_route.odb $(FINAL_INPUTS),$(ORFS_ROUTE))
@@ -184,13 +183,25 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final.sum
 	mkdir -p $(FINAL_DIR) $(OUT)/reports
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
 	cp $(ORFS_RESULTS)/6_final.gds $@
-	LEFS='$(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)' LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def IMAGE=$(OUT)/reports/layout_full.png \
-		IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(OUT)/reports/layout_image.log 2>&1
-	convert $(OUT)/reports/layout_full.png -colors 32 PNG8:$(LAYOUT_PICTURE)
 
 $(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/$(TOP).gds
 
-final gds: $(FINAL_DIR)/$(TOP).gds
+# LAYOUT PICTURES
+# The README shows the floorplan picture: macros, cells coloured by unit, pins by group and the
+# M9 straps. The routed picture draws the wiring as well, for the run records.
+LAYOUT_PICTURE := $(OUT)/reports/layout.png
+LAYOUT_ROUTED  := $(OUT)/reports/layout_routed.png
+
+$(LAYOUT_PICTURE): $(FINAL_DIR)/$(TOP).def flow/floorplan_image.py
+	python3 flow/floorplan_image.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) --out $@ \
+		> $(OUT)/reports/floorplan_image.log
+
+$(LAYOUT_ROUTED): $(FINAL_DIR)/$(TOP).def flow/layout_image.tcl
+	LEFS='$(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)' LAYOUT_DEF=$< IMAGE=$(OUT)/reports/layout_routed_full.png \
+		IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(OUT)/reports/layout_image.log 2>&1
+	convert $(OUT)/reports/layout_routed_full.png -strip -colors 32 PNG8:$@
+
+final gds: $(FINAL_DIR)/$(TOP).gds $(LAYOUT_PICTURE) $(LAYOUT_ROUTED)
 
 # Feed points for the static IR drop, one [power] table for each alignment of the chip's bump grid
 # over the block (name:east:north, in um). The sign-off reads the centred one; the others serve
