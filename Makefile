@@ -8,7 +8,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 .PHONY: all lib cases sim sim-all sim-verilator unit synth floorplan place cts route final gds ir-sources handoff \
-	check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
+	check-views check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -221,24 +221,74 @@ ir-alignments:
 # HAND-OFF VIEWS
 # Each corner's timing view and parasitics come from a session with that corner alone. The views
 # are written from the functional constraints without the port drivers, which the chip sets.
+# Each mode's constraints are read again on the routed database at each corner and handed off
+# with their port delays as plain numbers, so that the chip can read them as they are. The IR
+# report comes from the sign-off run, when it read this layout. RUN names the layout run in the
+# manifest.
 HANDOFF_DIR  := $(OUT)/handoff
-VIEW_SDC     := $(OUT)/reports/conv3d_views.sdc
+HANDOFF_WORK := $(OUT)/reports/handoff
+VIEW_SDC     := $(HANDOFF_WORK)/conv3d_views.sdc
 RCX_RULES    := $(KIT_PLATFORM)/rcx_patterns.rules
-write_views = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_FIRST=$(3) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
-	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) \
-	$(call pnr_script,flow/handoff.tcl,$(HANDOFF_DIR)/views_$(1).log,$(THREADS))
+SIGNOFF_OUT  := build/signoff/$(TOP)
+RUN          ?=
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/port_slack.tcl flow/plain_sdc.py flow/abstract_supply.py \
+	flow/ir_report.py flow/handoff_manifest.py flow/vt_mix.py $(FUNC_SDC) constraints/conv3d_shift.sdc signoff/conv3d.toml
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds flow/handoff.tcl $(FUNC_SDC) constraints/conv3d_shift.sdc
-	mkdir -p $(HANDOFF_DIR) $(OUT)/reports
+write_views = VIEW_CORNER=$(1) VIEW_LIBS='$(LIB_$(1)_ALL)' VIEW_FIRST=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
+	VIEW_ABSTRACT=$(HANDOFF_WORK)/$(TOP)_abstract.lef LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) \
+	$(call pnr_script,flow/handoff.tcl,$(HANDOFF_WORK)/views_$(1).log,$(THREADS))
+write_mode_sdc = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_LIBS='$(LIB_$(1)_ALL)' MODE_SDC=constraints/conv3d_$(2).sdc \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb SDC_STEM=$(HANDOFF_WORK)/$(2)_$(1) \
+	$(call pnr_script,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(2)_$(1).log,$(THREADS)) && \
+	python3 flow/plain_sdc.py $(HANDOFF_WORK)/$(2)_$(1).raw.sdc $(HANDOFF_WORK)/$(2)_$(1).arrivals.tsv \
+		--corner $(1) --mode $(2) -o $(HANDOFF_DIR)/$(TOP)_$(2)_$(1).sdc
+
+$(HANDOFF_DIR)/MANIFEST.tsv: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(ORFS_RESULTS)/6_final.odb $(HANDOFF_INPUTS) \
+		$(wildcard $(SIGNOFF_OUT)/report.json)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
-	$(call write_views,SS,$(LIB_SS_ALL),1)
-	$(call write_views,TT,$(LIB_TT_ALL),0)
-	$(call write_views,FF,$(LIB_FF_ALL),0)
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/conv3d_func.sdc
-	cp constraints/conv3d_shift.sdc $(HANDOFF_DIR)/conv3d_shift.sdc
-	cp $(FINAL_DIR)/$(TOP).gds $@
+	$(call write_views,SS,1)
+	$(call write_views,TT,0)
+	$(call write_views,FF,0)
+	python3 flow/abstract_supply.py $(HANDOFF_WORK)/$(TOP)_abstract.lef $(FINAL_DIR)/$(TOP).def -o $(HANDOFF_DIR)/$(TOP).lef
+	$(call write_mode_sdc,SS,func)
+	$(call write_mode_sdc,TT,func)
+	$(call write_mode_sdc,FF,func)
+	$(call write_mode_sdc,SS,shift)
+	$(call write_mode_sdc,TT,shift)
+	$(call write_mode_sdc,FF,shift)
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(HANDOFF_DIR)/
+	cp $(ORFS_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
+	python3 flow/vt_mix.py $(FINAL_DIR)/$(TOP).def --out $(HANDOFF_DIR)/vt_mix.txt
+	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(TOP).def --config signoff/conv3d.toml \
+		--macro-lefs $(LEF_MACROS) --out $(HANDOFF_DIR)
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run '$(RUN)' --tool-log $(HANDOFF_WORK)/views_SS.log
 
-handoff: $(HANDOFF_DIR)/$(TOP).gds
+$(ORFS_RESULTS)/6_final.odb: $(FINAL_DIR)/$(TOP).gds
+
+handoff: $(HANDOFF_DIR)/MANIFEST.tsv
+
+# VIEWS AS THE CHIP READS THEM
+# The abstract and one corner's timing view in a top of the block's ports, under the hand-off
+# constraints, against the routed block's own port slack. CHECK_DIR may name another copy of
+# the views.
+CHECK_DIR     ?= $(HANDOFF_DIR)
+CHECK_LIMIT   := 5
+check_views = LEF_TECH=$(LEF_TECH) LEF_CELLS='$(LEF_CELLS)' VIEW_LEF=$(CHECK_DIR)/$(TOP).lef CELL_LIBS='$(LIB_$(1))' \
+	VIEW_LIB=$(CHECK_DIR)/$(TOP)_$(1).lib VIEW_SDC=$(CHECK_DIR)/$(TOP)_func_$(1).sdc WRAPPER=flow/conv3d_ports.v \
+	BLOCK_PORTS=$(HANDOFF_WORK)/func_$(1).ports.tsv DIFFERENCES=flow/view_differences.tsv VIEW_CORNER=$(1) \
+	VIEW_MODE=func LIMIT_PS=$(CHECK_LIMIT) VIEW_REPORT=$(HANDOFF_WORK)/check_views_$(1).txt \
+	$(call pnr_script,flow/check_views.tcl,$(HANDOFF_WORK)/check_views_$(1).log,$(THREADS))
+
+check-views: $(HANDOFF_DIR)/MANIFEST.tsv
+	@failed=0; \
+	rm -f $(HANDOFF_WORK)/check_views_SS.txt $(HANDOFF_WORK)/check_views_FF.txt; \
+	$(call check_views,SS) || failed=1; \
+	cat $(HANDOFF_WORK)/check_views_SS.txt || { tail -5 $(HANDOFF_WORK)/check_views_SS.log; failed=1; }; \
+	$(call check_views,FF) || failed=1; \
+	cat $(HANDOFF_WORK)/check_views_FF.txt || { tail -5 $(HANDOFF_WORK)/check_views_FF.log; failed=1; }; \
+	test $$failed -eq 0
 
 # CLOCK FIGURES
 # Insertion delay, skew and utilisation of the routed block, one corner per session. CLOCK_DB

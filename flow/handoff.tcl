@@ -17,9 +17,10 @@ read_spef $dir/conv3d_$corner.spef
 write_timing_model -library_name conv3d_$corner $dir/conv3d_$corner.lib
 
 # CORNER-FREE VIEWS
-# The abstract and the netlist are the same at every corner and come with the first.
+# The abstract and the netlists are the same at every corner and come with the first. The
+# abstract's supply pins are completed from the DEF afterwards.
 if {$::env(VIEW_FIRST)} {
-    write_abstract_lef -bloat_occupied_layers $dir/conv3d.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)
     set physical {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -28,5 +29,6 @@ if {$::env(VIEW_FIRST)} {
             }
         }
     }
+    write_verilog $dir/conv3d_physical.v
     write_verilog -remove_cells $physical $dir/conv3d.v
 }
