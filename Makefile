@@ -232,7 +232,7 @@ RCX_RULES    := $(KIT_PLATFORM)/rcx_patterns.rules
 SIGNOFF_OUT  := build/signoff/$(TOP)
 RUN          ?=
 HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/port_slack.tcl flow/plain_sdc.py flow/abstract_supply.py \
-	flow/ir_report.py flow/handoff_manifest.py flow/vt_mix.py $(FUNC_SDC) constraints/conv3d_shift.sdc signoff/conv3d.toml
+	flow/ir_report.py flow/handoff_manifest.py flow/vt_mix.py $(FUNC_SDC) constraints/conv3d_shift.sdc signoff/bumps/centre.toml
 
 write_views = VIEW_CORNER=$(1) VIEW_LIBS='$(LIB_$(1)_ALL)' VIEW_FIRST=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
 	VIEW_ABSTRACT=$(HANDOFF_WORK)/$(TOP)_abstract.lef LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) \
@@ -260,8 +260,8 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(O
 	$(call write_mode_sdc,FF,shift)
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(HANDOFF_DIR)/
 	cp $(ORFS_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
-	python3 flow/vt_mix.py $(FINAL_DIR)/$(TOP).def --out $(HANDOFF_DIR)/vt_mix.txt
-	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(TOP).def --config signoff/conv3d.toml \
+	python3 flow/vt_mix.py $(FINAL_DIR)/$(TOP).def --lef $(LEF_CELLS) $(LEF_MACROS) --out $(HANDOFF_DIR)/vt_mix.txt
+	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(TOP).def --config signoff/bumps/centre.toml \
 		--macro-lefs $(LEF_MACROS) --out $(HANDOFF_DIR)
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run '$(RUN)' --tool-log $(HANDOFF_WORK)/views_SS.log
 

@@ -108,7 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="the sign-off command's output folder of the design")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that the views come from")
-    parser.add_argument("--config", required=True, help="the sign-off configuration with the [power] feed points")
+    parser.add_argument("--config", required=True, help="the sign-off feed points, a file with a [power] table of sources")
     parser.add_argument("--macro-lefs", nargs="*", default=[], help="LEFs that give the macros' outlines for the map")
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--out", required=True, help="the hand-off folder")
