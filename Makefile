@@ -360,11 +360,13 @@ ci:
 # A rebuild from the synthesized RTL to GDS in a clean build folder, the sign-off command, and the
 # project's own checks; every step runs, and the last line counts them.
 SIGNOFF_STEPS := scan-sim xcheck vt-mix check-floorplan clock-report
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record or --release.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds
 	@passed=0; failed=0; \
-	if signoff run signoff/conv3d.toml; then passed=1; else failed=1; echo "signoff: sign-off command failed"; fi; \
+	if signoff run signoff/conv3d.toml $(SIGNOFF_ARGS); then passed=1; else failed=1; echo "signoff: sign-off command failed"; fi; \
 	for step in $(SIGNOFF_STEPS); do \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \

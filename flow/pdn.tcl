@@ -81,13 +81,14 @@ foreach span [concat $spans [list [list $core_x1 $core_x1 east_edge]]] {
 }
 
 # MACRO GRIDS
-# The macros' M4 supply stripes join the M9 straps over them. A bank's current spreads over three
-# straps a net and 217 stripes, so one cut a layer serves it. The tag macro's straps are fed at
-# its ends only, where the M8 mesh meets them, and single-cut stacks still left 20.8 mV at its
-# centre (estimate for run 13), most of it in the stacks nearest those ends; its stacks have up to
-# four cuts a layer, at a pitch that keeps the V6 and V8 cut spacing.
+# The macros' M4 supply stripes join the M9 straps over them by stacks of up to four cuts a layer,
+# at a pitch that keeps the V6 and V8 cut spacing. The tag macro's straps are fed at its ends
+# only, where the M8 mesh meets them, and single-cut stacks left 20.8 mV at its centre (estimate
+# for run 13). At the banks, single-cut stacks put most of a bank's drop in the stacks, so the
+# bank pin read 17.9 mV of VSS drop at the centred bumps and 20.1 mV (3.19%) with the bumps a
+# quarter pitch north (estimate on run 14).
 define_pdn_grid -name macros -macro -cells {fakeram7_2048x39} -voltage_domains CORE -halo 1.0
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
 define_pdn_grid -name tag_macro -macro -cells {fakeram7_256x32} -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid tag_macro -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
 
