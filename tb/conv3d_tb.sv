@@ -1533,6 +1533,68 @@ module conv3d_tb;
     note($sformatf("coefficient word against a grid start: %0d grids started (%0d words refused, %0d discarded), %0d dropped",
                    started_count, refused_count, lost_count, dropped_count));
 
+    // a COEF_LO fetch that reaches the core after a grid started: refused, or lost with coef_lost set
+    started_count = 0;
+    lost_count = 0;
+    refused_count = 0;
+    dropped_count = 0;
+    for (int attempt = 0; attempt < 36 && !(lost_count > 0 && dropped_count > 0); attempt++) begin
+      int reference;
+      index = 1000 + attempt;
+      reference = index + 700;
+      check_word(reference, table_word[reference], "word fetched before a COEF_LO read against a grid start");
+      apb_write(CTRL_ADDRESS, 32'h1);
+      apb_write(INDEX_ADDRESS, 32'(index));
+      settle();
+      fork
+        begin
+          apb_write(CTRL_ADDRESS, 32'h0);
+          apb_access(1'b0, COEF_LO_ADDRESS, 32'h0, low, error);
+        end
+        begin
+          #(1.1 * attempt);
+          push_beat(1'b1, 1'b1, junk());
+        end
+      join
+      settle();
+      read_status(status);
+      started = status[0];
+      if (started) begin
+        started_count++;
+        push_beat(1'b1, 1'b1, junk());
+        wait_idle();
+      end else begin
+        dropped_count++;
+      end
+      settle();
+      read_status(status);
+      apb_read(COEF_HI_ADDRESS, high);
+      apb_check(INDEX_ADDRESS, 32'(index + 1), "COEF_INDEX after a COEF_LO read against a grid start and a COEF_HI read");
+      index_model = 11'(index + 1);
+
+      // A COEF_HI read returns the high half of the last fetch that succeeded.
+      if (error) begin
+        if (!started) fail("COEF_LO read refused while disabled and idle");
+        if (status[6]) lost_count++;
+        else refused_count++;
+        if (high !== {13'h0, table_word[reference][37:19]}) begin
+          fail($sformatf("COEF_HI after a failed fetch of word %0d reads %h, expected %h from word %0d", index, high[18:0],
+                         table_word[reference][37:19], reference));
+        end
+      end else begin
+        if (status[6]) fail($sformatf("coef_lost set after a fetch of word %0d that succeeded", index));
+        if ({high[18:0], low[18:0]} !== table_word[index]) begin
+          fail($sformatf("fetched word %0d reads %h %h, expected %h", index, high[18:0], low[18:0], table_word[index]));
+        end
+      end
+      check_errors(1, started ? 1 : 0, 0, 0, "grid start against a COEF_LO read");
+      clear_errors();
+      check_status_flags(7'b0000000, "coef_lost after an ERRORS write");
+    end
+    note($sformatf("COEF_LO read against a grid start: %0d grids started (%0d reads refused, %0d lost), %0d dropped",
+                   started_count, refused_count, lost_count, dropped_count));
+    if (lost_count == 0) fail("no COEF_LO fetch reached the core after a grid start");
+
     // the next convolution shows that no refused access had an effect
     reload_table(slot);
     id = new_grid(slot, 1'b1);
