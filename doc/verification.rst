@@ -121,8 +121,9 @@ cycles (default 1).
        field widths, byte address bits, every access while the core alone is
        in reset, a timed table load, read-back, COEF_INDEX increments and
        wrap, two COEF_HI writes in a row, refused accesses while enabled, in
-       FY and in FZ, and a sweep of a COEF_HI write against a grid start
-       (refused, discarded with coef_lost, or written). The next convolution
+       FY and in FZ, a sweep of a COEF_HI write against a grid start
+       (refused, discarded with coef_lost, or written) and one of a COEF_LO
+       read (refused, lost with coef_lost, or served). The next convolution
        shows that no refused access had an effect.
      - R8, R9, R17
    * - edge
@@ -154,6 +155,11 @@ Where the interface notes leave room, the bench takes these readings:
   the core before the grid started. The apb run accepts each of these, checks
   the table word and coef_lost for the one that happened, and prints how often
   each occurred.
+- A COEF_LO read that meets a grid start is treated the same way: refused
+  (PSLVERR), lost (PSLVERR with STATUS.coef_lost set), or served with the
+  table word. After a refused or lost read, COEF_HI must return the high half
+  of the last fetch that succeeded. apb_prdata of a read that ends with
+  PSLVERR is not specified and is not checked.
 
 Review findings
 ---------------
@@ -188,7 +194,7 @@ Review findings
    * - R8
      - reset and apb (accesses while the core alone is in reset).
    * - R9
-     - apb (refused accesses in FY and FZ, the sweep against a grid start,
+     - apb (refused accesses in FY and FZ, the sweeps against a grid start,
        and the next convolution) and random (reload between grids).
    * - R10
      - reset (words in flight at either reset, word 0 and the next word
@@ -283,12 +289,68 @@ stream cycles against 11,132 in Verilator, because each simulator draws its
 own $urandom sequence. Its last-in to last-out time is 41,589 cycles in both.
 The run times in the simulator are given in Tools, section Simulation.
 
+With the COEF_LO sweep added to the apb run, all seven runs passed under the
+signoff command (``--only lock,design,bench``) in 15.5 s together (workload
+0.8 s, random 2.1 s, gaps 1.7 s, framing 2.1 s, reset 1.9 s, apb 1.5 s, edge
+5.5 s). The new apb run also passed in the four-state simulator (seed 1),
+with the same outcomes in both sweeps. It was not run on the netlists.
+
 Each kind of check was seen to fail once on a bad input: a flipped bit in an
 expected potential file, a short charge file and a missing scale file, and
 faults put at the ports of the design (an output one cycle late for the second
 grid, a lost pot_first, pot_valid held into rst_n, apb_pready held a second
 cycle, apb_pslverr outside an access, a miscounted ERRORS field, the west
-stream one cycle early after rst_n, and rst_n released one edge late).
+stream one cycle early after rst_n, and rst_n released one edge late). The
+COEF_LO sweep of the apb run failed on a scratch copy of the RTL in which a
+lost fetch ended without PSLVERR: it reported coef_lost set and wrong data
+after a read that had seemed to succeed.
+
+Uncovered branches
+------------------
+
+The coverage check of the signoff command (``--only coverage``) counts every
+line and both arms of every branch over all seven runs. Before the COEF_LO sweep was added to
+the apb run it gave lines 100% (1,311 of 1,311) and branches 99.4% (613 of
+617). With it, branches read 99.5% (614 of 617). The three branches left
+cannot be reached from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - file and line
+     - branch
+     - reached by, or why no input reaches it
+   * - ``apb_regs.sv`` line 177
+     - read data 0 for a fetch that the core lost or a core reset ended
+     - The apb run, COEF_LO read against a grid start (12 of its 15 reads
+       were lost).
+   * - ``exp_unit.sv`` line 456
+     - else arm: a cache load that finds its entry already written by a
+       bypassed tag
+     - Only the tags of FY's last pencil (kx 4, lane 1's opening group in
+       FZ, entries 27 and 31) are bypassed into an opening group, 59
+       cycles after the last read. The opening loads return their words 4
+       to 20 cycles after the last read, so every load is over before the
+       bypass. In the other passes no tag taken from the last read on
+       belongs to an opening group. All of these cycles follow the fixed
+       schedule from the last read, which no input moves.
+   * - ``out_stream.sv`` line 110
+     - then arm: no high shift when S + INFL_SCALE is above 61
+     - S of IY is at most 30. Charges are at most 2^15, so an FX core output
+       is below 32 sqrt(2) 2^15 = 2^20.5, and with the extra FX bit b is at
+       most 22, so FX tags are at most 5. A middle pass's lane input is at
+       most 2^16, so its core outputs are below 2^21.5 and its tags at most
+       6 above its input exponent. The FZ products are below 2^22.5, at most
+       7 above. That bounds S by 5, 11, 18, 24 and 30 from FX to IY, and
+       shared_exp is one of these or -128. INFL_SCALE is at most 31, so the
+       sum never passes 61. The cases reach S = 14.
+   * - ``pass_ctrl.sv`` line 158
+     - then arm: a turnaround still being measured when IX ends
+     - measuring is set by the last write of a pass before IX and cleared
+       by the first read of the next pass two cycles later. IX never sets
+       it, and out_done comes at the grid's last output beat, thousands of
+       cycles into IX, so measuring is always 0 there.
 
 Surviving mutants
 -----------------
@@ -349,8 +411,8 @@ Second draw
 ~~~~~~~~~~~
 
 We ran the mutant check a second time with another draw (seed 1). It left
-six survivors that the first draw did not contain. One now has a test, four
-cannot change any port, and one is not yet answered.
+six survivors that the first draw did not contain. One now has a test, and
+five cannot change any port.
 
 No case drives an output mantissa below -32,768, so the negative saturation
 of the output stage was never exercised. The edge run now streams the
@@ -361,7 +423,7 @@ clipped reference's peak, so we allow 2^-6 of full scale (512 LSB at pot_exp
 run failed on the first beat of pencil y = 0, where mantissas that should
 saturate at -32,768 came out positive. The real RTL passes.
 
-We confirmed the four unseen faults as before, with scratch copies that
+We confirmed the five unseen faults as before, with scratch copies that
 reported every cycle in which the fault could act, in all seven runs.
 
 .. list-table::
@@ -401,8 +463,30 @@ reported every cycle in which the fault could act, in all seven runs.
        already set it to that pass. FX has no in-pass loads. No load
        started with another value.
    * - ``exp_unit.sv`` line 265, ``open_go`` stuck at 1
-     - Not yet answered. The opening cache loads then start without waiting
-       for the tag queue to drain. In FY to IY this happens in one cycle
-       per pass, with one tag queued and its read-modify-write under way,
-       and we have not shown whether that tag can belong to a word the
-       loads fetch.
+     - No port can see it. The wait protects the alignment of the next
+       pass's first pencils (specification, Exponent unit and turnaround):
+       the opening groups are loaded only once every earlier tag is in the
+       macro, since a stale tag would misalign reads and change the east
+       stream. Let t be the cycle of a pass's last read. In FY to IY the queue then holds
+       one tag, whose read is at the macro's pins in t. Its write takes the
+       port in t+1, so no load is granted there, and is at the pins in t+2,
+       when the queue is empty. With the fault the first opening load is
+       granted in t+2 instead of t+3 and is at the pins in t+3, after the
+       write, so every load returns the same word one cycle earlier. The
+       queued tag's word is none of the loaded words either (words 151, 127,
+       252 and 75 at the ends of FY, FZ, IZ and IY). In FX the last tag before the last
+       point enters lane 1 is taken 9 cycles earlier, with no slot boundary
+       and so no hold between them, and the queue is empty by t. The loads
+       then start in t+1 instead of t+2, with no write pending. From the
+       last read on, the tag port follows a fixed schedule in every pass,
+       so no input moves these cycles, and nothing else reads open_go. The
+       scratch copy found the early load at the end of each of these five
+       passes in all 21 complete grids of the seven runs, always with the
+       queue empty.
+
+After the COEF_LO sweep was added to the apb run we ran both draws again,
+one after the other (``signoff run signoff/conv3d.toml --only mutants``, then
+the same with ``--seed 1``). The default draw caught 28 of 30 and 19 of 20,
+with the three survivors of the first table. The second draw caught 27 of
+30 and 18 of 20, and its survivors are the five of the table above that no
+port can see.
