@@ -8,7 +8,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 .PHONY: all lib cases sim sim-all sim-verilator unit synth floorplan place cts route final gds ir-sources handoff \
-	check-views check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
+	check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -308,6 +308,39 @@ clock-report: $(if $(filter $(ORFS_RESULTS)/6_final.odb,$(CLOCK_DB)),$(FINAL_DIR
 	$(call clock_report,SS,$(LIB_SS_ALL),1)
 	$(call clock_report,FF,$(LIB_FF_ALL),0)
 	@cat $(REPORT_DIR)/clock_table.txt
+
+# POST-ROUTE ECO
+# A repair of setup, hold, slew and load on the extracted routed database, with the flow's margins,
+# then a route of the touched nets. It starts from the database of the last make gds and does not
+# remake it. It fails on router violations, on limits worse than before, and on slack worse than
+# before where it ends below the repair margin.
+ECO_DIR      := $(OUT)/eco
+ECO_START    := $(ORFS_RESULTS)/6_final.odb
+ECO_VARIANT  := $(ORFS_WORK)/results/asap7/$(TOP)/eco
+route_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/route.mk)
+eco_timing = LAYOUT_DB=$(1) REPORT_DIR=$(ECO_DIR) REPORT_NAME=$(2) SLOW_LIBS='$(LIB_SS_ALL)' FAST_LIBS='$(LIB_FF_ALL)' \
+	RCX_RULES=$(RCX_RULES) TIMING_SDC=$(FUNC_SDC) $(call pnr_script,flow/eco_timing.tcl,$(ECO_DIR)/$(2).log,$(THREADS))
+ECO_INPUTS   := flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py flow/global_route.tcl flow/route.mk $(FUNC_SDC)
+
+$(ECO_DIR)/$(TOP).gds: $(ECO_START) $(ECO_INPUTS)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(call eco_timing,$(ECO_START),before)
+	START_DB=$(ECO_START) START_SPEF=$(ECO_DIR)/before.spef ECO_DIR=$(ECO_DIR) ECO_SDC=$(FUNC_SDC) \
+		ECO_DB=$(ECO_DIR)/$(TOP).odb ECO_DEF=$(ECO_DIR)/$(TOP).def PLATFORM_DIR=$(KIT_PLATFORM) \
+		SLOW_LIBS='$(LIB_SS_ALL)' FAST_LIBS='$(LIB_FF_ALL)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+		SETUP_SLACK_MARGIN=$(call route_setting,SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(call route_setting,HOLD_SLACK_MARGIN) \
+		$(call pnr_script,flow/eco.tcl,$(ECO_DIR)/eco.log,$(THREADS))
+	$(call eco_timing,$(ECO_DIR)/$(TOP).odb,after)
+	python3 flow/eco_report.py --before-def $(ORFS_RESULTS)/6_final.def --after-def $(ECO_DIR)/$(TOP).def \
+		--before $(ECO_DIR)/before.summary --after $(ECO_DIR)/after.summary --out $(ECO_DIR)/report.txt \
+		--setup-margin $(call route_setting,SETUP_SLACK_MARGIN) --hold-margin $(call route_setting,HOLD_SLACK_MARGIN)
+	mkdir -p $(ECO_VARIANT) $(ORFS_WORK)/logs/asap7/$(TOP)/eco
+	cp $(ECO_DIR)/$(TOP).def $(ECO_VARIANT)/6_final.def
+	$(ORFS_ROUTE) FLOW_VARIANT=eco do-gds
+	cp $(ECO_VARIANT)/6_final.gds $@
+
+eco: $(ECO_DIR)/$(TOP).gds
 
 # CHECKS
 check-floorplan: $(ORFS_RESULTS)/3_place.def
