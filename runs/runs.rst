@@ -27,4 +27,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 12     as 11, M8 over macros, wider M9     route       not run    -       -         32         0         54.6%        ir_drop
 13     as 12, two pairs over tag macro     route       not run    -       -         22         0         54.9%        ir_drop
 14     as 13, four-cut stacks, tag macro   sign-off    +50.4      0       +9.9      19         0         54.8%        clean_signoff
+15     run 14's database, post-route ECO   ECO         +50.4      0       +13.6     -          0         55.2%        eco
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
