@@ -691,18 +691,21 @@ vertical M9 straps. M8 forms the cross mesh: over the rows it lies on the
 rails, and over each macro on the macro's own supply stripes, so that it
 crosses the whole core. M9 straps are 1.6 um wide, in VDD and VSS pairs: three
 pairs over each 2048x39 macro, two over the tag macro, and at least one in
-every pair channel and band. The tag macro's stacks have up to four cuts a
-layer, the others one. The block is the only level, so the whole 3% static
-IR-drop limit is its own. It is fed by the chip's bumps at a 50 um pitch, VDD
-and VSS staggered by a quarter pitch each way, each bump over a 16 um pad that
-feeds the M9 straps of its net under it.
+every pair channel and band. The stacks from M9 down to the macros' stripes
+have up to four cuts a layer, and those down to the cell rails one. The block
+is the only level, so the whole 3% static IR-drop limit is its own. It is fed
+by the chip's bumps at a 50 um pitch, VDD and VSS staggered by a quarter pitch
+each way, each bump over a 16 um pad that feeds the M9 straps of its net under
+it. The chip places the bumps, so the drop must also hold with the bump grid
+moved by any fraction of a pitch over the block.
 
 Library set
 -----------
 
 A script derives the RVT and LVT Liberty, LEF and GDS set from the installed
 kit at build time. Synthesis, placement, routing and sign-off read only that
-set, so an SLVT cell cannot appear. A report counts the instances and the cell area of each Vt in the routed database, logic and physical cells apart.
+set, so an SLVT cell cannot appear. A report counts the instances and the
+cell area of each Vt in the routed database, logic and physical cells apart.
 
 Accuracy
 --------
