@@ -16,6 +16,12 @@ simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) --threads 4 --timescale
 synthesize = mkdir -p $(5) && SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LIBS='$(3)' SYNTH_SDC='$(4)' \
 	SYNTH_OUT='$(5)' SYNTH_THREADS='$(6)' $(SYNTH_EXE) --run-record $(5)/run.json tools/synth.tcl > $(5)/synth.log 2>&1
 
+# $(call synthesize_units,TOP,SOURCES,LIBS,SDC,OUT_DIR,THREADS,MODULES) is the same synthesis with the
+# named modules kept, for the cell report by module in OUT_DIR/unit_cells.txt.
+synthesize_units = mkdir -p $(5) && SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_LIBS='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_OUT='$(5)' SYNTH_THREADS='$(6)' SYNTH_KEEP='$(7)' $(SYNTH_EXE) --run-record $(5)/run.json tools/synth_units.tcl \
+	> $(5)/synth.log 2>&1
+
 # PLACE AND ROUTE
 # $(call pnr_script,SCRIPT,LOG,THREADS) runs an OpenROAD Tcl script in the router.
 pnr_script = $(PNR_EXE) -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
