@@ -7,8 +7,8 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: all lib cases sim sim-all sim-verilator unit synth floorplan place cts route final gds ir-sources handoff \
-	check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
+.PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts route final gds ir-sources \
+	handoff check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -95,6 +95,21 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/results.txt
 
 synth: $(SYNTH_NETLIST)
+
+# CELLS BY UNIT
+# A second synthesis keeps the top's units as modules, only for their cell report. The block's
+# netlist stays the flat one above, and the units are summed against its total.
+UNIT_DIR      := $(OUT)/units
+UNIT_MODULES  := fft_lane infl_mul rfft_pack in_packer out_stream addr_gen xbar exp_unit pass_ctrl apb_regs coef_port
+UNIT_WRAPPERS := sram_2048x39 sram_256x32 clock_gate reset_sync
+
+unit-area: $(SYNTH_NETLIST)
+	rm -f $(UNIT_DIR)/unit_cells.txt $(UNIT_DIR)/$(TOP).v
+	$(call synthesize_units,$(TOP),$(RTL_SOURCES),$(LIB_SS) $(LIB_MACROS),$(FUNC_SDC),$(UNIT_DIR),$(THREADS),$(UNIT_MODULES) $(UNIT_WRAPPERS)) \
+		|| { tail -n 5 $(UNIT_DIR)/synth.log; exit 1; }
+	mkdir -p $(OUT)/reports
+	python3 flow/unit_area.py --report $(UNIT_DIR)/unit_cells.txt --netlist $(UNIT_DIR)/$(TOP).v --flat $(SYNTH_DIR)/cells.txt \
+		--top $(TOP) --units $(UNIT_MODULES) --wrappers $(UNIT_WRAPPERS) --out $(OUT)/reports/unit_area.txt
 
 # LAYOUT
 # The stock flow runs with the router as its OpenROAD, on the derived library set at the slow
