@@ -628,27 +628,59 @@ grid-start detection, error counters and the pass state are never gated.
 Units
 -----
 
-==============  ==========================================================================  ===========
-module          function                                                                    estimate
-==============  ==========================================================================  ===========
-fft_lane (x2)   input alignment, radix-2^2 SDF FFT, reorder buffer, headroom, normalise,    15,000 each
-                FX separation
-infl_mul        coefficient fetch, fold, Nyquist zero, four 24x15 multipliers               5,000
-rfft_pack       scramble buffer and scramble before IX                                       2,000 each
-in_packer       west stream to pencil pairs, slot alignment, FX hold                        3,500
-out_stream      output normalisation, east stream, pencil exponent                          3,000
-addr_gen        pencil order, bank and address, read and write counters                     1,000
-xbar            bank-side and hub registers, 8 banks to 2 read and 2 write ports            3,500
-exp_unit        tags, shared exponent, tag caches, tag macro access                         1,500
-pass_ctrl       pass sequence, turnaround, start and done                                   600
-apb_regs        registers, coefficient load, clock-domain crossings                         1,500
-wrappers        SRAMs, clock gates, synchronisers                                           small
-==============  ==========================================================================  ===========
+==============  ==============================================  ===========  =================  ===================
+module          function                                        estimate     cells              area (um2)
+==============  ==============================================  ===========  =================  ===================
+fft_lane (x2)   input alignment, radix-2^2 SDF FFT, reorder     15,000 each  14,700 and 14,573  2,363.5 and 2,356.6
+                buffer, headroom, normalise, FX separation
+infl_mul        coefficient fetch, fold, Nyquist zero, four     5,000        5,027              729.6
+                24x15 multipliers
+rfft_pack (x2)  scramble buffer and scramble before IX          2,000 each   2,648 and 2,630    551.8 and 551.1
+in_packer       west stream to pencil pairs, slot alignment,    3,500        5,803              1,206.3
+                FX hold
+out_stream      output normalisation, east stream, pencil       3,000        5,124              914.1
+                exponent
+addr_gen        pencil order, bank and address, read and        1,000        894                121.0
+                write counters
+xbar            bank-side and hub registers, 8 banks to 2       3,500        2,509              424.1
+                read and 2 write ports
+exp_unit        tags, shared exponent, tag caches, tag macro    1,500        3,666              560.3
+                access
+pass_ctrl       pass sequence, turnaround, start and done       600          401                50.2
+apb_regs        registers, coefficient load, clock-domain       1,500        836                131.5
+                crossings
+coef_port       coefficient macro port                          none         222                36.9
+wrappers        SRAMs, clock gates, synchronisers               small        61                 8.9
+top level       west and east port registers, lane modes,       none         572                83.8
+                lane input select
+total                                                                        59,666             10,089.6
+==============  ==============================================  ===========  =================  ===================
 
 The separation sits in the lane's output stage, because it reads the reorder
 buffer. Its address map orders the reads so that Z[k] and Z[32 - k] come out
-in consecutive cycles, which keeps the buffer at one read port. The measured cell counts are given in the
-README with the synthesis run.
+in consecutive cycles, which keeps the buffer at one read port.
+
+The measured columns count standard cells and their area, macros excluded,
+as ``make unit-area`` gives them on commit a4689f6, whose RTL is the frozen
+RTL. The block's netlist is flat and names only its registers by unit, so the
+target runs the block's synthesis again with the same libraries, constraints
+and options, but keeps each module that the top instantiates as a module of
+its own, and reads the synthesis report of cells by module. The two figures
+of fft_lane and rfft_pack are lane 0's and lane 1's. Apart from constants,
+logic is not optimised across the kept borders, so each unit carries the
+gates at its own ports.
+
+The units add up to 59,666 cells and 10,089.6 um2. The flat synthesis of the
+same RTL, whose netlist run 14 signed off, gives 59,595 cells and 10,097.0
+um2. Every register lies in the same unit with the same polarity in both
+runs, so the 71 extra cells (0.12%) are combinational gates and four clock
+gates, while the area is 7.4 um2 (0.07%) smaller. The plan gave no estimate
+for coef_port or the top level. in_packer, out_stream and exp_unit are
+furthest over their estimates, by 66%, 71% and 144%.
+
+The script stops with an error when a report line cannot be read, a module
+is missing or a unit has no cells. It was seen to stop on one copy of the
+report for each of these faults.
 
 Floorplan
 ---------
