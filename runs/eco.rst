@@ -133,6 +133,38 @@ it was. ``make gds`` keeps building the signed-off layout. The stage is for a
 routed database that sign-off finds short of slack or over a limit, and for
 the chip's late requests below.
 
+On run 16
+---------
+
+The stage ran again in the clean clone of run 16 (``make eco`` after ``make
+signoff``, 2 min 3 s). It found the same kind of work: hold padding to the
+15 ps margin, nothing for setup, slew or load.
+
+::
+
+    cells added                    3731
+    cells resized                   286
+    cells moved                       0
+    nets rerouted                  4100
+    PASS: no router violation, no limit worse than before, no slack worse than before or below the repair margin
+
+=============================  ==========  ==========
+figure (stage's own timing)    run 16      after ECO
+=============================  ==========  ==========
+setup WNS, SS                  +52.1 ps    +52.1 ps
+setup WNS, FF                  +360.5 ps   +360.5 ps
+hold WNS, SS                   +23.9 ps    +30.8 ps
+hold WNS, FF                   +8.4 ps     +10.0 ps
+TNS, setup and hold            0           0
+router violations              0           0
+=============================  ==========  ==========
+
+The decision above stands for run 16. Its sign-off passed with +6.4 ps of hold
+at FF, and the ECO would add 3,731 cells for 1.6 ps more by the stage's own
+timing, so ``make gds`` keeps the signed-off layout and the ECO's database
+stays in ``build/conv3d/eco/`` for a later request. The sign-off command was
+not run on this ECO database.
+
 Faults found on the way
 -----------------------
 

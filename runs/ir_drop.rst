@@ -95,3 +95,62 @@ Both rails pass, with 1.8 mV and 1.0 mV to spare. The margin is small: the
 drop rests on the macros' powers, which are the specified figures plus the
 typical-only Liberty's internal power, and a layout change that moves the
 straps or the macros needs the check again.
+
+Run 16: bank stacks and other bump alignments
+---------------------------------------------
+
+The chip, not the block, places the bumps, so the drop must hold wherever
+the 50 um grid falls over the block. ``flow/ir_sources.py --shift`` moves
+both supplies' bump grids together, and ``make ir-sources`` writes the feed
+points of each alignment into ``signoff/bumps/``. The second sign-off
+configuration, ``signoff/conv3d_bumps.toml``, includes the same limits and the
+block's settings with the feed points of the alignment given by
+``-D alignment=NAME``, and runs with ``--only ir``.
+
+We first swept the alignment on run 14's layout, in steps of a quarter pitch,
+with the estimate of runs 13 and 14 and run 14's instance powers from the
+sign-off. With the grids a quarter pitch north of the centred pattern,
+the VSS drop at u_bank0's pin read 20.1 mV (3.19%). The cells stayed under
+10 mV; the bank's own pin carried the rest, most of it in the single-cut
+stacks from M9 down to its M4 stripes, which take each bank's whole current
+(5 mW specified and its Liberty power). Commit 0f9d1f4 gives the banks the
+tag macro's stacks, up to four cuts a layer at a cut pitch of 0.114 um. The
+placement moved slightly with it (run 16); it routed with no marker, and the
+sign-off's slack on it was +61.1 ps setup and +6.4 ps hold.
+
+A sweep over 16 alignments, a quarter pitch apart in x and y, by estimate on
+run 16's layout (VDD / VSS, in % of the supply; the grids move east by x and
+north by y from the centred pattern):
+
+==========  ===========  ===========  ===========  ===========
+north       east 0 um    12.5 um      25 um        37.5 um
+==========  ===========  ===========  ===========  ===========
+0 um        2.69 / 2.56  2.70 / 2.59  2.30 / 2.54  2.65 / 2.53
+12.5 um     2.72 / 2.88  2.74 / 2.88  2.22 / 2.82  2.72 / 2.83
+25 um       2.68 / 2.65  2.68 / 2.68  2.29 / 2.64  2.63 / 2.62
+37.5 um     2.65 / 2.55  2.65 / 2.59  2.57 / 2.55  2.58 / 2.53
+==========  ===========  ===========  ===========  ===========
+
+The worst VSS case is a quarter pitch north (18.2 mV at u_bank0's pin), the
+worst VDD case a quarter pitch each way (17.3 mV at u_tags). The sign-off's
+ir check then ran on run 16's layout at the centred pattern and at five other
+alignments: half a pitch in x, in y and in both, and a quarter pitch in x and
+in y.
+
+=======================  =========================  =========================  ==========================
+alignment                VDD                        VSS                        run
+=======================  =========================  =========================  ==========================
+centred                  2.71%, 17.1 mV, u_tags     2.56%, 16.1 mV, u_bank0    whole sign-off, clean clone
+half a pitch in x        2.30%, 14.5 mV, u_bank0    2.57%, 16.2 mV, u_bank4    ``--only ir``
+half a pitch in y        2.70%, 17.0 mV, u_tags     2.66%, 16.7 mV, u_bank0    ``--only ir``
+half a pitch in both     2.29%, 14.4 mV, u_bank0    2.67%, 16.8 mV, u_bank4    ``--only ir``
+quarter pitch in x       2.73%, 17.2 mV, u_tags     2.61%, 16.4 mV, u_bank3    ``--only ir``
+quarter pitch in y       2.75%, 17.3 mV, u_tags     2.90%, 18.2 mV, u_bank0    ``--only ir``
+=======================  =========================  =========================  ==========================
+
+Every case passes. The worst is VSS with the grid a quarter pitch north,
+2.90% (18.2 mV at u_bank0's pin), as the sweep found, and the estimate and the
+sign-off agreed within 0.03 points at every alignment that both ran. The
+alignment runs read run 16's layout from a build of commit 0f9d1f4, whose
+final DEF is byte for byte that of the clean-checkout sign-off (sha256
+f4b6b774ed51).

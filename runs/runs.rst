@@ -28,4 +28,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 13     as 12, two pairs over tag macro     route       not run    -       -         22         0         54.9%        ir_drop
 14     as 13, four-cut stacks, tag macro   sign-off    +50.4      0       +9.9      19         0         54.8%        clean_signoff
 15     run 14's database, post-route ECO   ECO         +50.4      0       +13.6     -          0         55.2%        eco
+16     as 14, four-cut stacks, banks       sign-off    +61.1      0       +6.4      13         0         54.7%        closure_signoff
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========

@@ -3,16 +3,16 @@ conv3d,bench_conv_cycles,49780
 conv3d,bench_turnaround_cycles,2
 conv3d,bench_workload_end_ns,181871
 conv3d,bench_workload_start_ns,123325
-conv3d,cell_area_um2,13767.3
+conv3d,cell_area_um2,13742
 conv3d,core_area_um2,82165.6
 conv3d,die_area_um2,84711.8
 conv3d,excepted_endpoints,620
 conv3d,exceptions,14
-conv3d,hold_slack_ns,0.007727
+conv3d,hold_slack_ns,0.006377
 conv3d,max_delays_ns,12.176
 conv3d,period_ns,1.176
-conv3d,power_mw,80.0341
-conv3d,setup_slack_ns,0.054265
+conv3d,power_mw,79.9268
+conv3d,setup_slack_ns,0.061073
 conv3d,synth_cells,59595
 conv3d,timed_endpoints,77910
-conv3d,wire_length_um,648701
+conv3d,wire_length_um,648550
