@@ -192,40 +192,42 @@ lacks exactly one clock pin with one listed clock, when a clock has no
 reference register for its budgets, or when the database holds no macro. It
 writes its files only once every figure stands, so a failed run leaves none.
 
-Result on the routed database of run 14 (commit bbc037e), times in ps:
+Result on the routed database of run 16, from ``make signoff`` in a clean
+clone of commit df237d0, times in ps:
 
 =====  ======  =========  =====  =====  =====  =====  =========
 clock  corner  registers  min    mean   max    skew   reference
 =====  ======  =========  =====  =====  =====  =====  =========
-clk    SS      17,858     456.1  472.4  529.2  73.1   472.5
-clk    FF      17,858     242.5  257.0  295.4  53.0   257.1
-pclk   SS      237        258.3  264.2  269.2  10.9   264.2
-pclk   FF      237        141.4  144.5  148.0  6.5    144.5
+clk    SS      17,858     461.9  486.8  538.6  76.7   486.9
+clk    FF      17,858     249.3  265.6  305.2  56.0   265.7
+pclk   SS      237        277.6  282.4  287.4  9.7    282.4
+pclk   FF      237        147.9  152.9  156.1  8.2    152.7
 =====  ======  =========  =====  =====  =====  =====  =========
 
 ===============  ================  =====  =====
 memory           cell              SS     FF
 ===============  ================  =====  =====
-u_bank0.u_macro  fakeram7_2048x39  540.7  305.5
-u_bank1.u_macro  fakeram7_2048x39  539.9  305.3
-u_bank2.u_macro  fakeram7_2048x39  531.7  290.3
-u_bank3.u_macro  fakeram7_2048x39  530.4  288.9
-u_bank4.u_macro  fakeram7_2048x39  537.9  298.9
-u_bank5.u_macro  fakeram7_2048x39  534.8  293.5
-u_bank6.u_macro  fakeram7_2048x39  551.9  313.7
-u_bank7.u_macro  fakeram7_2048x39  550.7  312.4
-u_coef.u_macro   fakeram7_2048x39  558.0  321.7
-u_tags.u_macro   fakeram7_256x32   525.9  301.8
+u_bank0.u_macro  fakeram7_2048x39  546.0  320.3
+u_bank1.u_macro  fakeram7_2048x39  548.5  320.3
+u_bank2.u_macro  fakeram7_2048x39  537.9  310.6
+u_bank3.u_macro  fakeram7_2048x39  535.8  308.5
+u_bank4.u_macro  fakeram7_2048x39  531.9  295.0
+u_bank5.u_macro  fakeram7_2048x39  530.1  293.7
+u_bank6.u_macro  fakeram7_2048x39  530.6  293.4
+u_bank7.u_macro  fakeram7_2048x39  532.0  295.6
+u_coef.u_macro   fakeram7_2048x39  543.3  307.0
+u_tags.u_macro   fakeram7_256x32   527.0  290.3
 ===============  ================  =====  =====
 
 All ten memories are on clk, each behind a buffer of its own, and reach the
-clock 54 to 86 ps (SS) after the mean register. The standard cells take
-13,872.24 um2 of the 51,331.67 um2 that the macros leave of the core, which is
-27.0%. With the 354.09 um2 of taps and the 30,833.92 um2 of macros over the
-whole core of 82,165.59 um2 it is 54.8%, the figure that sign-off reports.
+clock 40 to 62 ps (SS) after the mean register. The standard cells take
+13,742.03 um2 of the 51,331.67 um2 that the macros leave of the core, which is
+26.8%. With the 354.09 um2 of taps and the 30,833.92 um2 of macros over the
+whole core of 82,165.59 um2 it is 54.7%, the figure that sign-off reports.
 Sign-off's own timer, on its own extraction, gives mean register arrivals of
-475.7 ps (SS) and 259.9 ps (FF) for clk and 268.0 and 147.1 ps for pclk, so
-the two agree within 4 ps.
+491.5 ps (SS) and 269.2 ps (FF) for clk and 289.1 and 157.7 ps for pclk, so
+the two agree within 7 ps. Run 14 (commit bbc037e) read 472.4 and 257.0 ps
+for clk with 73.1 and 53.0 ps of skew.
 
 The report was seen to fail on these inputs, none of which were kept. The
 last three are copies of the functional constraints with one line added: a
@@ -255,7 +257,7 @@ Limits
 ~~~~~~
 
 - The figures come from the router's timer and extraction, not from
-  sign-off's, which differ by up to 4 ps in the mean.
+  sign-off's, which differ by up to 7 ps in the mean.
 - Registers clocked on the falling edge are refused rather than measured.
   The block has none.
 - The skew is global. The skew that sign-off holds at the port registers

@@ -154,8 +154,9 @@ free of collisions, and the coefficient fold exactly 2,048 words.
      - medium
      - Feed points at a 50 um bump pitch on the M9 straps, given to sign-off.
      - sign-off ir with the bump feed: failed on run 10 (10.28% on VDD,
-       9.71% on VSS); passes on run 14 with M8 over the macros (2.71% and
-       2.85%)
+       9.71% on VSS); passes on run 16 with M8 over the macros and four-cut
+       macro stacks (2.71% and 2.56%), and at five other bump alignments
+       (worst 2.90%)
    * - R23
      - infl_mul was undercounted.
      - low

@@ -4,103 +4,242 @@ Integration notes
 conv3d is a hard block. The accelerator places four copies, one per
 concurrent simulation, each between its charge-spreading units (west, by
 abutment) and its interpolation units (east, across a channel). These notes
-give what the chip level needs to place, feed, time and drive the block. The
-ports and registers are specified in the interface notes (doc/interface.rst).
+give what the chip level needs to place, clock, feed, time and test the
+block. The ports and registers are specified in the interface notes, and the
+figures below come from the layout of run 16 unless a row says otherwise.
 
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into
-``build/conv3d/handoff/``.
+``make handoff`` writes every view from the routed database into
+``build/conv3d/handoff/``, after ``make gds`` in a clean checkout. Run it after
+``make signoff``, whose IR report it copies when the sign-off read the same
+DEF.
 
-=========  ===============================  ==============================================
-view       file                             content
-=========  ===============================  ==============================================
-GDS        conv3d.gds                       merged with the kit's cells and the macros
-LEF        conv3d.lef                       abstract with pins and obstructions
-Liberty    conv3d_SS.lib, _TT, _FF          timing views, one corner per session
-netlist    conv3d.v                         final netlist with scan stitched
-SPEF       conv3d_SS.spef, _TT, _FF         extracted parasitics
-SDC        conv3d_func.sdc, conv3d_shift    the block's constraints by mode
-=========  ===============================  ==============================================
+=====================================  ==================================================
+file                                   content
+=====================================  ==================================================
+conv3d.gds                             merged layout; the macros are empty cells
+conv3d.def, conv3d.odb                 routed database (the ODB is the router's own
+                                       format, the DEF the portable one)
+conv3d.lef                             abstract: signal pins, obstructions on M1 to M7,
+                                       every M8 and M9 shape of the grid as VDD and VSS
+                                       pins
+conv3d_SS.lib, _TT.lib, _FF.lib        timing views, one corner a session
+conv3d_SS.spef, _TT.spef, _FF.spef     extracted parasitics
+conv3d.v, conv3d_physical.v            final netlist without and with taps, decaps and
+                                       fillers
+conv3d_func_SS.sdc and so on           constraints for each mode and corner, port
+                                       delays as plain numbers
+vt_mix.txt                             instances and cell area of each Vt
+ir_drop.txt, ir_drop_map.png           static drop of each rail, its worst instance and
+                                       a drop map
+ir_feed_points.csv, ir_VDD/VSS.*       feed points assumed, the solver's log and
+                                       voltages
+MANIFEST.tsv                           every file with its sha256, the commit, the run
+=====================================  ==================================================
 
-The Liberty views are written from an SDC without set_driving_cell, each in a
-session with one corner loaded, so the fast view carries the fast
-clock-to-output.
+The timing views are written from the functional constraints without
+``set_driving_cell``, each in a session with one corner loaded, so that each
+carries its own corner's clock-to-output. They include the block's clock
+insertion delay and its setup and hold margins, but their delay arcs carry no
+derate. The hand-off SDC files therefore keep the block's 5% delay derates:
+keep them on the block, and add no check derate of the chip's own on it.
+
+The block's own constraints count port delays from a register inside the block
+and source a helper script of the sign-off installation, so the chip cannot
+read them. The hand-off SDC files are the block's constraints read on the
+routed database at each corner, written back by the timer, with each port
+delay turned into a number counted from the clock port (``flow/plain_sdc.py``).
+``make check-views`` reads the abstract and each corner's timing view as a
+black box in a top of the block's ports under those files and compares the
+worst slack of each port group with the routed block's own timing. At SS and
+FF every group agrees within 2.3 ps but APB setup, where the views read 12 to
+15 ps less at 4.6 ns of slack (runs record "Hand-off views").
 
 Pins and edges
 --------------
 
-- West edge: chg_data, chg_valid, chg_first, in bus order. The spreading units
-  abut here, and the input registers sit within a few microns of the pins.
-- East edge: pot_data, pot_exp, pot_valid, pot_first, in bus order. The wires
-  to the interpolation units cross a channel, which the 590 ps output budget
-  allows for.
-- North edge: APB, clocks, resets and scan.
+The table is written by ``flow/pin_table.py`` from the abstract of run 16.
 
-Signals use M1 to M7. M8 and M9 carry the grid and must not be used for
-routing over the block.
+=====  ================  =========  =====  ============================
+edge   pins              direction  layer  position along the edge (um)
+=====  ================  =========  =====  ============================
+west   chg_data[63:0]    input      M4     70.860 to 164.604
+west   chg_first         input      M4     166.092
+west   chg_valid         input      M4     167.580
+north  scan_in[7:0]      input      M5     129.180 to 135.900
+north  scan_en           input      M5     136.860
+north  rst_n             input      M5     137.820
+north  presetn           input      M5     138.780
+north  pclk              input      M5     139.740
+north  apb_psel          input      M5     140.700
+north  apb_penable       input      M5     141.660
+north  apb_pwrite        input      M5     142.620
+north  apb_paddr[11:0]   input      M5     143.580 to 154.140
+north  apb_pwdata[31:0]  input      M5     155.100 to 184.860
+north  clk               input      M5     185.820
+north  apb_prdata[31:0]  output     M5     186.780 to 216.540
+north  apb_pready        output     M5     217.500
+north  apb_pslverr       output     M5     218.460
+north  scan_out[7:0]     output     M5     219.420 to 226.140
+east   pot_data[63:0]    output     M4     67.116 to 160.860
+east   pot_exp[4:0]      output     M4     162.348 to 168.300
+east   pot_first         output     M4     169.788
+east   pot_valid         output     M4     171.276
+=====  ================  =========  =====  ============================
+
+Positions are pin centres from the south-west corner of the 355.32 by
+238.41 um block, y on the west and east edges and x on the north edge. Bits
+run in bus order at a 1.488 um pitch on the west and east edges and 0.96 um on
+the north edge. The spreading units abut the west edge, and the input
+registers sit within a few microns of its pins. The wires to the
+interpolation units cross a channel, which the 590 ps output budget allows
+for.
 
 Clocks and resets
 -----------------
 
 clk runs at 850 MHz and pclk at 100 MHz, asynchronous to each other. Both
-come from the tester at 100 MHz in scan shift. Each reset is asserted
-asynchronously and released through the block's own synchronisers, so the
-chip may drive rst_n and presetn from any clock. The first transfer taken after
-each reset is given in the interface notes.
+come from the tester at 100 MHz in scan shift. Each clock enters at its pin on
+the north edge and runs through a buffered tree, with the clock gates inside
+it, to the registers. On clk the ten memories hang at the ends of the tree,
+each behind a buffer of its own.
 
-Each clock enters at its pin on the north edge and runs through a buffered
-tree, with the clock gates inside it, to the registers. On clk the ten
-memories hang at the ends of the tree, each behind a buffer of its own. The
-insertion delay is the arrival of the clock's rising edge at a register's
+The insertion delay is the arrival of the clock's rising edge at a register's
 clock pin, counted from the edge at the block's clock pin, midway between the
 early and the late arrival. The skew is the largest minus the smallest
-insertion delay over all registers of the clock. We measured both on run 14's
-routed database (commit bbc037e) with extracted parasitics and the functional
-constraints, one corner per session (``make clock-report``; the definitions
-and the memories' figures are in the own checks notes, section Clock
-figures). Times are in ps.
+insertion delay over all registers of the clock. ``make clock-report``
+measures both on the routed database with extracted parasitics, one corner a
+session (own checks notes, section Clock figures). Run 16, times in ps:
 
-=====  ======  =========  =========  =====  =====  ====  ==========
-clock  corner  registers  min        mean   max    skew  memories
-=====  ======  =========  =========  =====  =====  ====  ==========
-clk    SS      17,858     456        472    529    73    526 to 558
-clk    FF      17,858     243        257    295    53    289 to 322
-pclk   SS      237        258        264    269    11    none
-pclk   FF      237        141        145    148    6.5   none
-=====  ======  =========  =========  =====  =====  ====  ==========
+=====  ======  =========  =====  =====  =====  ====  ==========
+clock  corner  registers  min    mean   max    skew  memories
+=====  ======  =========  =====  =====  =====  ====  ==========
+clk    SS      17,858     462    487    539    77    527 to 549
+clk    FF      17,858     249    266    305    56    290 to 320
+pclk   SS      237        278    282    287    9.7   none
+pclk   FF      237        148    153    156    8.2   none
+=====  ======  =========  =====  =====  =====  ====  ==========
 
-The port budgets do not count from the clock pins. In the functional
-constraints every input and output delay (streams, APB and scan ports) is
-set against the clock at one register of the block, the register whose
-insertion delay is nearest the mean of its clock's registers at the corner
-being timed. The 410 ps input budget of the west stream and the 590 ps output
-budget of the east stream therefore start when the clk edge reaches the
-block's registers, 472 ps after it reaches the clk pin at SS and 257 ps at FF.
-The APB budgets start 264 ps (SS) and 145 ps (FF) after the edge at pclk.
+The port budgets do not count from the clock pins. In the block's
+constraints every input and output delay is set against the clock at the
+register whose insertion delay is nearest the mean of its clock's registers,
+so the 410 ps input budget of the west stream and the 590 ps output budget of
+the east stream start when the clk edge reaches the block's registers, 487 ps
+after it reaches the clk pin at SS and 266 ps at FF. The APB budgets start
+282 ps (SS) and 153 ps (FF) after the edge at pclk. The chip's tree should
+therefore reach the block's clk pin that much earlier than the registers of
+the spreading and interpolation units that face it, or the difference comes
+out of the chip's side of the budgets. The hand-off timing views and SDC
+files count from the clock pins and carry the insertion delay, so a chip
+timing run with them needs no correction.
 
-For the chip this means:
+Each reset is asserted asynchronously and released through the block's own
+four-stage synchronisers, so the chip may drive rst_n and presetn from any
+clock. Either reset may be used alone. rst_n stops the core and loses a grid
+in flight, while the memories, and so the coefficient table, keep their
+contents. presetn clears the APB registers and lets a running grid complete.
+The interface notes give each effect and the first transfer taken after each
+reset.
 
-- The chip's tree should reach the block's clk pin 472 ps (SS) before it
-  reaches the registers of the spreading and interpolation units that face
-  the block. Where it does not, the difference comes out of the chip's side
-  of the 410 ps and 590 ps budgets.
-- The insertion delay falls by 215 ps from SS to FF. A chip tree balanced at
-  SS keeps that relation at FF only as far as its own delay scales alike.
-- The Liberty views time every port from the clock pins, so they carry the
-  insertion delay, and a chip timing run with them needs no correction.
+Scan
+----
+
+Full scan in eight chains, stitched by location after placement.
+
+=====  ===========  ===========  ======  =====
+chain  in           out          clock   flops
+=====  ===========  ===========  ======  =====
+0 - 5  scan_in[0]   scan_out[0]  clk     2,551
+       to [5]       to [5]               each
+6      scan_in[6]   scan_out[6]  clk     2,548
+7      scan_in[7]   scan_out[7]  pclk    233
+=====  ===========  ===========  ======  =====
+
+scan_en selects shift; both clocks then run at 100 MHz from the tester. The
+first two stages of each reset synchroniser are not scanned. Chip and write
+enables of every memory are forced off while scan_en is 1, so scan shift
+never writes a memory. ``make scan-sim`` shifts a pattern through every chain
+of the netlist (own checks notes).
 
 Power
 -----
 
 The grid is M8 (horizontal, on the row grid and over the macros) and M9
-(vertical straps, 1.6 um wide). The chip feeds it from bumps at a 50 um pitch,
-VDD and VSS staggered by a quarter pitch each way, through 16 um pads on the M9
-straps; the sign-off configuration lists the feed points that this assumes. The whole 3% static IR-drop budget of the specification is taken by
-the block, because it is the only level below the bumps. A chip that adds a
-level of its own grid must share the 3% between the levels, because their
-drops add.
+(vertical straps, 1.6 um wide, in VDD and VSS pairs). The abstract gives every
+M8 and M9 shape as a supply pin, and the chip must run no signal on M8 or M9
+over the block. The chip feeds the straps from its bumps at a 50 um pitch,
+VDD and VSS staggered by a quarter pitch each way, through 16 um pads. The
+sign-off feed points stand in ``signoff/bumps/centre.toml`` and in the
+hand-off's ``ir_feed_points.csv``.
+
+The chip places the bumps, so the drop was checked with the bump grid moved
+over the block. The second sign-off configuration
+(``signoff/conv3d_bumps.toml``) ran the ir check at five other alignments,
+and an estimate swept 16 alignments a quarter pitch apart (runs record
+"Static IR drop at the bump feed"). Run 16, worst drop of each rail:
+
+=======================  ===============  ===============
+alignment                VDD              VSS
+=======================  ===============  ===============
+centred (sign-off)       2.71%, 17.1 mV   2.56%, 16.1 mV
+half a pitch in x        2.30%            2.57%
+half a pitch in y        2.70%            2.66%
+half a pitch in both     2.29%            2.67%
+quarter pitch in x       2.73%            2.61%
+quarter pitch in y       2.75%            2.90%, 18.2 mV
+=======================  ===============  ===============
+
+The worst case is the grid a quarter pitch north of the centred pattern,
+2.90% at the VSS pin of u_bank0. Every alignment tried passes, so the chip
+needs no particular one. The whole 3% static drop of the
+specification is taken by the block, because it is the only level below the
+bumps. A chip that adds a level of its own grid must share the 3% between the
+levels, because their drops add.
+
+On the bench's workload run at 850 MHz and SS, the sign-off's power check
+gives 79.9 mW, 70.2 mW of it in the macros with the specification's 5 mW for
+each 2048x39 macro and 1 mW for the tag macro (run 16).
+
+Vt mix
+------
+
+``make vt-mix`` counts the routed database, and the hand-off's
+``vt_mix.txt`` is the same report. Run 16:
+
+=========  ===  =======  ==========  ======
+cells      Vt   count    area (um2)  area
+=========  ===  =======  ==========  ======
+logic      RVT  71,655   12,690.6    92.35%
+logic      LVT  8,012    1,051.4     7.65%
+physical   RVT  181,585  33,836.4    96.72%
+physical   LVT  9,248    1,147.5     3.28%
+=========  ===  =======  ==========  ======
+
+No cell is SLVT. Physical cells are taps, decaps and fillers; each Vt has its
+own, so that the implant layers line up.
+
+GDS merge
+---------
+
+The kit has no layout for the SRAM macros, so the GDS holds
+``fakeram7_2048x39`` (nine instances) and ``fakeram7_256x32`` (one) as empty
+cells of their abstract's size. The chip's merge must fill both cells with the
+memories' layout. DRC and LVS of the block ran without them.
+
+Estimates
+---------
+
+These figures rest on models that the kit does not make exact:
+
+- The SRAM timing views are typical only, so every slack that touches a
+  macro is an estimate.
+- The macro powers are the specification's 5 mW and 1 mW plus the
+  typical-only Liberty's internal power, so the power and the drop are
+  estimates.
+- DRC ran on a sample of the die's windows, and LVS traced metal to the
+  cells' pins, since the kit has no LVS deck.
 
 Software sequence
 -----------------
@@ -113,11 +252,3 @@ Software sequence
    charge beat.
 5. To load a new table, clear CTRL.enable, wait until STATUS.busy is 0, and
    repeat from step 2.
-
-Scan
-----
-
-Eight chains, scan_in[7:0] to scan_out[7:0]. Chain 7 holds the pclk flops
-alone. The first two stages of each reset synchroniser are not scanned. Chip
-and write enables of every memory are forced off while scan_en is 1, so scan
-shift never writes a memory.

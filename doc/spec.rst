@@ -671,7 +671,7 @@ logic is not optimised across the kept borders, so each unit carries the
 gates at its own ports.
 
 The units add up to 59,666 cells and 10,089.6 um2. The flat synthesis of the
-same RTL, whose netlist run 14 signed off, gives 59,595 cells and 10,097.0
+same RTL, whose netlist runs 14 and 16 signed off, gives 59,595 cells and 10,097.0
 um2. Every register lies in the same unit with the same polarity in both
 runs, so the 71 extra cells (0.12%) are combinational gates and four clock
 gates, while the area is 7.4 um2 (0.07%) smaller. The plan gave no estimate

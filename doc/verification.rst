@@ -293,7 +293,9 @@ With the COEF_LO sweep added to the apb run, all seven runs passed under the
 signoff command (``--only lock,design,bench``) in 15.5 s together (workload
 0.8 s, random 2.1 s, gaps 1.7 s, framing 2.1 s, reset 1.9 s, apb 1.5 s, edge
 5.5 s). The new apb run also passed in the four-state simulator (seed 1),
-with the same outcomes in both sweeps. It was not run on the netlists.
+with the same outcomes in both sweeps. The whole sign-off of run 16 then ran it with the
+other six on the synthesized and final netlists (gate simulation), and all
+passed.
 
 Each kind of check was seen to fail once on a bad input: a flipped bit in an
 expected potential file, a short charge file and a missing scale file, and
