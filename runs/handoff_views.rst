@@ -156,12 +156,46 @@ scale, each macro over its outline, since the solver feeds a macro at one
 point. The three SPEF files hold the same extraction, since the kit has one
 rule set, and differ only in the numbering of a few internal nodes.
 
+Run 16
+------
+
+``make handoff RUN=16`` and ``make check-views`` ran in the clean clone of run
+16 after its sign-off (3 min 2 s for the views). The hand-off folder held the
+same 26 files and 1 manifest; the IR report came from that run's sign-off,
+which read the same DEF. The first check failed: the views read the pot\_
+outputs 12 ps (setup) and 11 ps (hold) lower than the block at SS, and the
+worst scan hold 7 ps lower, while the FF APB setup difference had fallen to
+2.7 ps, under the limit, so its listing failed too.
+
+The cause is the one of the APB rows above. In the block's own timing of
+``pot_data[0]`` at SS the timer takes 25.6 ps of reconvergence credit between
+the launching register and the reference register, which share the clk tree
+down to a late branch in run 16's tree; the plain output delay keeps only the
+13.0 ps common to every clk register. For ``scan_out[5]`` the credit is 33.9
+ps. The views are pessimistic by the difference. ``flow/view_differences.tsv``
+now lists run 16's differences, and the check passed::
+
+    group  check    abstract      block     diff  worst port (abstract, block)
+    pot_   setup      298.28     310.33   -12.05  pot_data[0], pot_data[0]  listed
+    pot_   hold        49.56      61.00   -11.44  pot_data[20], pot_data[20]  listed
+    apb_   setup     4604.72    4623.35   -18.63  apb_prdata[2], apb_prdata[2]  listed
+    scan_  hold        47.49      54.79    -7.30  scan_out[5], scan_in[4]  listed
+    check_views: PASS, SS func, 4 port groups, differences over 5 ps: 4
+    pot_   setup      433.86     441.38    -7.52  pot_data[0], pot_data[0]  listed
+    pot_   hold        12.64      19.49    -6.85  pot_data[20], pot_data[20]  listed
+    scan_  hold        13.46      23.29    -9.83  scan_out[5], scan_out[3]  listed
+    check_views: PASS, FF func, 4 port groups, differences over 5 ps: 3
+
+Every other group agrees within 2.8 ps. The listing belongs to one layout: a
+new tree moves the shared branches, and the check then asks for the listing
+again.
+
 What was not run or checked
 ---------------------------
 
-- ``make handoff`` did not run from a clean checkout through synthesis and
-  layout; it ran on the copied database, with make told that the GDS and DEF
-  were up to date.
+- On run 14, ``make handoff`` ran on a copied database, with make told that
+  the GDS and DEF were up to date; on run 16 it ran in the clean clone after
+  ``make signoff``.
 - The block's port slack here is the router's timer on the router's SPEF. The
   sign-off command's own figures of run 14 read up to 77 ps higher where a
   group's worst path ends at an output (pot\_ setup 348.7 and hold 143.3 ps at
