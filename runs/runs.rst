@@ -29,4 +29,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 14     as 13, four-cut stacks, tag macro   sign-off    +50.4      0       +9.9      19         0         54.8%        clean_signoff
 15     run 14's database, post-route ECO   ECO         +50.4      0       +13.6     -          0         55.2%        eco
 16     as 14, four-cut stacks, banks       sign-off    +61.1      0       +6.4      13         0         54.7%        closure_signoff
+17     release 1.0, same layout as 16      sign-off    +61.1      0       +6.4      13         0         54.7%        release_1_0
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
