@@ -53,9 +53,13 @@ routed database at each corner, written back by the timer, with each port
 delay turned into a number counted from the clock port (``flow/plain_sdc.py``).
 ``make check-views`` reads the abstract and each corner's timing view as a
 black box in a top of the block's ports under those files and compares the
-worst slack of each port group with the routed block's own timing. At SS and
-FF every group agrees within 2.3 ps but APB setup, where the views read 12 to
-15 ps less at 4.6 ns of slack (runs record "Hand-off views").
+worst slack of each port group with the routed block's own timing. On run
+16 the views read less than the block where the block takes reconvergence
+credit between a launching register and its reference register, which a
+plain delay cannot carry: the pot\_ outputs by up to 12 ps, the worst scan
+hold by up to 10 ps and APB read data by 19 ps at SS. Every other group agrees
+within 2.8 ps (runs record "Hand-off views"), so the views read more than
+the block nowhere by over half a picosecond.
 
 Pins and edges
 --------------
