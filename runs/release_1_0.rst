@@ -70,6 +70,21 @@ and feed points, and ``MANIFEST.tsv``, whose header reads::
 top of the ports and passed at SS and FF, with the same figures and listed
 differences as on run 16 (``runs/handoff_views.rst``).
 
+More DRC draws
+--------------
+
+After the release run, ``signoff run signoff/conv3d.toml --only drc --seed 1``
+and ``--seed 2`` ran on the same build, side by side (41 min each on a loaded
+machine). Each drew another 173 of the 864 windows and passed::
+
+    PASS  drc          3 of 3 items passed, 2432 s
+    note: 68898 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 2466 s
+    note: 70160 markers lie in 18 rules that stock blocks break too, and are not judged
+
+How far the three draws overlap was not measured, so not every window is known
+to have been checked.
+
 What was not run
 ----------------
 
@@ -77,5 +92,5 @@ What was not run
   this build; its five alignments ran on run 16's identical layout
   (``runs/ir_drop.rst``).
 - ``make eco`` did not run on this build; it ran on run 16 (``runs/eco.rst``).
-- The DRC deck ran on a sample of 173 of 864 windows, LVS traced metal to the
-  cells' pins, and the SRAM timing views are typical only, as for run 16.
+- The DRC deck ran on three draws of 173 of 864 windows, LVS traced metal to
+  the cells' pins, and the SRAM timing views are typical only, as for run 16.
