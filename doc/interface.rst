@@ -107,9 +107,10 @@ Registers
 ======  ============  ======  ===================================================================
 offset  name          access  fields
 ======  ============  ======  ===================================================================
-0x000   ID            RO      [31:0] 0xC03D0001
+0x000   ID            RO      [31:0] 0xC03D0002
 0x004   CTRL          RW      [0] enable, reset 0
-0x008   STATUS        RO      [0] busy, [3:1] pass, [4] core_reset, [5] coef_pending, [6] coef_lost
+0x008   STATUS        RO      [0] busy, [3:1] pass, [4] core_reset, [5] coef_pending, [6] coef_lost,
+                              [7] saturated, [8] underflow
 0x00C   ERRORS        RO, W   [7:0] dropped grids, [15:8] aborted grids, [23:16] stray beats,
                               [31:24] beats past 8,192; a write of any value clears all four and
                               STATUS.coef_lost
@@ -128,6 +129,26 @@ while the clk domain is in reset, as seen from pclk. coef_pending is 1 while a
 coefficient word is crossing to the core. coef_lost is set when the core
 discards a coefficient word because it was busy, and is cleared with ERRORS.
 Fields that come from the clk domain are at most 8 pclk cycles old.
+
+STATUS.saturated and STATUS.underflow describe the last finished grid, so
+that software can find a clamped output without reading every beat:
+
+=================  ================================================================================
+field              set when the last finished grid had
+=================  ================================================================================
+saturated          an output pencil whose natural exponent P is above 31, so its pot_exp was
+                   clamped at 31 and its mantissas may be saturated
+underflow          a non-zero output pencil whose natural exponent P is below 1, so its pot_exp
+                   was clamped at 1 and its precision was cut
+=================  ================================================================================
+
+P is defined in the specification (Potential output). Both fields read 0
+after a core reset. They keep their values while a grid runs, and take the
+new grid's values once its last output beat has left, in the same status
+update that clears STATUS.busy. An aborted grid leaves them unchanged, and an
+APB reset does not clear them. Of the specification's cases, single sets
+underflow alone, overrange sets saturated alone, and the others, workload and
+zero among them, set neither.
 
 Coefficient table
 -----------------
@@ -226,3 +247,19 @@ pot_*       clk                         output delay 590 ps
 apb_*       pclk                        5 ns input and output
 scan_*      clk and pclk in shift mode  project's own, shift at 100 MHz
 ==========  ==========================  =====================================
+
+Revisions
+---------
+
+The ID register gives the revision in its low bits. Release 1.1 is
+revision 2; it differs from revision 1 (release 1.0) only in the registers.
+
+========  =======  ===========  ==================================================================
+revision  release  ID           differences
+========  =======  ===========  ==================================================================
+1         1.0      0xC03D0001   STATUS[8:7] read 0
+2         1.1      0xC03D0002   STATUS.saturated and STATUS.underflow as above
+========  =======  ===========  ==================================================================
+
+Ports, pin positions, port timing, the convolution time, the pass turnaround
+and every other register are the same in both revisions.
