@@ -7,6 +7,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
+.PHONY: handoff-1.1 check-views-1.1 eco-1.1-function eco-1.1-frozen eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
 .PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts route final gds ir-sources \
 	handoff check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
 all: place
@@ -240,25 +241,30 @@ ir-alignments:
 # with their port delays as plain numbers, so that the chip can read them as they are. The IR
 # report comes from the sign-off run, when it read this layout. RUN names the layout run in the
 # manifest.
-HANDOFF_DIR  := $(OUT)/handoff
-HANDOFF_WORK := $(OUT)/reports/handoff
-VIEW_SDC     := $(HANDOFF_WORK)/conv3d_views.sdc
+# The HANDOFF_ variables may name another layout, as make handoff-1.1 does for the ECO's.
+HANDOFF_DB   ?= $(ORFS_RESULTS)/6_final.odb
+HANDOFF_DEF  ?= $(FINAL_DIR)/$(TOP).def
+HANDOFF_GDS  ?= $(FINAL_DIR)/$(TOP).gds
+HANDOFF_DIR  ?= $(OUT)/handoff
+HANDOFF_WORK ?= $(OUT)/reports/handoff
+VIEW_SDC      = $(HANDOFF_WORK)/conv3d_views.sdc
 RCX_RULES    := $(KIT_PLATFORM)/rcx_patterns.rules
-SIGNOFF_OUT  := build/signoff/$(TOP)
+SIGNOFF_OUT  ?= build/signoff/$(TOP)
+RELEASE      ?= 1.0
 RUN          ?=
 HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/port_slack.tcl flow/plain_sdc.py flow/abstract_supply.py \
 	flow/ir_report.py flow/handoff_manifest.py flow/vt_mix.py $(FUNC_SDC) constraints/conv3d_shift.sdc signoff/bumps/centre.toml
 
 write_views = VIEW_CORNER=$(1) VIEW_LIBS='$(LIB_$(1)_ALL)' VIEW_FIRST=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
-	VIEW_ABSTRACT=$(HANDOFF_WORK)/$(TOP)_abstract.lef LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) \
+	VIEW_ABSTRACT=$(HANDOFF_WORK)/$(TOP)_abstract.lef LAYOUT_DB=$(HANDOFF_DB) RCX_RULES=$(RCX_RULES) \
 	$(call pnr_script,flow/handoff.tcl,$(HANDOFF_WORK)/views_$(1).log,$(THREADS))
 write_mode_sdc = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_LIBS='$(LIB_$(1)_ALL)' MODE_SDC=constraints/conv3d_$(2).sdc \
-	VIEW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb SDC_STEM=$(HANDOFF_WORK)/$(2)_$(1) \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef LAYOUT_DB=$(HANDOFF_DB) SDC_STEM=$(HANDOFF_WORK)/$(2)_$(1) \
 	$(call pnr_script,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(2)_$(1).log,$(THREADS)) && \
 	python3 flow/plain_sdc.py $(HANDOFF_WORK)/$(2)_$(1).raw.sdc $(HANDOFF_WORK)/$(2)_$(1).arrivals.tsv \
 		--corner $(1) --mode $(2) -o $(HANDOFF_DIR)/$(TOP)_$(2)_$(1).sdc
 
-$(HANDOFF_DIR)/MANIFEST.tsv: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(ORFS_RESULTS)/6_final.odb $(HANDOFF_INPUTS) \
+$(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_DB) $(HANDOFF_INPUTS) \
 		$(wildcard $(SIGNOFF_OUT)/report.json)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -266,23 +272,37 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(O
 	$(call write_views,SS,1)
 	$(call write_views,TT,0)
 	$(call write_views,FF,0)
-	python3 flow/abstract_supply.py $(HANDOFF_WORK)/$(TOP)_abstract.lef $(FINAL_DIR)/$(TOP).def -o $(HANDOFF_DIR)/$(TOP).lef
+	python3 flow/abstract_supply.py $(HANDOFF_WORK)/$(TOP)_abstract.lef $(HANDOFF_DEF) -o $(HANDOFF_DIR)/$(TOP).lef
 	$(call write_mode_sdc,SS,func)
 	$(call write_mode_sdc,TT,func)
 	$(call write_mode_sdc,FF,func)
 	$(call write_mode_sdc,SS,shift)
 	$(call write_mode_sdc,TT,shift)
 	$(call write_mode_sdc,FF,shift)
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(HANDOFF_DIR)/
-	cp $(ORFS_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(TOP).odb
-	python3 flow/vt_mix.py $(FINAL_DIR)/$(TOP).def --lef $(LEF_CELLS) $(LEF_MACROS) --out $(HANDOFF_DIR)/vt_mix.txt
-	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(TOP).def --config signoff/bumps/centre.toml \
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP).def
+	cp $(HANDOFF_DB) $(HANDOFF_DIR)/$(TOP).odb
+	python3 flow/vt_mix.py $(HANDOFF_DEF) --lef $(LEF_CELLS) $(LEF_MACROS) --out $(HANDOFF_DIR)/vt_mix.txt
+	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(HANDOFF_DEF) --config signoff/bumps/centre.toml \
 		--macro-lefs $(LEF_MACROS) --out $(HANDOFF_DIR)
-	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --run '$(RUN)' --tool-log $(HANDOFF_WORK)/views_SS.log
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --release '$(RELEASE)' --run '$(RUN)' --tool-log $(HANDOFF_WORK)/views_SS.log
 
 $(ORFS_RESULTS)/6_final.odb: $(FINAL_DIR)/$(TOP).gds
 
 handoff: $(HANDOFF_DIR)/MANIFEST.tsv
+
+# Release 1.1: the same views of the ECO's database, and its LEF pins against release 1.0's.
+ECO11_VIEWS := HANDOFF_DB=$(ECO11_FINAL)/$(TOP).odb HANDOFF_DEF=$(ECO11_FINAL)/$(TOP).def \
+	HANDOFF_GDS=$(ECO11_FINAL)/$(TOP).gds HANDOFF_DIR=$(ECO11_DIR)/handoff HANDOFF_WORK=$(ECO11_DIR)/reports/handoff \
+	SIGNOFF_OUT=build/signoff/conv3d-eco RELEASE=1.1
+handoff-1.1: $(ECO11_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory handoff $(ECO11_VIEWS) RUN='$(RUN)'
+	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef $(ECO11_DIR)/handoff/$(TOP).lef \
+		> $(ECO11_DIR)/handoff/pins_against_1.0.txt || { cat $(ECO11_DIR)/handoff/pins_against_1.0.txt; exit 1; }
+	cat $(ECO11_DIR)/handoff/pins_against_1.0.txt
+
+check-views-1.1: $(ECO11_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory check-views $(ECO11_VIEWS)
 
 # VIEWS AS THE CHIP READS THEM
 # The abstract and one corner's timing view in a top of the block's ports, under the hand-off
@@ -357,6 +377,136 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_START) $(ECO_INPUTS)
 
 eco: $(ECO_DIR)/$(TOP).gds
 
+# RELEASE 1.1
+# Revision 2 is an ECO on the routed 1.0 database. The RTL and bench change is eco/release_1_1.patch,
+# applied to a copy under build/, and synthesized as the block is.
+ECO11_DIR    := build/eco-1.1
+ECO11_SRC    := $(ECO11_DIR)/src
+ECO11_PATCH  := eco/release_1_1.patch
+ECO11_RTL    := $(addprefix $(ECO11_SRC)/,$(RTL_SOURCES))
+ECO11_SYNTH  := $(ECO11_DIR)/synth
+ECO11_NETLIST := $(ECO11_SYNTH)/$(TOP).v
+
+$(STAMPS)/eco11_src.sum: FORCE
+	$(call refresh,eco11_src,$(ECO11_PATCH) $(RTL_SOURCES) $(BENCH),$(ECO11_SRC))
+
+$(ECO11_SRC)/applied: $(STAMPS)/eco11_src.sum
+	rm -rf $(ECO11_SRC)
+	mkdir -p $(ECO11_SRC)/tb
+	cp -r rtl $(ECO11_SRC)/
+	cp -r tb/conv3d_tb.sv tb/models $(ECO11_SRC)/tb/
+	patch -p1 -s -d $(ECO11_SRC) < $(ECO11_PATCH)
+	touch $@
+
+eco-1.1-src: $(ECO11_SRC)/applied
+
+$(STAMPS)/eco11_synth.sum: $(ECO11_SRC)/applied build/lib/libs.mk FORCE
+	$(call refresh,eco11_synth,$(ECO11_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk build/lib/manifest.tsv,$(ECO11_RTL))
+
+$(ECO11_NETLIST): $(STAMPS)/eco11_synth.sum
+	$(call synthesize,$(TOP),$(ECO11_RTL),$(LIB_SS) $(LIB_MACROS),$(FUNC_SDC),$(ECO11_SYNTH),$(THREADS))
+	@grep -h "^cells\|^registers\|^area" $(ECO11_SYNTH)/results.txt
+
+eco-1.1-synth: $(ECO11_NETLIST)
+
+# The patched bench against the 1.0 RTL: its status run must fail there. The first error is kept
+# in the log for the run record.
+ECO11_BASE_SIM := $(ECO11_DIR)/bench-on-1.0
+eco-1.1-bench-base: $(ECO11_SRC)/applied
+	mkdir -p $(ECO11_BASE_SIM)
+	verilator --binary --timing --top-module conv3d_tb --Mdir $(ECO11_BASE_SIM)/obj -j $(THREADS) \
+		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
+		-Wno-TIMESCALEMOD $(RTL_SOURCES) $(ECO11_SRC)/tb/models/fakeram7_2048x39.sv \
+		$(ECO11_SRC)/tb/models/fakeram7_256x32.sv $(ECO11_SRC)/tb/conv3d_tb.sv $(KIT_MODELS) \
+		> $(ECO11_BASE_SIM)/build.log 2>&1 || { tail -20 $(ECO11_BASE_SIM)/build.log; exit 1; }
+	$(ECO11_BASE_SIM)/obj/Vconv3d_tb +test=status +verilator+rand+reset+2 +period_ns=1.176 > $(ECO11_BASE_SIM)/status.log 2>&1 || true
+	@grep -m 1 "ERROR" $(ECO11_BASE_SIM)/status.log || { echo "eco-1.1-bench-base: no error on the 1.0 RTL"; exit 1; }
+	@if [ "$$(tail -n 1 $(ECO11_BASE_SIM)/status.log)" = "BENCH PASS" ]; then \
+		echo "eco-1.1-bench-base: the status run passes on the 1.0 RTL"; exit 1; fi
+	@echo "eco-1.1-bench-base: the status run fails on the 1.0 RTL, as it must"
+
+# RELEASE 1.1 ECO STAGE
+# From the routed 1.0 database of this checkout: the registers that change, by two equivalence runs
+# (routed netlist against its synthesis, then the two syntheses); their new fan-in cones as an edit
+# list; the edits, placement, repair and route of the touched nets; timing before and after; GDS.
+ECO11_WORK   := $(ECO11_DIR)/work
+ECO11_FINAL  := $(ECO11_DIR)/final
+ECO11_ORFS   := $(ORFS_WORK)/results/asap7/$(TOP)/eco11
+ECO11_INPUTS := flow/eco_cones.py flow/eco_functional.tcl flow/eco_timing.tcl flow/eco_report.py flow/drop_ports.py \
+	flow/write_netlist.tcl flow/global_route.tcl flow/route.mk tools/eco_compare.sh $(FUNC_SDC)
+eco11_timing = LAYOUT_DB=$(1) REPORT_DIR=$(ECO11_WORK) REPORT_NAME=$(2) SLOW_LIBS='$(LIB_SS_ALL)' FAST_LIBS='$(LIB_FF_ALL)' \
+	RCX_RULES=$(RCX_RULES) TIMING_SDC=$(FUNC_SDC) $(call pnr_script,flow/eco_timing.tcl,$(ECO11_WORK)/$(2).log,$(THREADS))
+
+$(STAMPS)/eco11.sum: $(ECO11_NETLIST) $(FINAL_DIR)/$(TOP).gds FORCE
+	$(call refresh,eco11,$(ECO11_NETLIST) $(SYNTH_NETLIST) $(ORFS_RESULTS)/6_final.odb $(ECO11_INPUTS),$(ORFS_ROUTE))
+
+$(ECO11_FINAL)/$(TOP).gds: $(STAMPS)/eco11.sum
+	rm -rf $(ECO11_WORK) $(ECO11_FINAL) $(ECO11_ORFS)
+	mkdir -p $(ECO11_WORK)/compare/in $(ECO11_FINAL)
+	LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb LAYOUT_NETLIST=$(ECO11_WORK)/base_full.v \
+		$(call pnr_script,flow/write_netlist.tcl,$(ECO11_WORK)/base_netlist.log,$(THREADS))
+	python3 flow/drop_ports.py $(ECO11_WORK)/base_full.v $(ECO11_WORK)/compare/in/base.v --top $(TOP) --port scan_out
+	python3 flow/drop_ports.py $(SYNTH_NETLIST) $(ECO11_WORK)/compare/in/old.v --top $(TOP) --port scan_out
+	python3 flow/drop_ports.py $(ECO11_NETLIST) $(ECO11_WORK)/compare/in/new.v --top $(TOP) --port scan_out
+	tools/eco_compare.sh $(ECO11_WORK)/compare $(THREADS) $(LIB_SS) $(LIB_MACROS)
+	python3 flow/eco_cones.py --netlist $(ECO11_NETLIST) --liberty $(LIB_SS) $(LIB_MACROS) \
+		--differing $(ECO11_WORK)/compare/differing.txt --base-sources $(SYNTH_DIR)/registers.tsv \
+		--new-sources $(ECO11_SYNTH)/registers.tsv --registers-out $(ECO11_WORK)/registers.tsv \
+		--tcl $(ECO11_WORK)/edits.tcl --summary $(ECO11_WORK)/cones.txt
+	$(call eco11_timing,$(ORFS_RESULTS)/6_final.odb,before)
+	START_DB=$(ORFS_RESULTS)/6_final.odb START_SPEF=$(ECO11_WORK)/before.spef ECO_DIR=$(ECO11_WORK) \
+		EDIT_LIST=$(ECO11_WORK)/edits.tcl ECO_SDC=$(FUNC_SDC) PLATFORM_DIR=$(KIT_PLATFORM) \
+		CHAINS_IN=$(ORFS_RESULTS)/scan_chains.tsv CHAINS_OUT=$(ECO11_FINAL)/scan_chains.tsv \
+		ECO_DB=$(ECO11_FINAL)/$(TOP).odb ECO_DEF=$(ECO11_FINAL)/$(TOP).def \
+		SLOW_LIBS='$(LIB_SS_ALL)' FAST_LIBS='$(LIB_FF_ALL)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+		SETUP_SLACK_MARGIN=$(call route_setting,SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(call route_setting,HOLD_SLACK_MARGIN) \
+		$(call pnr_script,flow/eco_functional.tcl,$(ECO11_WORK)/eco.log,$(THREADS)) \
+		|| { tail -n 5 $(ECO11_WORK)/eco.log; exit 1; }
+	$(call eco11_timing,$(ECO11_FINAL)/$(TOP).odb,after)
+	python3 flow/eco_report.py --before-def $(FINAL_DIR)/$(TOP).def --after-def $(ECO11_FINAL)/$(TOP).def \
+		--before $(ECO11_WORK)/before.summary --after $(ECO11_WORK)/after.summary --out $(ECO11_WORK)/report.txt \
+		--setup-margin $(call route_setting,SETUP_SLACK_MARGIN) --hold-margin $(call route_setting,HOLD_SLACK_MARGIN) --functional
+	mkdir -p $(ECO11_ORFS) $(ORFS_WORK)/logs/asap7/$(TOP)/eco11
+	cp $(ECO11_FINAL)/$(TOP).def $(ECO11_ORFS)/6_final.def
+	$(ORFS_ROUTE) FLOW_VARIANT=eco11 do-gds
+	cp $(ECO11_ORFS)/6_final.gds $@
+
+$(ECO11_FINAL)/$(TOP).def $(ECO11_FINAL)/$(TOP).odb: $(ECO11_FINAL)/$(TOP).gds
+
+eco-1.1: $(ECO11_FINAL)/$(TOP).gds
+
+# The frozen table of the ECO's sign-off, from the stage's edit report; committed.
+eco-1.1-frozen: $(ECO11_FINAL)/$(TOP).gds
+	python3 flow/eco_frozen.py $(ECO11_WORK)/edits.txt --start $(FINAL_DIR)/$(TOP).def --out signoff/conv3d_eco_frozen.toml
+
+# OWN CHECKS ON THE ECO DATABASE
+# The same scripts as for the base, on the ECO's database, netlist and patched RTL.
+ECO11_CHECKS := $(ECO11_DIR)/checks
+ECO11_NETLIST_FINAL := $(ECO11_CHECKS)/scan_shift/eco.v
+ECO11_STEPS  := eco-1.1-scan-sim eco-1.1-xcheck eco-1.1-vt-mix eco-1.1-check-floorplan eco-1.1-clock-report
+
+$(ECO11_NETLIST_FINAL): $(ECO11_FINAL)/$(TOP).gds
+	mkdir -p $(@D)
+	LAYOUT_DB=$(ECO11_FINAL)/$(TOP).odb LAYOUT_NETLIST=$@ NETLIST_LOGIC_ONLY=1 \
+		$(call pnr_script,flow/write_netlist.tcl,$(@D)/eco.log,$(THREADS))
+
+eco-1.1-scan-sim: $(ECO11_NETLIST_FINAL)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$< CHECKS_DIR=$(ECO11_CHECKS)
+
+eco-1.1-xcheck: $(ECO11_SRC)/applied
+	$(MAKE) --no-print-directory xcheck XCHECK_SOURCE=$(ECO11_SRC) CHECKS_DIR=$(ECO11_CHECKS)
+
+eco-1.1-vt-mix: $(ECO11_FINAL)/$(TOP).gds
+	mkdir -p $(ECO11_DIR)/reports
+	python3 flow/vt_mix.py $(ECO11_FINAL)/$(TOP).def --lef $(LEF_CELLS) $(LEF_MACROS) --out $(ECO11_DIR)/reports/vt_mix.txt
+
+eco-1.1-check-floorplan: $(ECO11_FINAL)/$(TOP).gds
+	python3 flow/check_floorplan.py --def $(ECO11_FINAL)/$(TOP).def --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
+		--config flow/config.mk --limits signoff/conv3d.limits.toml
+
+eco-1.1-clock-report: $(ECO11_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO11_FINAL)/$(TOP).odb REPORT_DIR=$(ECO11_DIR)/reports
+
 # CHECKS
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	python3 flow/check_floorplan.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
@@ -391,9 +541,13 @@ model-checks:
 	python3 model/schedule_check.py
 	python3 model/accuracy.py
 
+# The ECO configuration's lock, design and bench checks on the patched copy.
+eco-1.1-function: $(ECO11_SRC)/applied
+	signoff run signoff/conv3d_eco.toml --only lock,design,bench --out $(ECO11_DIR)/signoff-function
+
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := signoff-function model-checks check-floorplan equiv early scan-sim xcheck
+CI_STEPS := signoff-function model-checks check-floorplan equiv early scan-sim xcheck eco-1.1-function eco-1.1-bench-base
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -406,7 +560,8 @@ ci:
 
 # SIGN-OFF
 # A rebuild from the synthesized RTL to GDS in a clean build folder, the sign-off command, and the
-# project's own checks; every step runs, and the last line counts them.
+# project's own checks; then the release 1.1 ECO on that database, its sign-off and the same own
+# checks on it. Every step runs, and the last line counts them.
 SIGNOFF_STEPS := scan-sim xcheck vt-mix check-floorplan clock-report
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record or --release.
 SIGNOFF_ARGS ?=
@@ -414,8 +569,17 @@ signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds
 	@passed=0; failed=0; \
-	if signoff run signoff/conv3d.toml $(SIGNOFF_ARGS); then passed=1; else failed=1; echo "signoff: sign-off command failed"; fi; \
+	if signoff run signoff/conv3d.toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: sign-off command failed on conv3d"; fi; \
 	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	if $(MAKE) --no-print-directory eco-1.1; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: eco-1.1 failed"; fi; \
+	if signoff run signoff/conv3d_eco.toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: sign-off command failed on conv3d-eco"; fi; \
+	for step in $(ECO11_STEPS); do \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
@@ -423,7 +587,7 @@ signoff:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports $(OUT)/final $(OUT)/handoff
+	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports $(OUT)/final $(OUT)/handoff $(ECO11_DIR)
 
 FORCE:
 

@@ -23,6 +23,8 @@ scan-sim: $(filter $(PLACED_NETLIST),$(SCAN_NETLIST))
 		--memory-models $(MEMORY_MODELS) --work $(CHECKS_DIR)/scan_shift/run --simulate '$(SIM_FOUR_STATE)'
 
 # FOUR-STATE RESET
+# XCHECK_SOURCE may name another copy of the RTL.
+XCHECK_SOURCE ?=
 xcheck:
 	python3 checks/reset_x/reset_x.py --kit-cells $(KIT_CELL_MODELS) --work $(CHECKS_DIR)/reset_x \
-		--simulate '$(SIM_FOUR_STATE)'
+		$(if $(XCHECK_SOURCE),--source-root $(XCHECK_SOURCE)) --simulate '$(SIM_FOUR_STATE)'

@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--after", required=True, help="summary of the ECO database")
     parser.add_argument("--setup-margin", type=float, required=True, help="the repair's setup margin, ps")
     parser.add_argument("--hold-margin", type=float, required=True, help="the repair's hold margin, ps")
+    parser.add_argument("--functional", action="store_true",
+                        help="a functional change: new paths may lower a worst slack, which must stay positive")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -137,14 +139,19 @@ def main():
     for key in TIMING_KEYS:
         check, _, figure = key.split("_")
         floor = before[key] if figure == "tns" else min(before[key], margins[check])
+        if args.functional and figure == "wns":
+            floor = min(before[key], 0.0)
         if after[key] < floor:
             faults.append(f"{key} fell from {before[key]:.1f} to {after[key]:.1f} ps")
     for key in LIMIT_KEYS:
         if after[key] > before[key]:
             faults.append(f"{key} rose from {int(before[key])} to {int(after[key])}")
     lines.append("")
-    lines += [f"FAIL: {fault}" for fault in faults] or ["PASS: no router violation, no limit worse than before, no slack worse than before "
-                               "or below the repair margin"]
+    passed = ("PASS: no router violation, no limit worse than before, no total negative slack worse than before, "
+              "no worst slack below zero" if args.functional else
+              "PASS: no router violation, no limit worse than before, no slack worse than before "
+              "or below the repair margin")
+    lines += [f"FAIL: {fault}" for fault in faults] or [passed]
 
     report = "\n".join(lines) + "\n"
     with open(args.out, "w") as handle:

@@ -11,9 +11,9 @@ import sys
 # Where each file of the hand-off comes from; the IR files come only with a sign-off run of the
 # same layout.
 SOURCES = [
-    ("conv3d.gds", True, "merged GDS of the final layout (build/conv3d/final/conv3d.gds)"),
-    ("conv3d.odb", True, "routed database of the router, 6_final.odb (the router's own format)"),
-    ("conv3d.def", True, "routed DEF of the final layout (build/conv3d/final/conv3d.def)"),
+    ("conv3d.gds", True, "merged GDS of the final layout"),
+    ("conv3d.odb", True, "routed database (the router's own format)"),
+    ("conv3d.def", True, "routed DEF of the final layout"),
     ("conv3d.lef", True, "abstract: write_abstract_lef in the SS session, supply pins with the DEF's M8 and M9 metal and "
                          "obstructions on M1 to M7 by flow/abstract_supply.py"),
     ("conv3d_SS.lib", True, "write_timing_model, session with SS alone, functional constraints without port drivers"),
@@ -53,6 +53,7 @@ def git(*words):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="the hand-off folder")
+    parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--run", default="", help="the name of the layout run, as the runs table gives it")
     parser.add_argument("--tool-log", required=True, help="a log of the views' sessions, for the router's version")
     args = parser.parse_args()
@@ -85,6 +86,7 @@ def main():
     header = [
         f"# commit\t{commit}",
         f"# tree\t{tree}",
+        f"# release\t{args.release}",
         f"# run\t{args.run or 'not named'}",
         f"# layout\tconv3d.def sha256 {sha256(layout)}",
         f"# router\t{tool.group(1) if tool else 'unknown'}",

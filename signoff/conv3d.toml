@@ -1,1 +1,1 @@
-include = ["signoff/conv3d.limits.toml", "signoff/conv3d_common.toml", "signoff/bumps/centre.toml"]
+include = ["signoff/conv3d.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_base.toml", "signoff/bumps/centre.toml"]

@@ -1,10 +1,3 @@
-design = "design.json"
-
-[files]
-synth = "build/conv3d/synth/conv3d.v"
-def = "build/conv3d/final/conv3d.def"
-gds = "build/conv3d/final/conv3d.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/conv3d_func.sdc"]
