@@ -7,7 +7,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-.PHONY: handoff-1.1 check-views-1.1 eco-1.1-function eco-1.1-frozen eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
+.PHONY: handoff-1.1 check-views-1.1 eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
 .PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts route final gds ir-sources \
 	handoff check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
 all: place
@@ -295,7 +295,7 @@ handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 ECO11_VIEWS := HANDOFF_DB=$(ECO11_FINAL)/$(TOP).odb HANDOFF_DEF=$(ECO11_FINAL)/$(TOP).def \
 	HANDOFF_GDS=$(ECO11_FINAL)/$(TOP).gds HANDOFF_DIR=$(ECO11_DIR)/handoff HANDOFF_WORK=$(ECO11_DIR)/reports/handoff \
 	SIGNOFF_OUT=build/signoff/conv3d-eco RELEASE=1.1
-handoff-1.1: $(ECO11_FINAL)/$(TOP).gds
+handoff-1.1: $(ECO11_FINAL)/$(TOP).gds $(HANDOFF_DIR)/MANIFEST.tsv
 	$(MAKE) --no-print-directory handoff $(ECO11_VIEWS) RUN='$(RUN)'
 	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef $(ECO11_DIR)/handoff/$(TOP).lef \
 		> $(ECO11_DIR)/handoff/pins_against_1.0.txt || { cat $(ECO11_DIR)/handoff/pins_against_1.0.txt; exit 1; }
@@ -474,6 +474,17 @@ $(ECO11_FINAL)/$(TOP).gds: $(STAMPS)/eco11.sum
 $(ECO11_FINAL)/$(TOP).def $(ECO11_FINAL)/$(TOP).odb: $(ECO11_FINAL)/$(TOP).gds
 
 eco-1.1: $(ECO11_FINAL)/$(TOP).gds
+
+# The floorplan picture of the ECO's layout with its added cells marked.
+ECO11_PICTURE := $(ECO11_DIR)/reports/layout_eco.png
+$(ECO11_PICTURE): $(ECO11_FINAL)/$(TOP).gds flow/floorplan_image.py
+	mkdir -p $(@D)
+	awk '$$1 == "gate" && $$2 == "added" || $$1 == "register" && $$2 == "added" { print $$3 }' \
+		$(ECO11_WORK)/edits.txt > $(ECO11_DIR)/reports/added_cells.txt
+	python3 flow/floorplan_image.py --def $(ECO11_FINAL)/$(TOP).def --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
+		--mark $(ECO11_DIR)/reports/added_cells.txt --out $@ > $(ECO11_DIR)/reports/floorplan_image.log
+
+eco-1.1-picture: $(ECO11_PICTURE)
 
 # The frozen table of the ECO's sign-off, from the stage's edit report; committed.
 eco-1.1-frozen: $(ECO11_FINAL)/$(TOP).gds

@@ -42,6 +42,7 @@ DIE_FILL = "#f4f4f4"
 MACRO_FILL = "#d9dee6"
 MACRO_EDGE = "#2b3a4a"
 STRAP_COLOUR = "#6b5a2e"
+MARK_COLOUR = "#d7191c"
 STRAP_ALPHA = 0.15
 
 # Nets with more pins than this (clocks, resets, scan enable) take no part in the unit vote,
@@ -246,7 +247,7 @@ class Canvas:
             handle.write(bytes(min(255, max(0, round(value))) for pixel in self.pixels for value in pixel))
 
 
-def draw(design, macros, cells, out, width):
+def draw(design, macros, cells, out, width, marked=frozenset()):
     units = design["units"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     margin = 14
@@ -305,6 +306,8 @@ def draw(design, macros, cells, out, width):
     columns = 3
     entries = [(label, colour, "cell") for label, colour, _ in UNITS + GREYS]
     entries += [("SRAM macro", MACRO_FILL, "macro"), ("M9 strap", STRAP_COLOUR, "strap")]
+    if marked:
+        entries.append(("cell added by the ECO", MARK_COLOUR, "cell"))
     pin_entries = [(label, colour, "pin") for label, colour, _ in PIN_GROUPS]
     cell_rows = -(-len(entries) // columns)
     height = legend_top + (cell_rows + 2) * row_height + 8
@@ -315,6 +318,18 @@ def draw(design, macros, cells, out, width):
         mvg.append(f"image over {margin},{margin} {die_w},{die_h} '{raster}'")
         mvg += ["fill none", "stroke '#333333'", "stroke-width 1",
                 f"rectangle {margin - 0.5},{margin - 0.5} {margin + die_w + 0.5},{margin + die_h + 0.5}"]
+
+        # cells of the ECO, at least 4 px so that a single gate shows
+        if marked:
+            mvg += ["stroke none", f"fill '{MARK_COLOUR}'"]
+            for name, x, y, orient, cell_w, cell_h, unit, grey in cells:
+                if name.replace("\\", "") not in marked:
+                    continue
+                left, top, right, bottom = box_px(*footprint(x, y, orient, cell_w, cell_h, units))
+                centre_x = margin + (left + right) / 2
+                centre_y = margin + (top + bottom) / 2
+                mvg.append(f"rectangle {centre_x - 2:.1f},{centre_y - 2:.1f} {centre_x + 2:.1f},{centre_y + 2:.1f}")
+            mvg.append("fill none")
 
         # macro outlines and labels
         mvg += [f"stroke '{MACRO_EDGE}'", "stroke-width 1"]
@@ -398,6 +413,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=700)
+    parser.add_argument("--mark", help="a file of cell names, one a line, to draw as added by an ECO")
     args = parser.parse_args()
 
     try:
@@ -416,7 +432,15 @@ def main():
         if empty:
             raise PictureError("no instance matched to unit: " + ", ".join(empty))
         rounds, unassigned = assign_units(cells, design["nets"])
-        width, height = draw(design, macros, cells, args.out, args.width)
+        marked = frozenset()
+        if args.mark:
+            with open(args.mark) as handle:
+                marked = frozenset(line.strip().replace("\\", "") for line in handle if line.strip())
+            known = {cell[0].replace("\\", "") for cell in cells}
+            if marked - known:
+                raise PictureError(f"{len(marked - known)} marked cells are not in {args.def_path}, such as "
+                                   f"{sorted(marked - known)[0]}")
+        width, height = draw(design, macros, cells, args.out, args.width, marked)
     except (OSError, PictureError) as error:
         print(f"floorplan_image: {error}", file=sys.stderr)
         return 1
