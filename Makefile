@@ -1,6 +1,8 @@
 PROJECT_DIR := $(abspath .)
 OUT         ?= build/conv3d
 THREADS     ?= 8
+ECO11_DIR   := build/eco-1.1
+ECO11_FINAL := $(ECO11_DIR)/final
 TOP         := conv3d
 FLOW_HOME   ?= /opt/orfs/flow
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -298,8 +300,8 @@ ECO11_VIEWS := HANDOFF_DB=$(ECO11_FINAL)/$(TOP).odb HANDOFF_DEF=$(ECO11_FINAL)/$
 handoff-1.1: $(ECO11_FINAL)/$(TOP).gds $(HANDOFF_DIR)/MANIFEST.tsv
 	$(MAKE) --no-print-directory handoff $(ECO11_VIEWS) RUN='$(RUN)'
 	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef $(ECO11_DIR)/handoff/$(TOP).lef \
-		> $(ECO11_DIR)/handoff/pins_against_1.0.txt || { cat $(ECO11_DIR)/handoff/pins_against_1.0.txt; exit 1; }
-	cat $(ECO11_DIR)/handoff/pins_against_1.0.txt
+		> $(ECO11_DIR)/reports/handoff/pins_against_1.0.txt || { cat $(ECO11_DIR)/reports/handoff/pins_against_1.0.txt; exit 1; }
+	cat $(ECO11_DIR)/reports/handoff/pins_against_1.0.txt
 
 check-views-1.1: $(ECO11_FINAL)/$(TOP).gds
 	$(MAKE) --no-print-directory check-views $(ECO11_VIEWS)
@@ -380,7 +382,6 @@ eco: $(ECO_DIR)/$(TOP).gds
 # RELEASE 1.1
 # Revision 2 is an ECO on the routed 1.0 database. The RTL and bench change is eco/release_1_1.patch,
 # applied to a copy under build/, and synthesized as the block is.
-ECO11_DIR    := build/eco-1.1
 ECO11_SRC    := $(ECO11_DIR)/src
 ECO11_PATCH  := eco/release_1_1.patch
 ECO11_RTL    := $(addprefix $(ECO11_SRC)/,$(RTL_SOURCES))
@@ -430,7 +431,6 @@ eco-1.1-bench-base: $(ECO11_SRC)/applied
 # (routed netlist against its synthesis, then the two syntheses); their new fan-in cones as an edit
 # list; the edits, placement, repair and route of the touched nets; timing before and after; GDS.
 ECO11_WORK   := $(ECO11_DIR)/work
-ECO11_FINAL  := $(ECO11_DIR)/final
 ECO11_ORFS   := $(ORFS_WORK)/results/asap7/$(TOP)/eco11
 ECO11_INPUTS := flow/eco_cones.py flow/eco_functional.tcl flow/eco_timing.tcl flow/eco_report.py flow/drop_ports.py \
 	flow/write_netlist.tcl flow/global_route.tcl flow/route.mk tools/eco_compare.sh $(FUNC_SDC)
