@@ -265,3 +265,34 @@ Limits
 - In the router's session the constraints' helper counts the ten memories
   among the registers when it picks the reference register. That moves its
   mean by 0.04 ps at SS and 0.03 ps at FF, which is negligible.
+
+Release 1.1 checks
+------------------
+
+The ECO of release 1.1 runs the same own checks on its database, under
+``make eco-1.1-scan-sim``, ``eco-1.1-xcheck`` (on the patched RTL),
+``eco-1.1-vt-mix``, ``eco-1.1-check-floorplan`` and ``eco-1.1-clock-report``.
+The scan shift simulation reads the routed netlist there, written without
+taps, decaps and fill (``NETLIST_LOGIC_ONLY``), since the kit has no model of
+a decap. Three more scripts belong to the ECO alone:
+
+===============================  ==========================================================
+script                           what it fails on
+===============================  ==========================================================
+``flow/eco_report.py``           router markers, slew, load or fanout misses that rose,
+``--functional``                 a total negative slack worse than before, a worst slack
+                                 below zero
+``flow/compare_pins.py``         a pin of one LEF that the other lacks, or that differs in
+                                 direction, use, layer or shape
+``make eco-1.1-bench-base``      the patched bench's status run passing on the 1.0 RTL, or
+                                 ending without an error line
+===============================  ==========================================================
+
+Each was seen to fail once. ``eco_report.py --functional`` failed on the
+ECO's own summary with the fast corner's hold slack set to -1.2 ps ("FAIL:
+hold_fast_wns fell from 8.4 to -1.2 ps"); without ``--functional`` it failed
+on the real summary, whose hold fell by 0.1 ps. ``compare_pins.py`` failed on
+a copy of a macro abstract with one pin rectangle moved ("FAIL: pin rd_out[0]
+differs in direction, use, layer or shape"). The bench target fails unless
+the status run fails, and it passes on the 1.0 RTL only because the run fails
+there (verification notes, Release 1.1 bench).

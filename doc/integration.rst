@@ -6,15 +6,41 @@ concurrent simulation, each between its charge-spreading units (west, by
 abutment) and its interpolation units (east, across a channel). These notes
 give what the chip level needs to place, clock, feed, time and test the
 block. The ports and registers are specified in the interface notes, and the
-figures below come from the layout of run 16 unless a row says otherwise.
+figures below come from the layout of run 16 (release 1.0) unless a row says
+otherwise. Release 1.1 is an ECO on that layout, and the section on it gives
+all that differs.
+
+Release 1.1
+-----------
+
+Release 1.1 is revision 2 of the block. It adds STATUS.saturated and
+STATUS.underflow and reads ID 0xC03D0002 (interface notes, Revisions). It
+was made as a functional ECO on the routed database of release 1.0, so
+everything that the chip sees is as in 1.0 except the register contents:
+
+- The ports, pin shapes and pin positions are those of 1.0. The LEF abstract
+  of 1.1 was compared pin by pin with that of 1.0 and is the same
+  (``make handoff-1.1`` writes the comparison beside the views).
+- The outline, macros, power grid, clock trees and port budgets are unchanged,
+  and so are the convolution time and the pass turnaround.
+- Eight flops were added and joined to chains 5, 6 and 7, which are longer
+  (Scan). Test patterns must be generated again for 1.1.
+- Software tells the revisions apart by ID. On 1.0, STATUS[8:7] read 0.
+
+The block carries no spare cells. A later change that needs new gates can
+only be made the way 1.1 was, with new cells in the gaps between the placed
+ones, so once the chip's base layers are fixed any logic change of the block
+needs new base layers as well as metal.
 
 Views
 -----
 
-``make handoff`` writes every view from the routed database into
-``build/conv3d/handoff/``, after ``make gds`` in a clean checkout. Run it after
-``make signoff``, whose IR report it copies when the sign-off read the same
-DEF.
+``make handoff`` writes every view of release 1.0 from the routed database
+into ``build/conv3d/handoff/``, after ``make gds`` in a clean checkout, and
+``make handoff-1.1`` the same views of release 1.1 into
+``build/eco-1.1/handoff/`` from the ECO's database. Run each after ``make
+signoff``, whose IR report it copies when the sign-off read the same DEF. The
+manifest of each names its release and the run.
 
 =====================================  ==================================================
 file                                   content
@@ -150,16 +176,19 @@ reset.
 Scan
 ----
 
-Full scan in eight chains, stitched by location after placement.
+Full scan in eight chains, stitched by location after placement. The ECO of
+release 1.1 put each new flop into a chain of its clock right after the
+nearest chain flop.
 
-=====  ===========  ===========  ======  =====
-chain  in           out          clock   flops
-=====  ===========  ===========  ======  =====
-0 - 5  scan_in[0]   scan_out[0]  clk     2,551
-       to [5]       to [5]               each
-6      scan_in[6]   scan_out[6]  clk     2,548
-7      scan_in[7]   scan_out[7]  pclk    233
-=====  ===========  ===========  ======  =====
+=====  ===========  ===========  ======  ===========  ===========
+chain  in           out          clock   flops (1.0)  flops (1.1)
+=====  ===========  ===========  ======  ===========  ===========
+0 - 4  scan_in[0]   scan_out[0]  clk     2,551 each   2,551 each
+       to [4]       to [4]
+5      scan_in[5]   scan_out[5]  clk     2,551        2,555
+6      scan_in[6]   scan_out[6]  clk     2,548        2,550
+7      scan_in[7]   scan_out[7]  pclk    233          235
+=====  ===========  ===========  ======  ===========  ===========
 
 scan_en selects shift; both clocks then run at 100 MHz from the tester. The
 first two stages of each reset synchroniser are not scanned. Chip and write

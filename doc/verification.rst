@@ -492,3 +492,68 @@ the same with ``--seed 1``). The default draw caught 28 of 30 and 19 of 20,
 with the three survivors of the first table. The second draw caught 27 of
 30 and 18 of 20, and its survivors are the five of the table above that no
 port can see.
+
+Release 1.1 bench
+-----------------
+
+The bench of release 1.1 is part of the patch ``eco/release_1_1.patch`` and
+runs on the patched copy under ``build/eco-1.1/src``; the 1.0 bench in
+``tb/`` stays as it is. The patch expects revision 2 everywhere (ID
+0xC03D0002, STATUS bits [31:9] reserved) and adds one table that gives
+STATUS[8:7] after a grid of each of the ten cases, from the reference model
+(``model/status_flags.py``). A case without an entry fails when it is
+loaded. After every finished grid of the workload, random, gaps, edge and
+status runs, the bench compares the flags with the table and reads ID.
+
+The new run is ``+test=status``. It plays single and overrange and checks:
+
+- STATUS reads 0 and ID 0xC03D0002 after power-up.
+- During a grid, STATUS is read back to back (about 1,950 reads a grid).
+  Every read with busy 1 shows the previous grid's flags, and the first read
+  with busy 0 already shows the new grid's. Busy must not clear before the
+  last output beat.
+- A 3,000-beat grid that is aborted leaves the flags as they were.
+- presetn pulsed during FY of an overrange grid after a single grid: the
+  flags hold underflow through every read, the first access after presetn
+  included, and read saturated alone once the grid ends.
+- presetn while idle keeps the flags.
+- rst_n asserted 3,000 output beats into an overrange grid: STATUS reads
+  0x010 while the core is in reset and 0 after it, and ID is unchanged. The
+  single grid after it holds 0 until busy clears and then reads underflow
+  alone.
+
+The eight runs pass on the patched RTL in 24.6 s together on a quiet machine.
+``make eco-1.1-bench-base`` builds the patched bench against the 1.0 RTL, and
+the status run must fail there. Its first failing line was::
+
+   ERROR at 443.301 ns, clk cycle 377: ID after power-up: read c03d0001 at 000, expected c03d0002
+
+and its first flag failure::
+
+   ERROR at 182093.301 ns, clk cycle 154841: single: STATUS underflow 0 saturated 0 as busy clears, expected underflow 1 saturated 0
+
+On the 1.0 RTL the workload, random, gaps, apb and edge runs fail on ID too,
+and edge on the flags of overrange and single. framing and reset pass there,
+since they read no ID and expect the flags at 0.
+
+The sign-off command's coverage and mutant checks ran on the patched copy
+(``signoff run signoff/conv3d_eco.toml --only coverage,mutants``): coverage
+passes, and the default draw leaves the three survivors of 1.0 (table above,
+with ``conv3d.sv`` line 334 now line 338) and none in the new logic.
+
+What the release 1.1 bench does not show:
+
+- No case tells P below 1 from P equal to 1. Only single has pencils with
+  pot_exp 1 (821, of which 369 have P below 1), so logic that flagged every
+  non-zero pencil with pot_exp 1 would pass. The other side is covered:
+  fullscale and negfull have P = 31 in every pencil and expect no saturated
+  flag.
+- That rst_n clears the flags was never seen to fail, because the 1.0 RTL
+  reads 0 there anyway; nor was the check that busy does not clear before
+  the last output beat.
+- STATUS is sampled every three pclk cycles, so a flag that changed and
+  changed back between reads would be missed, and the 8-cycle age limit is
+  not measured as a bound.
+- The negated overrange grid of the edge run has no expected flags, since no
+  case gives them, and its flags are not checked. An abort by a new enabled
+  grid and presetn during IX were not tried.

@@ -1,3 +1,7 @@
+# The edge run, the longest, simulates about 1.1 ms; on the gate netlists it took over 20 minutes,
+# the default time-out, while other jobs shared the machine, so every time-out is doubled.
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/conv3d_func.sdc"]
