@@ -132,6 +132,56 @@ RTL, and ``make eco-1.1-vt-mix`` 0 SLVT (8,008 LVT of 79,846 logic cells).
 The clock report gives 17,864 clk and 239 pclk registers, with the same
 insertion delay and skew as 1.0 within 0.6 ps.
 
+Sign-off
+--------
+
+Run 18 is ``signoff run signoff/conv3d_eco.toml --record`` on that database,
+in the working build on commit c7e53f3, while other jobs shared the machine
+(90 min). It passed 28 checks; antenna, rebuilt, levels, faults and record
+were not applicable, and the record wrote the 17 figures of conv3d-eco to
+``runs/signoff.csv``. It failed one item::
+
+   FAIL  gatesim      15 of 16 items passed, 4076 s
+           fail final/test=edge: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+
+The edge run simulates about 1.1 ms, the longest of the eight, and its four
+starts on the final netlist ran while the machine carried about 18 jobs on 15
+cores; the other runs on the same netlist took up to 25 minutes there. The
+RTL, the synthesized netlist and every other run passed. Nothing in the
+design changes the edge run's length, so we doubled the sign-off's time-outs
+(``patience = 2``), and the release run judges it again.
+
+=================================  ==========  ==========
+figure (sign-off)                  run 16      run 18
+=================================  ==========  ==========
+setup, SS (ps)                     +61.1       +61.1
+hold, worst over corners (ps)      +6.4 (FF)   +6.3 (FF)
+port skew, clk SS (ps)             18.6        19.1
+power, workload, SS (mW)           79.93       79.92
+static IR drop, centred            2.71%       2.71%
+cells at synthesis                 59,595      59,505
+placed logic cells                 79,667      79,846
+wire length (um)                   648,550     651,515
+DRC and LVS                        pass        pass
+=================================  ==========  ==========
+
+The frozen check kept ports, pins, pin order, outline, placement and clock
+tree, with the 24 removed gates and the 8 added flops under ``except``. Its
+figures against the ECO's own goals:
+
+=================  =======  =====
+figure             run 18   goal
+=================  =======  =====
+cells_moved        0        0
+cells_added        203      406
+cells_removed      24       195
+cells_resized      0        none
+nets_rerouted      388      609
+=================  =======  =====
+
+``equiv`` proved the ECO's netlist equal to the patched synthesis, and
+``rtl`` passed against the patched RTL.
+
 Not done
 --------
 

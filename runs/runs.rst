@@ -30,4 +30,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 15     run 14's database, post-route ECO   ECO         +50.4      0       +13.6     -          0         55.2%        eco
 16     as 14, four-cut stacks, banks       sign-off    +61.1      0       +6.4      13         0         54.7%        closure_signoff
 17     release 1.0, same layout as 16      sign-off    +61.1      0       +6.4      13         0         54.7%        release_1_0
+18     1.1 ECO on run 16's database        sign-off    +61.1      0       +6.3      -          0         54.7%        eco_1_1
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
