@@ -522,7 +522,26 @@ The new run is ``+test=status``. It plays single and overrange and checks:
   single grid after it holds 0 until busy clears and then reads underflow
   alone.
 
-The eight runs pass on the patched RTL in 24.6 s together on a quiet machine.
+The apb run of the patched bench also loads and reads the table with clk
+slowed to a period of 23.7 ns. At 850 MHz the core answers a COEF_LO fetch
+within one pclk cycle, so a read that returned apb_prdata without waiting for
+the crossing's acknowledgement would still read the right word. With the core
+disabled and idle, the run writes words 400, 401, 402 and 1801 and reads each
+back through COEF_LO, COEF_HI and COEF_INDEX. Every read follows a read of a
+different word, so a stale answer shows as the previous word. The run then
+restores the clk period it started with, and its final grid runs at that
+period. A slow COEF_LO read takes 20 pclk cycles. The check failed on a
+scratch copy of the patched RTL in which the register block left FETCH one
+pclk cycle after entering it::
+
+   ERROR at 238173.301 ns, clk cycle 201405: read-back with clk at 23.7 ns: word 400 reads back 0ab40 081f2, expected 5a5a5 12345
+
+The bench without this section passes on that copy. The section passes on the
+1.0 RTL, whose fetch logic is the same.
+
+The eight runs passed on the patched RTL in 24.6 s together on a quiet
+machine before the slow-clock section was added, and in 30.2 s of wall time
+(20.9 s of CPU time) with it, on a machine loaded by other runs.
 ``make eco-1.1-bench-base`` builds the patched bench against the 1.0 RTL, and
 the status run must fail there. Its first failing line was::
 
@@ -539,7 +558,110 @@ since they read no ID and expect the flags at 0.
 The sign-off command's coverage and mutant checks ran on the patched copy
 (``signoff run signoff/conv3d_eco.toml --only coverage,mutants``): coverage
 passes, and the default draw leaves the three survivors of 1.0 (table above,
-with ``conv3d.sv`` line 334 now line 338) and none in the new logic.
+with ``conv3d.sv`` line 334 now line 338). The default draw put no mutant in
+the 69 lines that the patch adds to the RTL.
+
+Draws 2 and 3 on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more draws ran on the patched copy before the slow-clock section was
+added (``--only mutants --seed 2`` and ``--seed 3``). Both pass the bars.
+Neither put a mutant in the lines that the patch adds, so no draw so far has
+mutated the new logic.
+
+=====  ===============  ===============  =========================
+draw   all              control          survivors
+=====  ===============  ===============  =========================
+2      29 of 30         18 of 20         30, 102, 106
+3      27 of 30         17 of 20         5, 12, 23, 91, 94, 102
+=====  ===============  ===============  =========================
+
+Survivor 106 of draw 2 now has a test, the slow-clock section of the apb
+run. The others cannot change any port in function mode. Each was examined
+with a scratch copy of the patched RTL (not kept) that ran a faulty copy of
+the affected logic beside the real one in all eight runs and reported every
+cycle in which the fault acted and every difference that reached a register
+an output depends on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - draw 2, 106: ``apb_regs.sv`` line 135, ``crossing_done ||
+       core_reset`` stuck at 1 in ``finish_fetch``
+     - Caught by the slow-clock section of the apb run. A COEF_LO read then
+       ends one pclk cycle after the fetch is sent and samples the core's
+       answer before the acknowledgement has crossed back.
+   * - draw 2, 30, and draw 3, 23: ``clock_gate.sv`` line 9, ``scan_en``
+       inverted at SE of ``u_gate_out``
+     - No port can see it in function mode. The output stage's clock then
+       runs in every cycle. Outside IX the stage gets no work, because
+       lane_valid and grid_start are gated by ix and a window opens only
+       with active, so the valid pipeline, pot_valid, pot_first and done
+       stay 0. saturated_seen and underflow_seen change only on rst, on the
+       IX grid start or with a valid first point, and saturated and
+       underflow only on rst or done, so the four flags keep their values
+       outside IX. Only the phase counter, the clamp limits and data
+       registers run on; the limits are loaded again in the first IX cycle
+       and the phase is set in IX cycle 114, before the first window at
+       cycle 140. The fault acted in 2,860,650 cycles, and the outputs, the
+       flags and the read state agreed in all 194,465 window cycles. In
+       shift mode the fault stops the gate, and the scan shift simulation
+       catches it: on the 1.0 placed netlist with an inverter before SE of
+       ``u_gate_out`` it failed on chains 4, 5 and 6.
+   * - draw 2, 102: ``exp_unit.sv`` line 139, lane 0's term of
+       ``shared_next`` reads ``take[1]``
+     - No port can see it. The term differs only where one lane takes a tag
+       alone, which happens only in FX. There the packer starts pairs on
+       alternate lanes, lane 0 first, so each lane 0 tag is followed by a
+       lane 1 take 16 advancing cycles later while take_tag still holds it,
+       and the last tag of FX is lane 1's. The running maximum is read only
+       at the pass end. The fault acted in 26 cycles, all in FX, and S was
+       the same at all 130 pass ends.
+   * - draw 3, 5: ``rfft_pack.sv`` line 57, lane 1, ``position == 5'd0``
+       stuck at 1 in ``input_boundary``
+     - No port can see it. The pair record is then loaded on every
+       advancing cycle of a pair, so z_valid and z_info take word 18's
+       values instead of word 0's. A pair's valid bit and info are the same
+       on all 32 words, after the last pair no word is valid, and rst_n,
+       the only event that can cut a pair, clears the records too. The
+       faulty record never differed from the real one over 6,085 pairs.
+   * - draw 3, 12: ``pass_ctrl.sv`` line 144, bit 2 of the value taken at
+       the first read stuck at 0 in ``grid_turn``
+     - No port can see it. Every pass has a turnaround of 2 cycles, fixed
+       by the schedule, with no input or advance in between, so the value
+       taken is always 2, whose bit 2 is 0. The copy saw 125 measurements,
+       all of 2.
+   * - draw 3, 91: ``conv3d.sv`` line 228, ``busy_late`` stuck at 1 in the
+       enable of ``u_gate_core``
+     - No port can see it. The core clock then runs between grids, where
+       the engine is idle: the crossbar gets no access, infl_mul reads no
+       coefficient and the exponent unit takes no tag. The extra edges only
+       step pipelines with invalid records, and the lane clear at the start
+       of FX restarts every position and record. The fault gave 1,793,300
+       extra core clock edges, and no difference reached a signal that
+       leaves the core domain where its receiver uses it. It breaks only
+       the gating between grids that the specification gives for power,
+       which no port shows.
+   * - draw 3, 94: ``exp_unit.sv`` line 252, ``open_wait`` set instead of
+       cleared by rst or clear
+     - No port can see it. open_wait only sets open_go, which only an
+       opening cache load reads, between a pass's last read and the next
+       pass_start. A grid start's clear is followed one cycle later by the
+       pass_start of FX, which clears open_wait first. The faulty registers
+       differed only while idle and in the first cycle of FX, never during
+       an opening load, and job_ready never differed.
+   * - draw 3, 102: ``fft_rot8.sv`` line 41, lane 1, ``advance`` stuck at 1
+       in ``scale``
+     - No port can see it. scale is then also loaded in hold cycles. The
+       holds at slot boundaries find the lanes at position 15 or 31, where
+       scale is already 0. The other holds follow a grid start, when the
+       core holds only points of the previous grid, and the lane clear
+       drops every record, so no write, tag or output takes the point that
+       the first advancing edge scales. A faulty lane core beside lane 1's
+       never differed in a slot with a valid record.
 
 What the release 1.1 bench does not show:
 
@@ -557,3 +679,17 @@ What the release 1.1 bench does not show:
 - The negated overrange grid of the edge run has no expected flags, since no
   case gives them, and its flags are not checked. An abort by a new enabled
   grid and presetn during IX were not tried.
+- No draw of the mutant check (default, 2 and 3) has put a mutant in the
+  new lines of the RTL, so the flags' logic was never mutated.
+- The slow-clock section tries one clock ratio, with the core idle. A fetch
+  that waited a fixed number of pclk cycles longer than 20 would pass, and a
+  COEF_LO read against a grid start or a core reset is not tried at that
+  clock.
+- Nothing checks that the core and output clock gates stop between grids
+  (draw 3's survivor 91, and draw 2's 30 in function mode). With
+  ``busy_late`` stuck at 0, so that the core gate closes one cycle earlier
+  than the specification gives, the workload, random and reset runs also
+  passed; why was not analysed.
+- The reasons in the table of draws 2 and 3 rest on reasoning supported by
+  the scratch runs, not on a proof, since the mutant check's equivalence
+  proof does not finish on this design.

@@ -399,7 +399,18 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
      apb_check(TURNAROUND_ADDRESS, 32'h0, "TURNAROUND after rst_n");
  
      // a rst_n pulse shorter than a clk period
-@@ -1361,7 +1465,7 @@
+@@ -1309,6 +1413,10 @@
+     bit          started;
+     logic [11:0] unmapped [12] = '{12'h018, 12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h040, 12'h100, 12'h404, 12'h80C,
+                                    12'h810, 12'hC24, 12'hFFC};
++    real         run_period;
++    int          slow_index [4] = '{400, 401, 402, 1801};
++    logic [37:0] slow_word [4] = '{{19'h5A5A5, 19'h12345}, {19'h2D2D2, 19'h6BCDE}, {19'h0F0F0, 19'h70F0F},
++                                   {19'h7FFFF, 19'h00001}};
+     load_case("random1", slot);
+     power_up();
+ 
+@@ -1361,7 +1469,7 @@
  
      // every access while the core alone is in reset
      core_reset_assert();
@@ -408,7 +419,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
      apb_check(ID_ADDRESS, ID_VALUE, "ID in core reset");
      apb_check(CTRL_ADDRESS, 32'h0, "CTRL in core reset");
      apb_check(ERRORS_ADDRESS, 32'h0, "ERRORS in core reset");
-@@ -1389,7 +1493,7 @@
+@@ -1389,7 +1497,7 @@
      core_reset_release_prepare();
      push_reset(RESET_RELEASE);
      stream_drain();
@@ -417,7 +428,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
      apb_expect(1'b1, ERRORS_ADDRESS, 32'h0, 1'b0, 1'b0, "ERRORS write");
  
      // table load and read-back
-@@ -1424,7 +1528,7 @@
+@@ -1424,7 +1532,7 @@
      check_word(100, coefficient[slot][100], "first of two COEF_HI writes");
      check_word(101, word, "second of two COEF_HI writes");
      write_word(101, coefficient[slot][101]);
@@ -426,7 +437,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
  
      // coefficient and scale accesses while enabled and idle
      apb_write(CTRL_ADDRESS, 32'h1);
-@@ -1435,7 +1539,7 @@
+@@ -1435,7 +1543,7 @@
      apb_expect(1'b1, SCALE_ADDRESS, 32'h3, 1'b1, 1'b0, "INFL_SCALE write while enabled");
      apb_check(INDEX_ADDRESS, 32'd101, "COEF_INDEX after refused accesses");
      apb_check(SCALE_ADDRESS, 32'(scale[slot]), "INFL_SCALE after a refused write");
@@ -435,7 +446,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
  
      // a grid with coefficient accesses in FY while enabled and in FZ while disabled
      id = new_grid(slot, 1'b1);
-@@ -1464,7 +1568,7 @@
+@@ -1464,7 +1572,7 @@
      note($sformatf("%0d rounds of refused accesses during FZ", tries));
      wait_grid(id, 120000);
      wait_idle();
@@ -444,7 +455,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
      apb_check(SCALE_ADDRESS, 32'(scale[slot]), "INFL_SCALE after refused writes");
      for (int i = 0; i < tries; i += 7) check_word(64 * i % WORDS, table_word[64 * i % WORDS], "word after refused writes");
  
-@@ -1528,7 +1632,7 @@
+@@ -1528,7 +1636,7 @@
        end
        check_errors(1, started ? 1 : 0, 0, 0, "grid start against a coefficient word");
        clear_errors();
@@ -453,7 +464,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
      end
      note($sformatf("coefficient word against a grid start: %0d grids started (%0d words refused, %0d discarded), %0d dropped",
                     started_count, refused_count, lost_count, dropped_count));
-@@ -1589,7 +1693,7 @@
+@@ -1589,12 +1697,31 @@
        end
        check_errors(1, started ? 1 : 0, 0, 0, "grid start against a COEF_LO read");
        clear_errors();
@@ -462,7 +473,31 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
      end
      note($sformatf("COEF_LO read against a grid start: %0d grids started (%0d reads refused, %0d lost), %0d dropped",
                     started_count, refused_count, lost_count, dropped_count));
-@@ -1621,9 +1725,10 @@
+     if (lost_count == 0) fail("no COEF_LO fetch reached the core after a grid start");
+ 
++    // table access with clk slower than pclk
++    // A fetch is answered within one pclk cycle at 850 MHz, so only a slow clk shows a COEF_LO read
++    // that ends before the acknowledgement. The half period of 11.85 ns keeps clk edges on even
++    // picoseconds and off the pclk edges, which fall on odd ones.
++    apb_write(CTRL_ADDRESS, 32'h0);
++    wait_idle();
++    run_period = clk_period;
++    clk_period = 23.7;
++    settle();
++    foreach (slow_index[i]) write_word(slow_index[i], slow_word[i]);
++    foreach (slow_index[i]) check_word(slow_index[i], slow_word[i], "read-back with clk at 23.7 ns");
++    apb_write(INDEX_ADDRESS, 32'(slow_index[1]));
++    apb_check(COEF_LO_ADDRESS, {13'h0, slow_word[1][18:0]}, "COEF_LO with clk at 23.7 ns");
++    index_model = 11'(slow_index[1]);
++    note($sformatf("COEF_LO read with clk at 23.7 ns took %0d pclk cycles", apb_last_cycles));
++
++    clk_period = run_period;
++    settle();
++
+     // the next convolution shows that no refused access had an effect
+     reload_table(slot);
+     id = new_grid(slot, 1'b1);
+@@ -1621,9 +1748,10 @@
        wait_grid(id, 120000);
        wait_idle();
        check_turnaround(names[i], turnaround);
@@ -474,7 +509,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
      load_case("overrange", slot);
      reload_table(slot);
      id = new_grid(slot, 1'b1);
-@@ -1636,10 +1741,87 @@
+@@ -1636,10 +1764,87 @@
      check_errors(0, 0, 0, 0, "edge");
    endtask
  
@@ -563,7 +598,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
    int    test_selected = 0;
    bit    test_finished = 1'b0;
  
-@@ -1685,6 +1867,12 @@
+@@ -1685,6 +1890,12 @@
      test_finished = 1'b1;
    end
  
