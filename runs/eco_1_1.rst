@@ -149,7 +149,8 @@ starts on the final netlist ran while the machine carried about 18 jobs on 15
 cores; the other runs on the same netlist took up to 25 minutes there. The
 RTL, the synthesized netlist and every other run passed. Nothing in the
 design changes the edge run's length, so we doubled the sign-off's time-outs
-(``patience = 2``), and the release run judges it again.
+(``patience = 2``), and the release run judges it again. In the release
+run 19 the item passed on both netlists (``runs/release_1_1.rst``).
 
 =================================  ==========  ==========
 figure (sign-off)                  run 16      run 18

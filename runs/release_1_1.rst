@@ -127,6 +127,17 @@ What was not run, and what was lost
 After the release
 -----------------
 
-The commit after the release adds the slow-clock read-back to the apb run of
-the 1.1 bench. It changes no RTL, so the 1.1 layout is the same; run 20
-(``runs/runs.rst``) signs that bench off with the ECO configuration.
+The commit after the release, a5b8154, adds the slow-clock read-back to the
+apb run of the 1.1 bench. It changes no RTL. Run 20 is ``make gds eco-1.1``
+and ``signoff run signoff/conv3d_eco.toml --record`` in a fresh clone of that
+commit, then the five own steps on the ECO database (74 min in all, 8
+threads). Both final DEFs were again byte for byte those above, and::
+
+    SIGNOFF PASS conv3d-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Record was not applicable because the run wrote its 17 figures, which equal
+run 18's, so ``runs/signoff.csv`` did not change. The eight bench runs took
+22.7 s together, coverage stayed at 100% of lines and 99.5% of branches, and
+the default mutant draw caught 28 of 30 and 19 of 20 with the three survivors
+of 1.0. The own steps passed. The conv3d configuration did not run again,
+since none of its inputs changed.

@@ -32,4 +32,5 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 17     release 1.0, same layout as 16      sign-off    +61.1      0       +6.4      13         0         54.7%        release_1_0
 18     1.1 ECO on run 16's database        sign-off    +61.1      0       +6.3      -          0         54.7%        eco_1_1
 19     release 1.1, as 16 and 18          sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_1
+20     1.1 bench with slow-clock reads    sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_1
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
