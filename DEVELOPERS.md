@@ -1,0 +1,42 @@
+# Working on conv3d
+
+## Locked files
+
+The limits of each level (`signoff/*.limits.toml`), the frozen RTL (`rtl/`), the bench
+(`tb/`) and the release 1.1 patch (`eco/release_1_1.patch`) are kept in a lock folder beside
+the project. `signoff run` and `signoff lock` compare the checkout with it. To take a new lock,
+copy it over the checkout, leaving out its pending lists, and commit what changed:
+
+    rsync -rl --exclude pending LOCK/ .
+
+where LOCK is the lock folder. A locked file is never edited in the checkout.
+
+## Build folder
+
+`build/` is not committed. Make it a link to a folder outside the checkout, so that CI and
+release runs start empty:
+
+    mkdir -p /var/cache/conv3d/build && ln -sfn /var/cache/conv3d/build build
+
+A stage reruns when the content of its inputs changes, not their dates (the stamps under
+`build/*/stamps`).
+
+## Levels and targets
+
+| level | configuration | build | main targets |
+|---|---|---|---|
+| conv3d, release 1.0 | signoff/conv3d.toml | build/conv3d | `make gds`, `make handoff` |
+| conv3d-eco, release 1.1 | signoff/conv3d_eco.toml | build/eco-1.1 | `make eco-1.1`, `make handoff-1.1` |
+| conv3d_1g, release 1.2 | signoff/conv3d_1g.toml | build/conv3d_1g | `make gds-1.2`, `make handoff-1.2` |
+
+`make NAME-1.2` runs NAME for the 1 GHz grade (`make GRADE=1g NAME`). `make signoff` rebuilds
+all three from a clean build folder and signs each off (flow/signoff.sh).
+
+## Rules of thumb
+
+- Recipes call make through `flow/make.sh`, so `make -n` of any target prints and runs nothing.
+  Keep it that way: a recipe never names make's own variable.
+- Run the layout tools with a pinned thread count (`THREADS=8`), so runs repeat exactly.
+- Give `signoff run --only` its own `--out` folder, since a run empties its folder, and run one
+  whole sign-off at a time.
+- The synthesis, layout, simulation and equivalence tools are named only under `tools/`.
