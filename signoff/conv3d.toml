@@ -1,1 +1,17 @@
 include = ["signoff/conv3d.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_base.toml", "signoff/bumps/centre.toml"]
+
+# MODES AND SCAN BUDGET AT 850 MHZ
+# Half the core period on the scan ports in functional mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/conv3d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv3d_shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]

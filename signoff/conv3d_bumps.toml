@@ -5,3 +5,19 @@ name = "conv3d-bumps-$alignment"
 
 [vars]
 alignment = "half_xy"
+
+# MODES AND SCAN BUDGET AT 850 MHZ
+# Half the core period on the scan ports in functional mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/conv3d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv3d_shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]

@@ -2,14 +2,6 @@
 # the default time-out, while other jobs shared the machine, so every time-out is doubled.
 patience = 2
 
-[[mode]]
-name = "func"
-sdc = ["constraints/conv3d_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/conv3d_shift.sdc"]
-
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
@@ -25,6 +17,7 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # PORT DRIVERS, LOADS AND SHIFT-MODE BUDGETS
+# The modes and the functional scan budget follow the core period, so each configuration sets them.
 [[timing.port]]
 name = "chg_*"
 modes = ["shift"]
@@ -40,12 +33,6 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
 
 [[timing.port]]
 name = "scan_*"

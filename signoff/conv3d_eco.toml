@@ -10,6 +10,21 @@ synth = "build/eco-1.1/synth/conv3d.v"
 def = "build/eco-1.1/final/conv3d.def"
 gds = "build/eco-1.1/final/conv3d.gds"
 
+# MODES AND SCAN BUDGET AT 850 MHZ
+# Half the core period on the scan ports in functional mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/conv3d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv3d_shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
 
 # ECO TARGETS
 # The patch synthesizes to 203 cells in the copied cones: 195 gates and 8 flops
