@@ -1,11 +1,55 @@
 PROJECT_DIR := $(abspath .)
-OUT         ?= build/conv3d
 THREADS     ?= 8
 ECO11_DIR   := build/eco-1.1
 ECO11_FINAL := $(ECO11_DIR)/final
+ECO11_SRC   := $(ECO11_DIR)/src
 TOP         := conv3d
 FLOW_HOME   ?= /opt/orfs/flow
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BASE_RTL    := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+# Recipes call make through this script, never through the MAKE variable, so that a dry run (make -n) of a target
+# that runs a flow or a sign-off prints its lines and executes none of them.
+RUN_MAKE    := flow/make.sh
+
+# BUILD SELECTION
+# GRADE=1g builds the 1 GHz grade of release 1.2 in its own folder: the revision 2 copy of
+# make eco-1.1-src, its own constraints and its own layout settings. The targets NAME-1.2 below
+# call these. Without GRADE, every variable keeps its release 1.0 value.
+GRADE ?=
+ifeq ($(GRADE),1g)
+OUT              := build/conv3d_1g
+RTL_SOURCES      := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
+FUNC_SDC         := constraints/conv3d_1g_func.sdc
+FLOW_CONFIG      := flow/config_1g.mk
+ROUTE_CONFIG     := flow/route_1g.mk
+FLOORPLAN_SCRIPTS := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl \
+	flow/pdn.tcl flow/pdn_check.tcl
+PLACE_SCRIPTS    := flow/scan_stitch.tcl
+CTS_SCRIPTS      := flow/cts.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS    := flow/global_route.tcl flow/fill.tcl
+SIGNOFF_CONFIG   := signoff/conv3d_1g.toml
+LIMITS           := signoff/conv3d_1g.limits.toml
+BUMPS_CONFIG     := signoff/conv3d_1g_bumps.toml
+CHECKS_DIR       := $(OUT)/checks
+XCHECK_SOURCE    := $(ECO11_SRC)
+RELEASE          := 1.2
+SIGNOFF_OUT      := build/signoff/conv3d_1g
+CLEAN_EXTRA      :=
+endif
+OUT         ?= build/conv3d
+FUNC_SDC    ?= constraints/conv3d_func.sdc
+FLOW_CONFIG ?= flow/config.mk
+ROUTE_CONFIG ?= flow/route.mk
+FLOORPLAN_SCRIPTS ?= flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl \
+	flow/pdn_check.tcl
+PLACE_SCRIPTS ?= flow/scan_stitch.tcl
+CTS_SCRIPTS ?= flow/cts.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS ?= flow/global_route.tcl flow/fill.tcl
+SIGNOFF_CONFIG ?= signoff/conv3d.toml
+LIMITS      ?= signoff/conv3d.limits.toml
+BUMPS_CONFIG ?= signoff/conv3d_bumps.toml
+CLEAN_EXTRA ?= $(ECO11_DIR)
 
 include tools/tools.mk
 
@@ -79,15 +123,14 @@ sim-verilator:
 # UNIT BENCHES
 # The lane script takes the simulator's command with {files}, {top} and {seed} still open.
 unit:
-	$(MAKE) -C tb/unit/apb
-	$(MAKE) -C tb/unit/core run
+	$(RUN_MAKE) -C tb/unit/apb
+	$(RUN_MAKE) -C tb/unit/core run
 	SIMULATE='$(call simulate,{files},{top},{seed})' tb/unit/lane/run.sh
 
 # SYNTHESIS
-RTL_SOURCES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+RTL_SOURCES ?= $(BASE_RTL)
 SYNTH_DIR   := $(OUT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-FUNC_SDC    := constraints/conv3d_func.sdc
 
 $(STAMPS)/synth.sum: build/lib/libs.mk FORCE
 	$(call refresh,synth,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk build/lib/manifest.tsv,$(RTL_SOURCES))
@@ -121,16 +164,15 @@ ORFS_WORK    := $(abspath $(OUT))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_WORK) \
+ORFS = $(RUN_MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) CORNER=WC \
 	TECH_LEF=$(LEF_TECH) SC_LEF=$(word 1,$(LEF_CELLS)) \
 	ADDITIONAL_LEFS='$(wordlist 2,9,$(LEF_CELLS)) $(LEF_MACROS)' \
 	LIB_FILES='$(LIB_SS_ALL)' GDS_FILES='$(GDS_CELLS)' DONT_USE_CELLS='$(FLOW_DONT_USE)'
 write_def = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(call pnr_script,flow/write_def.tcl,$(2).log,$(THREADS))
 
-FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/pdn_check.tcl flow/write_def.tcl $(FUNC_SDC) tools/tools.mk build/lib/manifest.tsv
+FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) flow/write_def.tcl $(FUNC_SDC) tools/tools.mk build/lib/manifest.tsv
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call refresh,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),$(ORFS))
@@ -144,7 +186,7 @@ $(ORFS_RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.sum
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.def
 
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl flow/congestion_map.tcl
+PLACE_INPUTS := $(FLOW_CONFIG) $(PLACE_SCRIPTS) flow/report_place.tcl flow/congestion_map.tcl
 
 $(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.def FORCE
 	$(call refresh,place,$(ORFS_RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(ORFS))
@@ -164,10 +206,10 @@ place: $(ORFS_RESULTS)/3_place.def
 # CLOCK TREE AND ROUTING
 # From the clock tree on, the flow reads the stage settings of flow/route.mk and repairs at the
 # slow and the fast corner.
-ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/route.mk \
+ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/$(ROUTE_CONFIG) \
 	CORNERS='slow fast' SLOW_LIB_FILES='$(LIB_SS_ALL)' FAST_LIB_FILES='$(LIB_FF_ALL)'
 
-CTS_INPUTS := flow/config.mk flow/route.mk flow/cts.tcl flow/post_cts.tcl $(FUNC_SDC)
+CTS_INPUTS := $(FLOW_CONFIG) $(ROUTE_CONFIG) $(CTS_SCRIPTS) $(FUNC_SDC)
 
 $(STAMPS)/cts.sum: $(ORFS_RESULTS)/3_place.def FORCE
 	$(call refresh,cts,$(ORFS_RESULTS)/3_place.odb $(CTS_INPUTS),$(ORFS_ROUTE))
@@ -177,7 +219,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 
 cts: $(ORFS_RESULTS)/4_cts.odb
 
-ROUTE_INPUTS := flow/route.mk flow/global_route.tcl flow/fill.tcl
+ROUTE_INPUTS := $(ROUTE_CONFIG) $(ROUTE_SCRIPTS)
 
 $(STAMPS)/route.sum: $(ORFS_RESULTS)/4_cts.odb FORCE
 	$(call refresh,route,$(ORFS_RESULTS)/4_cts.odb $(ROUTE_INPUTS),$(ORFS_ROUTE))
@@ -191,7 +233,7 @@ route: $(ORFS_RESULTS)/5_route.odb
 # The GDS is merged from the kit's cells; the macros have no layout in the kit and stay empty
 # cells of their abstract's size.
 FINAL_DIR    := $(OUT)/final
-FINAL_INPUTS := flow/route.mk flow/final.tcl
+FINAL_INPUTS := $(ROUTE_CONFIG) flow/final.tcl
 
 $(STAMPS)/final.sum: $(ORFS_RESULTS)/5_route.odb FORCE
 	$(call refresh,final,$(ORFS_RESULTS)/5_route.odb $(FINAL_INPUTS),$(ORFS_ROUTE))
@@ -234,7 +276,7 @@ ir-sources: $(FINAL_DIR)/$(TOP).def
 # The drop at each alignment, the ir check alone, each in a folder of its own.
 ir-alignments:
 	$(foreach alignment,$(filter-out centre,$(foreach entry,$(BUMP_ALIGNMENTS),$(word 1,$(subst :, ,$(entry))))), \
-		signoff run signoff/conv3d_bumps.toml -D alignment=$(alignment) --only ir --out $(OUT)/ir-$(alignment) &&) true
+		signoff run $(BUMPS_CONFIG) -D alignment=$(alignment) --only ir --out $(OUT)/ir-$(alignment) &&) true
 
 # HAND-OFF VIEWS
 # Each corner's timing view and parasitics come from a session with that corner alone. The views
@@ -260,7 +302,8 @@ HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/port_slack.tcl flow
 write_views = VIEW_CORNER=$(1) VIEW_LIBS='$(LIB_$(1)_ALL)' VIEW_FIRST=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
 	VIEW_ABSTRACT=$(HANDOFF_WORK)/$(TOP)_abstract.lef LAYOUT_DB=$(HANDOFF_DB) RCX_RULES=$(RCX_RULES) \
 	$(call pnr_script,flow/handoff.tcl,$(HANDOFF_WORK)/views_$(1).log,$(THREADS))
-write_mode_sdc = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_LIBS='$(LIB_$(1)_ALL)' MODE_SDC=constraints/conv3d_$(2).sdc \
+write_mode_sdc = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_LIBS='$(LIB_$(1)_ALL)' \
+	MODE_SDC=$(if $(filter func,$(2)),$(FUNC_SDC),constraints/conv3d_$(2).sdc) \
 	VIEW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef LAYOUT_DB=$(HANDOFF_DB) SDC_STEM=$(HANDOFF_WORK)/$(2)_$(1) \
 	$(call pnr_script,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(2)_$(1).log,$(THREADS)) && \
 	python3 flow/plain_sdc.py $(HANDOFF_WORK)/$(2)_$(1).raw.sdc $(HANDOFF_WORK)/$(2)_$(1).arrivals.tsv \
@@ -298,13 +341,13 @@ ECO11_VIEWS := HANDOFF_DB=$(ECO11_FINAL)/$(TOP).odb HANDOFF_DEF=$(ECO11_FINAL)/$
 	HANDOFF_GDS=$(ECO11_FINAL)/$(TOP).gds HANDOFF_DIR=$(ECO11_DIR)/handoff HANDOFF_WORK=$(ECO11_DIR)/reports/handoff \
 	SIGNOFF_OUT=build/signoff/conv3d-eco RELEASE=1.1
 handoff-1.1: $(ECO11_FINAL)/$(TOP).gds $(HANDOFF_DIR)/MANIFEST.tsv
-	$(MAKE) --no-print-directory handoff $(ECO11_VIEWS) RUN='$(RUN)'
+	$(RUN_MAKE) --no-print-directory handoff $(ECO11_VIEWS) RUN='$(RUN)'
 	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef $(ECO11_DIR)/handoff/$(TOP).lef \
 		> $(ECO11_DIR)/reports/handoff/pins_against_1.0.txt || { cat $(ECO11_DIR)/reports/handoff/pins_against_1.0.txt; exit 1; }
 	cat $(ECO11_DIR)/reports/handoff/pins_against_1.0.txt
 
 check-views-1.1: $(ECO11_FINAL)/$(TOP).gds
-	$(MAKE) --no-print-directory check-views $(ECO11_VIEWS)
+	$(RUN_MAKE) --no-print-directory check-views $(ECO11_VIEWS)
 
 # VIEWS AS THE CHIP READS THEM
 # The abstract and one corner's timing view in a top of the block's ports, under the hand-off
@@ -382,14 +425,13 @@ eco: $(ECO_DIR)/$(TOP).gds
 # RELEASE 1.1
 # Revision 2 is an ECO on the routed 1.0 database. The RTL and bench change is eco/release_1_1.patch,
 # applied to a copy under build/, and synthesized as the block is.
-ECO11_SRC    := $(ECO11_DIR)/src
 ECO11_PATCH  := eco/release_1_1.patch
-ECO11_RTL    := $(addprefix $(ECO11_SRC)/,$(RTL_SOURCES))
+ECO11_RTL    := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
 ECO11_SYNTH  := $(ECO11_DIR)/synth
 ECO11_NETLIST := $(ECO11_SYNTH)/$(TOP).v
 
 $(STAMPS)/eco11_src.sum: FORCE
-	$(call refresh,eco11_src,$(ECO11_PATCH) $(RTL_SOURCES) $(BENCH),$(ECO11_SRC))
+	$(call refresh,eco11_src,$(ECO11_PATCH) $(BASE_RTL) $(BENCH),$(ECO11_SRC))
 
 $(ECO11_SRC)/applied: $(STAMPS)/eco11_src.sum
 	rm -rf $(ECO11_SRC)
@@ -502,10 +544,10 @@ $(ECO11_NETLIST_FINAL): $(ECO11_FINAL)/$(TOP).gds
 		$(call pnr_script,flow/write_netlist.tcl,$(@D)/eco.log,$(THREADS))
 
 eco-1.1-scan-sim: $(ECO11_NETLIST_FINAL)
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$< CHECKS_DIR=$(ECO11_CHECKS)
+	$(RUN_MAKE) --no-print-directory scan-sim SCAN_NETLIST=$< CHECKS_DIR=$(ECO11_CHECKS)
 
 eco-1.1-xcheck: $(ECO11_SRC)/applied
-	$(MAKE) --no-print-directory xcheck XCHECK_SOURCE=$(ECO11_SRC) CHECKS_DIR=$(ECO11_CHECKS)
+	$(RUN_MAKE) --no-print-directory xcheck XCHECK_SOURCE=$(ECO11_SRC) CHECKS_DIR=$(ECO11_CHECKS)
 
 eco-1.1-vt-mix: $(ECO11_FINAL)/$(TOP).gds
 	mkdir -p $(ECO11_DIR)/reports
@@ -516,12 +558,24 @@ eco-1.1-check-floorplan: $(ECO11_FINAL)/$(TOP).gds
 		--config flow/config.mk --limits signoff/conv3d.limits.toml
 
 eco-1.1-clock-report: $(ECO11_FINAL)/$(TOP).gds
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO11_FINAL)/$(TOP).odb REPORT_DIR=$(ECO11_DIR)/reports
+	$(RUN_MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO11_FINAL)/$(TOP).odb REPORT_DIR=$(ECO11_DIR)/reports
+
+# RELEASE 1.2, 1 GHZ GRADE
+# NAME-1.2 makes NAME for the grade (GRADE=1g) in build/conv3d_1g, from the revision 2 copy.
+# The grade keeps 1.0's M9 straps, so it is fed at the points that make ir-sources wrote from the
+# 1.0 layout, and has no ir-sources of its own.
+GRADE_TARGETS := synth floorplan place cts route gds eco early equiv check-floorplan vt-mix clock-report \
+	scan-sim xcheck ir-alignments handoff check-views
+GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2 ir-alignments-1.2
+.PHONY: $(addsuffix -1.2,$(GRADE_TARGETS))
+
+$(addsuffix -1.2,$(GRADE_TARGETS)): %-1.2: $(ECO11_SRC)/applied
+	$(RUN_MAKE) --no-print-directory GRADE=1g $*
 
 # CHECKS
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	python3 flow/check_floorplan.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
-		--config flow/config.mk --limits signoff/conv3d.limits.toml
+		--config $(FLOW_CONFIG) --limits $(LIMITS)
 
 # Vt mix of the routed database, as it is handed off: instances and cell area of each Vt.
 vt-mix: $(FINAL_DIR)/$(TOP).def
@@ -539,7 +593,7 @@ equiv: $(ORFS_RESULTS)/3_place.def
 
 # Constraints and taps of the placed design, before routing.
 early: $(ORFS_RESULTS)/3_place.def
-	signoff run signoff/conv3d.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 include checks/checks.mk
 
@@ -563,42 +617,24 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if $(RUN_MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # SIGN-OFF
-# A rebuild from the synthesized RTL to GDS in a clean build folder, the sign-off command, and the
-# project's own checks; then the release 1.1 ECO on that database, its sign-off and the same own
-# checks on it. Every step runs, and the last line counts them.
+# Every level rebuilt from a clean build folder: release 1.0 to GDS, the 1.1 ECO on its database and
+# the 1 GHz grade, each signed off and checked by the own steps. The sequence is flow/signoff.sh.
 SIGNOFF_STEPS := scan-sim xcheck vt-mix check-floorplan clock-report
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record or --release.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory gds
-	@passed=0; failed=0; \
-	if signoff run signoff/conv3d.toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: sign-off command failed on conv3d"; fi; \
-	for step in $(SIGNOFF_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	if $(MAKE) --no-print-directory eco-1.1; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: eco-1.1 failed"; fi; \
-	if signoff run signoff/conv3d_eco.toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: sign-off command failed on conv3d-eco"; fi; \
-	for step in $(ECO11_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	SIGNOFF_STEPS='$(SIGNOFF_STEPS)' ECO11_STEPS='$(ECO11_STEPS)' GRADE_STEPS='$(GRADE_STEPS)' \
+		flow/signoff.sh $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports $(OUT)/final $(OUT)/handoff $(ECO11_DIR)
+	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports $(OUT)/final $(OUT)/handoff $(CLEAN_EXTRA)
 
 FORCE:
 
