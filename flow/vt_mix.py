@@ -40,6 +40,61 @@ def read_sizes(lef_paths):
     return sizes
 
 
+def read_leakage(liberty_paths):
+    """Return {cell: leakage in pW}: the groups without a state condition, else the mean over states."""
+    leakage = {}
+    for path in liberty_paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            sys.exit(f"vt_mix: {error}")
+        unit = re.search(r'leakage_power_unit\s*:\s*"1pW"', text)
+        if not unit:
+            sys.exit(f"vt_mix: {path} does not give leakage in pW")
+        cells = re.split(r"^\s*cell\s*\(", text, flags=re.M)[1:]
+        for body in cells:
+            name = body.split(")", 1)[0].strip().strip('"')
+            groups = re.findall(r"leakage_power\s*\(\s*\)\s*\{(.*?)\}", body, re.S)
+            plain = [float(re.search(r"value\s*:\s*([-\d.eE+]+)", group).group(1))
+                     for group in groups if "when" not in group]
+            stated = [float(re.search(r"value\s*:\s*([-\d.eE+]+)", group).group(1))
+                      for group in groups if "when" in group]
+            if plain:
+                leakage[name] = sum(plain)
+            elif stated:
+                leakage[name] = sum(stated) / len(stated)
+    if not leakage:
+        sys.exit("vt_mix: no leakage found in the Liberty files")
+    return leakage
+
+
+def read_masters(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"vt_mix: {error}")
+    is_def = path.endswith(".def") or re.search(r"^DESIGN\s", text, re.M)
+    masters = masters_from_def(text) if is_def else masters_from_verilog(text)
+    if not masters:
+        sys.exit(f"vt_mix: no instances found in {path}")
+    return masters
+
+
+def leakage_by_class(masters, leakage):
+    """Return {class: leakage in uW} over the logic cells; a cell without a figure stops the report."""
+    totals = {}
+    for master in masters:
+        kind = classify(master)
+        if kind not in VT_TAGS.values() or PHYSICAL.match(master):
+            continue
+        if master not in leakage:
+            sys.exit(f"vt_mix: {master} has no leakage in the Liberty files")
+        totals[kind] = totals.get(kind, 0.0) + leakage[master] * 1e-6
+    return totals
+
+
 def classify(master):
     match = CELL.search(master)
     if match:
@@ -52,17 +107,13 @@ def main():
     parser.add_argument("design", help="a gate netlist (.v) or a DEF")
     parser.add_argument("--out", help="also write the table here")
     parser.add_argument("--lef", nargs="*", help="cell LEF files, for the area of each class")
+    parser.add_argument("--liberty", nargs="*", help="Liberty files of one corner, for the cells' leakage")
+    parser.add_argument("--against", help="another design, whose leakage is given beside this one's")
     args = parser.parse_args()
+    if args.against and not args.liberty:
+        sys.exit("vt_mix: --against needs --liberty")
 
-    try:
-        with open(args.design) as handle:
-            text = handle.read()
-    except OSError as error:
-        sys.exit(f"vt_mix: {error}")
-    is_def = args.design.endswith(".def") or re.search(r"^DESIGN\s", text, re.M)
-    masters = masters_from_def(text) if is_def else masters_from_verilog(text)
-    if not masters:
-        sys.exit(f"vt_mix: no instances found in {args.design}")
+    masters = read_masters(args.design)
 
     # COUNT BY VT
     # Logic cells and physical cells (taps, decaps, fillers) are counted apart, so that the share
@@ -99,6 +150,23 @@ def main():
                 line += f" {area:12.1f}"
                 line += f" {100.0 * area / group_area:7.2f}%" if is_cell and group_area else "        -"
             lines.append(line)
+    # LEAKAGE
+    # Liberty leakage of the logic cells. Taps, fillers and decaps have no Liberty view, and the
+    # macros are left out.
+    if args.liberty:
+        leakage = read_leakage(args.liberty)
+        designs = [(args.design, leakage_by_class(masters, leakage))]
+        if args.against:
+            designs.append((args.against, leakage_by_class(read_masters(args.against), leakage)))
+        lines.append("")
+        lines.append(f"{'leakage uW':10} {'RVT':>10} {'LVT':>10} {'total':>10}  design")
+        for name, totals in designs:
+            total = sum(totals.values())
+            lines.append(f"{'':10} {totals.get('RVT', 0.0):10.2f} {totals.get('LVT', 0.0):10.2f} {total:10.2f}  {name}")
+        if args.against:
+            ratio = sum(designs[0][1].values()) / sum(designs[1][1].values())
+            lines.append(f"ratio to {args.against}: {ratio:.3f}")
+
     barred = sum(count for (group, kind), count in counts.items() if kind in BARRED)
     lines.append("")
     lines.append("FAIL: cells outside the RVT and LVT set" if barred else "PASS: no SLVT or SRAM-Vt cell")
