@@ -693,3 +693,164 @@ What the release 1.1 bench does not show:
 - The reasons in the table of draws 2 and 3 rest on reasoning supported by
   the scratch runs, not on a proof, since the mutant check's equivalence
   proof does not finish on this design.
+
+1 GHz grade bench clocks
+------------------------
+
+The 1 GHz grade runs the release 1.1 bench on the same RTL with clk at 1.000
+ns. The bench starts clk at 250 ps and pclk at 3,301 ps, and the 10 ns pclk
+period is then ten clk periods exactly. Every rising pclk edge falls 551 ps
+after a rising clk edge for the whole run, and every pclk cycle holds ten clk
+cycles. Each crossing (coefficient request, ERRORS clear, CTRL.enable,
+presetn, the status snapshot) is then sampled at one alignment only. At
+1.176 ns, the period of releases 1.0 and 1.1, the phase moves by 592 ps per
+pclk cycle and visits 147 phases 8 ps apart.
+
+We therefore run seven of the eight runs at a clk period slightly off 1.000
+ns. The bench takes its period from ``+period_ns``, and the sign-off command
+appends ``+period_ns=1`` after each run's own plusargs. In a scratch test,
+Verilator 5.046 (``--binary --timing``) and the four-state simulator both
+took the first ``+period_ns`` of the command line, so a period placed in a
+run's plusargs wins over the appended one. Both also rounded each half period
+to the bench's 1 ps precision (1.0037 ns ran as 1.004 ns).
+
+Two rules fix the candidate periods:
+
+- Every run must stay within 1% of 1.000 ns, so that the sign-off command sees
+  the clock's period applied.
+- The half period must be an even number of picoseconds. clk edges then stay
+  on even picoseconds and pclk edges on odd ones, so no pclk edge ever meets a
+  clk edge in a zero-delay simulation. This is the rule the bench's slow-clock
+  section follows too.
+
+That leaves 0.992, 0.996, 1.004 and 1.008 ns. A period below 1.000 ns gives
+some pclk cycles with eleven rising clk edges, and one above gives some with
+nine, so both sides are used. The four runs that work the crossings hardest
+(reset, apb, edge and status) each get a different period.
+
+========  =========  ==================  ========================
+run       clk (ns)   phase step per      pclk cycles for one
+                     pclk cycle (ps)     sweep of the clk cycle
+========  =========  ==================  ========================
+workload  1.000      0                   never
+random    0.996      +40                 24.9
+gaps      0.992      +80                 12.4
+framing   1.004      -40                 25.1
+reset     0.996      +40                 24.9
+apb       1.004      -40                 25.1
+edge      0.992      +80                 12.4
+status    1.008      -80                 12.6
+========  =========  ==================  ========================
+
+The periods stand in the bench plusargs of ``grade/design.json`` (for example
+``+test=reset +period_ns=0.996``). The workload run carries no period of its
+own and runs at 1.000 ns, because it gives the activity for power and
+the workload figures. Its crossings are seen at 551 ps only, and the other
+seven runs cover the same crossings across the whole cycle. No period is to
+be added to the workload's plusargs, because the first ``+period_ns`` on a
+command line is the one that the bench takes.
+
+``grade/phase_spread.py`` computes the spread from the bench logs. It takes
+the test name and the clk period from a log's first line and the simulated
+time from its last time stamp, rebuilds the clock edges as the bench makes
+them (half periods rounded to 1 ps), and finds each rising pclk edge's delay
+after the latest rising clk edge. It prints the smallest and largest phase,
+the largest gap between neighbouring phases around the cycle, a histogram over
+ten bins, and the number of pclk edges of either direction that fall on a clk
+edge. A run fails when a bin is empty, the gap is wider than a bin, or an edge
+falls on a clk edge. A run named with ``--fixed`` is printed but not judged,
+and ``--period`` and ``--length`` replace the values from the logs::
+
+   python3 grade/phase_spread.py --fixed workload build/conv3d_1g/signoff-function/bench/run.*.log
+
+The script was seen to fail on three bad inputs. The workload log without
+``--fixed`` gave "9 of 10 phase bins empty, largest gap 1000 ps". A missing
+log failed with the file's name. The reset log with ``--period 1.002`` gave
+"131 pclk edges fall on a clk edge", since a half period of 501 ps puts clk
+edges on odd picoseconds.
+
+Results at 1 GHz
+~~~~~~~~~~~~~~~~
+
+The function run of the grade's configuration on 2026-12-21
+(``signoff run signoff/conv3d_1g.toml --only lock,design,bench``) passed all
+eight runs, with 25.8 s of simulation together. The sign-off command reported
+the clk periods applied as 0.992, 0.996, 1.0, 1.004 and 1.008 ns. The cycle
+figures are those of release 1.1, because the schedule is counted in clk
+cycles.
+
+=========================================  ===========  ===========
+figure                                     release 1.1  1 GHz grade
+=========================================  ===========  ===========
+convolution, first word in to last out     49,780       49,780
+pass turnaround                            2            2
+last word in to last word out              41,589       41,589
+=========================================  ===========  ===========
+
+Every gap-free grid of every run gave the same three figures. The gapped grid
+of the gaps run took 52,584 cycles against 52,571 in release 1.1, because its
+gaps are drawn once per clk cycle and the table load before it lasts a
+different number of clk cycles. Its last-in to last-out time is 41,589 as
+before.
+
+The eight runs also passed in the four-state simulator (seed 1) with the same
+periods, the appended ``+period_ns=1`` included. They printed the same lines
+as in Verilator, apart from the gap pattern of the gaps run (52,915 cycles
+with gaps, last in to last out 41,589).
+
+The phase spread of the same run's logs:
+
+========  =====  =========  =======  ======  =====  =====  ========
+run       clk    simulated  rising   phases  min    max    largest
+          (ns)   (us)       pclk             (ps)   (ps)   gap (ps)
+                            edges
+========  =====  =========  =======  ======  =====  =====  ========
+workload  1.000  173.1      17,310   1       551    551    1000
+random    0.996  345.9      34,588   249     1      993    4
+gaps      0.992  225.5      22,545   62      3      979    16
+framing   1.004  241.2      24,124   251     1      1001   4
+reset     0.996  327.0      32,697   249     1      993    4
+apb       1.004  281.8      28,183   251     1      1001   4
+edge      0.992  1205.0     120,499  62      3      979    16
+status    1.008  570.6      57,055   63      11     1003   16
+========  =====  =========  =======  ======  =====  =====  ========
+
+Rising pclk edges in each tenth of the clk cycle:
+
+========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+run       0       1       2       3       4       5       6       7       8       9
+========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+workload  0       0       0       0       0       17310   0       0       0       0
+random    3473    3472    3473    3472    3473    3473    3473    3334    3473    3472
+gaps      2545    2182    2181    2182    2181    2546    2183    2182    2181    2182
+framing   2403    2402    2499    2403    2404    2403    2403    2402    2403    2402
+reset     3281    3284    3281    3284    3281    3285    3283    3153    3281    3284
+apb       2809    2806    2921    2807    2808    2805    2806    2806    2809    2806
+edge      13605   11662   11660   11661   11660   13604   11662   11662   11661   11662
+status    5434    5434    6339    5434    5435    6339    5434    5434    6339    5433
+========  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+No pclk edge fell on a clk edge in any run. The phase lattice is 4 ps at 0.996
+and 1.004 ns and 16 ps at 0.992 and 1.008 ns, where 80 ps steps and the period
+share a factor of 16.
+
+The power check takes its activity from the workload run, so power is taken
+at exactly 1.000 ns.
+
+What was not checked:
+
+- The spread is computed from ideal clocks. The apb run slows clk to 23.7 ns
+  for about 3 us and then restores its period, which moves the phase of every
+  later edge by a constant. The apb row assumes 1.004 ns throughout.
+- The simulated time is taken from the last time stamp of a log, which comes
+  less than 1 us before the run ends.
+- Only rising pclk edges are tabled. The bench drives APB on falling edges,
+  whose phases are the same set moved by 5 ns, modulo the clk period.
+- The spread shows that pclk edges cover the clk cycle. It does not show that
+  each kind of crossing met every phase, since most crossings happen a few
+  times in a run.
+- A zero-delay RTL simulation shows only in which clk cycle a crossing is first
+  sampled. Metastability and synchroniser settling are not simulated at any
+  phase.
+- The grade's gate simulation, coverage and mutant checks were not run with
+  these periods.
