@@ -60,9 +60,13 @@ all: place
 
 # CONTENT STAMPS
 # A stage's stamp changes only when the content of its inputs does, so a stage reruns only then.
+# A dry run (make -n) writes nothing either: no stamp, folder or library copy.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 STAMPS := $(OUT)/stamps
+ifeq ($(DRY_RUN),)
 $(shell mkdir -p $(STAMPS))
-refresh = @$(file >$(STAMPS)/$(1).words,$(3))sha256sum $(2) $(STAMPS)/$(1).words > $(STAMPS)/$(1).$$$$; \
+endif
+refresh = @$(if $(DRY_RUN),,$(file >$(STAMPS)/$(1).words,$(3)))sha256sum $(2) $(STAMPS)/$(1).words > $(STAMPS)/$(1).$$$$; \
 	if cmp -s $(STAMPS)/$(1).$$$$ $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).$$$$; \
 	else mv $(STAMPS)/$(1).$$$$ $(STAMPS)/$(1).sum; echo "$(1): inputs changed"; fi
 
@@ -70,12 +74,14 @@ refresh = @$(file >$(STAMPS)/$(1).words,$(3))sha256sum $(2) $(STAMPS)/$(1).words
 LIB_DIR := $(PROJECT_DIR)/build/lib
 -include build/lib/libs.mk
 
+ifeq ($(DRY_RUN),)
 build/stamps/lib.sum: FORCE
 	@mkdir -p build/stamps; { sha256sum flow/lib_subset.py; echo '$(KIT_PLATFORM)'; } > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 build/lib/libs.mk: build/stamps/lib.sum
 	python3 flow/lib_subset.py --platform $(KIT_PLATFORM) --out build/lib
+endif
 
 lib: build/lib/libs.mk
 

@@ -35,7 +35,8 @@ all three from a clean build folder and signs each off (flow/signoff.sh).
 ## Rules of thumb
 
 - Recipes call make through `flow/make.sh`, so `make -n` of any target prints and runs nothing.
-  Keep it that way: a recipe never names make's own variable.
+  Keep it that way: a recipe never names make's own variable. A dry run writes no stamp either,
+  and in a clean checkout it stops at the library set (build/lib), which only a real run makes.
 - Run the layout tools with a pinned thread count (`THREADS=8`), so runs repeat exactly.
 - Give `signoff run --only` its own `--out` folder, since a run empties its folder, and run one
   whole sign-off at a time.
