@@ -31,12 +31,13 @@ unset_case_analysis [get_ports scan_en]
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*"] -filter "name == clk"]
 set_clock_uncertainty -hold 58 $sram_clock_pins
 
-# Cells with master and place, nets with their pins
+# Cells with footprint (master less its Vt) and place, nets with their pins
 proc layout_snapshot {block} {
     set cells {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        set footprint [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {}]
+        dict set cells [$inst getName] [list $footprint {*}[$inst getLocation] [$inst getOrient]]
     }
     set nets {}
     foreach net [$block getNets] {
@@ -69,14 +70,67 @@ repair_timing -hold {*}$margins -verbose
 # an SRAM input), so the limits are repaired once more.
 repair_design -verbose
 
+# VT BY SLACK
+# With VT_SETUP_MARGIN set, LVT logic cells go back to their RVT twins, highest slack first, in
+# batches. A swapped cell whose worst setup slack then falls under the margin (ps) is swapped back.
+# The twins share the footprint and pins, so nothing moves and no net is routed again.
+proc cell_slack {name} {
+    set slacks [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        get_property $pin slack_max
+    }]
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+if {[info exists ::env(VT_SETUP_MARGIN)] && $::env(VT_SETUP_MARGIN) ne ""} {
+    set margin $::env(VT_SETUP_MARGIN)
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(DECAP|FILLER|TAPCELL)} $master]} continue
+        if {[$inst isDoNotTouch]} continue
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+        }
+        if {$clock_cell || [[ord::get_db] findMaster ${base}_ASAP7_75t_R] eq "NULL"} continue
+        set slack [cell_slack [$inst getName]]
+        if {$slack >= $margin} {
+            lappend candidates [list $slack [$inst getName] $master ${base}_ASAP7_75t_R]
+        }
+    }
+    set swapped 0
+    set restored_vt 0
+    set batch_size 200
+    set ordered [lsort -real -decreasing -index 0 $candidates]
+    for {set first 0} {$first < [llength $ordered]} {incr first $batch_size} {
+        set batch [lrange $ordered $first [expr {$first + $batch_size - 1}]]
+        foreach entry $batch {
+            lassign $entry slack name own twin
+            replace_cell [get_cells $name] [get_lib_cells */$twin]
+        }
+        foreach entry $batch {
+            lassign $entry slack name own twin
+            if {[cell_slack $name] < $margin} {
+                replace_cell [get_cells $name] [get_lib_cells */$own]
+                incr restored_vt
+            } else {
+                incr swapped
+            }
+        }
+    }
+    utl::info FLW 963 "[llength $candidates] LVT cells with $margin ps of setup slack: $swapped to RVT, $restored_vt kept"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # LEGALIZE NEW AND RESIZED CELLS
 # Cells that the repair left as they were are locked for the legalizer.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    lassign [dict get $cells_before $name] master
-    if {$master eq [[$inst getMaster] getName]} {
+    lassign [dict get $cells_before $name] footprint
+    if {$footprint eq [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {}]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
