@@ -25,7 +25,7 @@ FLOW_CONFIG      := flow/config_1g.mk
 ROUTE_CONFIG     := flow/route_1g.mk
 FLOORPLAN_SCRIPTS := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/pdn_check.tcl
-PLACE_SCRIPTS    := flow/scan_stitch.tcl
+PLACE_SCRIPTS    := flow/scan_stitch.tcl flow/scan_stitch_1g.tcl
 CTS_SCRIPTS      := flow/cts.tcl flow/post_cts.tcl
 ROUTE_SCRIPTS    := flow/global_route.tcl flow/fill.tcl
 SIGNOFF_CONFIG   := signoff/conv3d_1g.toml
@@ -34,6 +34,15 @@ BUMPS_CONFIG     := signoff/conv3d_1g_bumps.toml
 CHECKS_DIR       := $(OUT)/checks
 XCHECK_SOURCE    := $(ECO11_SRC)
 RELEASE          := 1.2
+ECO_VT_MARGIN    := 30
+# The grade's signed-off layout is the post-route ECO's, with the Vt stage in it.
+HANDOFF_DB       := $(OUT)/eco/conv3d.odb
+HANDOFF_DEF      := $(OUT)/eco/conv3d.def
+HANDOFF_GDS      := $(OUT)/eco/conv3d.gds
+CLOCK_DB         := $(OUT)/eco/conv3d.odb
+SCAN_NETLIST     := $(OUT)/checks/scan_shift/final.v
+VT_MIX_DEF       := $(OUT)/eco/conv3d.def
+VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_1g
 CLEAN_EXTRA      :=
 endif
@@ -50,6 +59,7 @@ SIGNOFF_CONFIG ?= signoff/conv3d.toml
 LIMITS      ?= signoff/conv3d.limits.toml
 BUMPS_CONFIG ?= signoff/conv3d_bumps.toml
 CLEAN_EXTRA ?= $(ECO11_DIR)
+ECO_VT_MARGIN ?=
 
 include tools/tools.mk
 
@@ -403,10 +413,10 @@ clock-report: $(if $(filter $(ORFS_RESULTS)/6_final.odb,$(CLOCK_DB)),$(FINAL_DIR
 ECO_DIR      := $(OUT)/eco
 ECO_START    := $(ORFS_RESULTS)/6_final.odb
 ECO_VARIANT  := $(ORFS_WORK)/results/asap7/$(TOP)/eco
-route_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/route.mk)
+route_setting = $(lastword $(shell sed -n 's/^export $(1) *= *//p' flow/route.mk $(ROUTE_CONFIG)))
 eco_timing = LAYOUT_DB=$(1) REPORT_DIR=$(ECO_DIR) REPORT_NAME=$(2) SLOW_LIBS='$(LIB_SS_ALL)' FAST_LIBS='$(LIB_FF_ALL)' \
 	RCX_RULES=$(RCX_RULES) TIMING_SDC=$(FUNC_SDC) $(call pnr_script,flow/eco_timing.tcl,$(ECO_DIR)/$(2).log,$(THREADS))
-ECO_INPUTS   := flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py flow/global_route.tcl flow/route.mk $(FUNC_SDC)
+ECO_INPUTS   := flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py flow/global_route.tcl flow/route.mk $(ROUTE_CONFIG) $(FUNC_SDC)
 
 $(ECO_DIR)/$(TOP).gds: $(ECO_START) $(ECO_INPUTS)
 	rm -rf $(ECO_DIR)
@@ -416,7 +426,7 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_START) $(ECO_INPUTS)
 		ECO_DB=$(ECO_DIR)/$(TOP).odb ECO_DEF=$(ECO_DIR)/$(TOP).def PLATFORM_DIR=$(KIT_PLATFORM) \
 		SLOW_LIBS='$(LIB_SS_ALL)' FAST_LIBS='$(LIB_FF_ALL)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 		SETUP_SLACK_MARGIN=$(call route_setting,SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(call route_setting,HOLD_SLACK_MARGIN) \
-		$(call pnr_script,flow/eco.tcl,$(ECO_DIR)/eco.log,$(THREADS))
+		VT_SETUP_MARGIN='$(ECO_VT_MARGIN)' $(call pnr_script,flow/eco.tcl,$(ECO_DIR)/eco.log,$(THREADS))
 	$(call eco_timing,$(ECO_DIR)/$(TOP).odb,after)
 	python3 flow/eco_report.py --before-def $(ORFS_RESULTS)/6_final.def --after-def $(ECO_DIR)/$(TOP).def \
 		--before $(ECO_DIR)/before.summary --after $(ECO_DIR)/after.summary --out $(ECO_DIR)/report.txt \
@@ -426,7 +436,15 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_START) $(ECO_INPUTS)
 	$(ORFS_ROUTE) FLOW_VARIANT=eco do-gds
 	cp $(ECO_VARIANT)/6_final.gds $@
 
+$(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).gds
+
 eco: $(ECO_DIR)/$(TOP).gds
+
+# The grade's scan shift runs on the netlist of its signed-off layout.
+$(OUT)/checks/scan_shift/final.v: $(ECO_DIR)/$(TOP).gds
+	mkdir -p $(@D)
+	LAYOUT_DB=$(ECO_DIR)/$(TOP).odb LAYOUT_NETLIST=$@ NETLIST_LOGIC_ONLY=1 \
+		$(call pnr_script,flow/write_netlist.tcl,$(@D)/final.log,$(THREADS))
 
 # RELEASE 1.1
 # Revision 2 is an ECO on the routed 1.0 database. The RTL and bench change is eco/release_1_1.patch,
@@ -584,9 +602,11 @@ check-floorplan: $(ORFS_RESULTS)/3_place.def
 		--config $(FLOW_CONFIG) --limits $(LIMITS)
 
 # Vt mix of the routed database, as it is handed off: instances and cell area of each Vt.
-vt-mix: $(FINAL_DIR)/$(TOP).def
+VT_MIX_DEF ?= $(FINAL_DIR)/$(TOP).def
+VT_MIX_ARGS ?=
+vt-mix: $(VT_MIX_DEF)
 	mkdir -p $(OUT)/reports
-	python3 flow/vt_mix.py $< --lef $(LEF_CELLS) $(LEF_MACROS) --out $(OUT)/reports/vt_mix.txt
+	python3 flow/vt_mix.py $< --lef $(LEF_CELLS) $(LEF_MACROS) $(VT_MIX_ARGS) --out $(OUT)/reports/vt_mix.txt
 
 # The last netlist of the flow against the RTL, in functional mode, without the scan outputs.
 EQUIV_DIR := $(OUT)/equiv

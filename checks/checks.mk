@@ -18,7 +18,7 @@ $(PLACED_NETLIST): $(ORFS_RESULTS)/3_place.def
 	LAYOUT_DB=$(ORFS_RESULTS)/3_place.odb LAYOUT_NETLIST=$@ \
 		$(call pnr_script,flow/write_netlist.tcl,$(@D)/placed.log,$(CHECK_THREADS))
 
-scan-sim: $(filter $(PLACED_NETLIST),$(SCAN_NETLIST))
+scan-sim: $(SCAN_NETLIST)
 	python3 checks/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST) --cells $(KIT_CELL_MODELS) \
 		--memory-models $(MEMORY_MODELS) --work $(CHECKS_DIR)/scan_shift/run --simulate '$(SIM_FOUR_STATE)'
 

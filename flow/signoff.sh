@@ -33,7 +33,7 @@ for target in $ECO11_STEPS; do
 done
 
 # RELEASE 1.2
-step gds-1.2 make --no-print-directory gds-1.2
+step eco-1.2 make --no-print-directory eco-1.2
 step "sign-off command on conv3d_1g" signoff run signoff/conv3d_1g.toml "$@"
 for target in $GRADE_STEPS; do
     step "$target" make --no-print-directory "$target"

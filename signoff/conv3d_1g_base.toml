@@ -4,8 +4,8 @@ design = "grade/design.json"
 # in the 1.0 outline.
 [files]
 synth = "build/conv3d_1g/synth/conv3d.v"
-def = "build/conv3d_1g/final/conv3d.def"
-gds = "build/conv3d_1g/final/conv3d.gds"
+def = "build/conv3d_1g/eco/conv3d.def"
+gds = "build/conv3d_1g/eco/conv3d.gds"
 
 # MODES AND SCAN BUDGET AT 1 GHZ
 # Half the core period on the scan ports in functional mode.
