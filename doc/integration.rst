@@ -8,7 +8,8 @@ give what the chip level needs to place, clock, feed, time and test the
 block. The ports and registers are specified in the interface notes, and the
 figures below come from the layout of run 16 (release 1.0) unless a row says
 otherwise. Release 1.1 is an ECO on that layout, and the section on it gives
-all that differs.
+all that differs. Release 1.2 is a 1 GHz grade with a layout of its own, and
+its section does the same for the grade.
 
 Release 1.1
 -----------
@@ -31,6 +32,84 @@ The block carries no spare cells. A later change that needs new gates can
 only be made the way 1.1 was, with new cells in the gaps between the placed
 ones, so once the chip's base layers are fixed any logic change of the block
 needs new base layers as well as metal.
+
+Release 1.2: the 1 GHz grade
+----------------------------
+
+Release 1.2 is a second speed grade of revision 2 (conv3d_1g), with clk at
+1 GHz in place of 850 MHz. Its function, registers and ID (0xC03D0002) are
+those of release 1.1, and so are the convolution time, the pass turnaround
+and the time from the last word in to the last word out, counted in clk
+cycles. It is a layout of its own, made in the 1.0 outline with the 1.0
+pins, so that the chip can place either grade in the same slot. The timing,
+clock, power, drop and Vt figures elsewhere in these notes are those of 1.0
+and do not apply to the grade.
+
+The chip sees the following as in 1.0:
+
+- The die (355.32 by 238.41 um) and core (351.0 by 234.09 um).
+- Every signal pin's position, layer and order, so the table under Pins and
+  edges holds for the grade. The grade's sign-off keeps them against the
+  1.0 routed database in its frozen table.
+- The M9 straps, and so the supply pins that the chip's bumps feed. The grid
+  is strengthened below M9 only, in the M8 mesh and the via stacks. ``make
+  handoff-1.2`` compares the grade's LEF abstract with that of 1.0, VDD and
+  VSS included.
+- Signals on M1 to M7 and supply on M8 and M9. The chip runs no signal on
+  M8 or M9 over the block and connects only to the M9 straps, so the work
+  below M9 is no change for the chip.
+- RVT and LVT cells only.
+- The port budgets in time: 410 ps on chg\_, 590 ps on pot\_ and 5 ns on
+  apb\_, so the spreading and interpolation units keep their own timing.
+- pclk at 100 MHz, and both clocks at 100 MHz in scan shift.
+
+An added M9 shape would be a change for the chip, which plans its bumps,
+pads and vias over the block from the 1.0 abstract, and would be stated here
+as one. The grade adds none, and its M9 straps are those of 1.0.
+
+What differs for the chip:
+
+==========================  ===============================  ==================================
+item                        1.0                              1 GHz grade
+==========================  ===============================  ==================================
+clk period, func, SS        1.176 ns                         1.000 ns
+functional constraints      ``constraints/conv3d_func.sdc``  ``constraints/conv3d_1g_func.sdc``
+scan ports, func            588 ps                           500 ps
+clk and pclk crossings      bounded to 1,176 ps              bounded to 1,000 ps
+timing views                1.0's Liberty for SS, TT and FF  the grade's own for SS, TT and FF
+clock tree buffers          RVT                              LVT
+clk insertion delay         487 ps SS, 266 ps FF             see the runs record
+clk skew                    76.7 ps SS, 56.0 ps FF           see the runs record
+macro powers                5.0 and 1.0 mW                   5.88 and 1.18 mW
+power, workload, SS         79.9 mW                          see the runs record
+worst drop, six alignments  2.90% (VSS)                      see the runs record
+LVT share of logic cells    10.1% of cells, 7.65% of area    see the runs record
+leakage against 1.0, TT     1.00                             see the runs record
+scan chain lengths          as under Scan                    see the runs record
+==========================  ===============================  ==================================
+
+The shift constraints are those of 1.0, and the 3% drop limit is the same.
+The 1.0 figures are those of run 16, as elsewhere in these notes.
+
+The port budgets count from the clk edge at the block's registers (Clocks and
+resets), so the chip's tree must be balanced against the grade's own
+insertion delay, not that of 1.0. The hand-off timing views and SDC files
+carry it, as for 1.0. The chains are stitched again on the grade's
+placement, so test patterns must be generated for the grade.
+
+At equal activity the power rises with the clock by about 18%, from 79.9 mW
+to about 94 mW, and the added LVT cells add leakage.
+
+``make eco-1.2`` builds the grade. It synthesizes the revision 2 copy of the
+RTL (the 1.0 RTL with the 1.1 patch) at 1.000 ns, lays it out with the 1.0
+floorplan scripts and the grade's settings, routes it, and runs the
+post-route ECO, whose Vt stage returns an LVT logic cell to its RVT twin
+wherever the cell keeps 30 ps of setup slack. The twins share footprint and
+pins, so nothing moves. The grade's database is ``build/conv3d_1g/eco/``.
+``make handoff-1.2`` writes the views listed under Views (GDS, LEF, Liberty
+for each corner, netlists, SPEF and SDC) into ``build/conv3d_1g/handoff/``,
+with a manifest that names release 1.2, and ``make check-views-1.2`` checks
+them as for 1.0.
 
 Views
 -----

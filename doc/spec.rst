@@ -6,7 +6,8 @@ particle-mesh Ewald step. It runs a forward 3D FFT, multiplies the spectrum by
 the influence function, and runs the inverse 3D FFT. It is one flat block on
 ASAP7 with RVT and LVT cells only, clocked at 850 MHz (1.176 ns) at the slow
 corner (SS, 0.63 V, 100 C). The accelerator carries four copies, one per
-concurrent simulation.
+concurrent simulation. A second grade of the same block runs at 1 GHz (1 GHz
+grade, below).
 
 What is seen at the ports and registers is specified in the interface notes
 (doc/interface.rst). This document fixes the arithmetic, the schedule, the
@@ -738,6 +739,138 @@ A script derives the RVT and LVT Liberty, LEF and GDS set from the installed
 kit at build time. Synthesis, placement, routing and sign-off read only that
 set, so an SLVT cell cannot appear. A report counts the instances and the
 cell area of each Vt in the routed database, logic and physical cells apart.
+
+1 GHz grade
+-----------
+
+Release 1.2 adds a second speed grade of revision 2 (conv3d_1g). Its core
+clock runs at 1 GHz for a 32 Gb/s lane rate, still one 32-bit flit a cycle.
+The grade uses the RTL and testbench of release 1.1, which are the 1.0 RTL
+with the 1.1 patch, and reads ID 0xC03D0002. The cycle schedule is therefore
+that of 1.1. The grade's function run (verification notes, 1 GHz grade bench clocks)
+gave 49,780 cycles from the first word in to the last word out, a turnaround
+of 2 cycles and 41,589 cycles from the last word in to the last word out, as
+in 1.1.
+
+The grade is a layout of its own in the 1.0 outline, with the pins and the
+M9 straps of 1.0, so that the chip can place either grade in the same slot.
+The macros keep their 1.0 places, because the M9 straps follow them.
+Placement, the clock trees, the grid below M9 and the Vt mix are the grade's
+own.
+
+Clocks
+~~~~~~
+
+=====  ========  ======  ====================================
+clock  func      shift   at 850 MHz
+=====  ========  ======  ====================================
+clk    1.000 ns  10 ns   1.176 ns in func
+pclk   10 ns     10 ns   the same, asynchronous to clk
+=====  ========  ======  ====================================
+
+The uncertainties (35 ps setup, 8 ps hold) and the derates are those of
+850 MHz: 5% on cells and nets, and 10% on the arcs of the SRAM macros, whose
+timing views are typical only. The functional constraints are
+``constraints/conv3d_1g_func.sdc``, and the shift constraints are those of
+1.0. The raw resets stay bounded to 1,000 ps, now exactly one core period.
+Each crossing between clk and pclk is bounded to one core period, now
+1,000 ps, and has no hold relation.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbours' delays do not shrink with our clock. The spreading units
+abut the west edge, and the east wires cross the same channel as before. The
+stream budgets therefore stay in picoseconds and take a larger share of the
+cycle.
+
+=======  ======================  ========================  ========================
+ports    budget outside          at 850 MHz (1.176 ns)     at 1 GHz (1.000 ns)
+=======  ======================  ========================  ========================
+chg_*    input delay             410 ps, 35% of the cycle  410 ps, 41%
+pot_*    output delay            590 ps, 50%               590 ps, 59%
+apb_*    input and output delay  5 ns of pclk              5 ns of pclk
+scan_*   both, func mode         588 ps, half the cycle    500 ps, half the cycle
+=======  ======================  ========================  ========================
+
+The scan budget is set in the grade's own sign-off configuration
+(``signoff/conv3d_1g_base.toml``), and the 850 MHz configurations keep
+588 ps each in their own file. Chain 7 shifts on pclk, so its two ports
+count the same 500 ps against the 10 ns period of pclk.
+
+What is left inside the block at SS is the period less the budget outside
+and the setup uncertainty. We compare it with what the same path took in the
+routed 1.0 block: its window at 1.176 ns with the 1.0 budgets, less the
+slack that ``make check-views`` read in the block's own timing of the 1.0
+layout (runs 16 and 19, router's timer), which was +203 ps at chg_valid,
++310 ps at pot_data[0] and +127 ps at scan_in[5]. Times in ps:
+
+==========================  ========  =========  ===================
+figure                      chg\_ in  pot\_ out  scan\_, clk chains
+==========================  ========  =========  ===================
+period                      1,000     1,000      1,000
+budget outside the block    410       590        500
+setup uncertainty           35        35         35
+left inside the block       555       375        465
+taken by the 1.0 layout     528       241        426
+margin at 1 GHz (estimate)  +27       +134       +39
+==========================  ========  =========  ===================
+
+On an input, what is left holds the buffers and wire from the pin to the
+input registers, their setup time (about 21 ps for SDFHx1 at SS), and the
+OCV between the late clock arrival at the reference register, from which the
+input delay counts, and the early arrival at the capturing register.
+chg_valid drives the enables of the 64 input data registers from one pin, so
+its buffer tree and where those registers stand decide the path. On an
+output, what is left holds the clock-to-output: the port register's
+clock-to-Q (about 90 ps for SDFHx1 at SS), the output buffer and the 4 fF
+pin load, and the OCV between the port register's late arrival and the
+reference register's early one. The scan_in paths end at the chain heads and
+the scan_out paths start at the tails, so the chains' ends are placed next
+to their pins after stitching. The OCV share grows with the insertion delay,
+so the grade's clock trees use LVT buffers. The margins above are estimates
+from the 1.0 layout. The grade's own figures come from its sign-off.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+=================  =========  =======  =======
+macro              instances  850 MHz  1 GHz
+=================  =========  =======  =======
+fakeram7_2048x39   9          5.0 mW   5.88 mW
+fakeram7_256x32    1          1.0 mW   1.18 mW
+=================  =========  =======  =======
+
+The macro powers are dynamic and scale with the clock, by a factor of 1.176.
+At equal activity the block's power rises by the same 18%, from 79.9 mW in
+the 1.0 sign-off (run 16) to about 94 mW, and the added LVT cells add
+leakage.
+
+The drop limit stays 3% per rail at SS. It is computed with feed points on
+the 1.0 M9 straps only, under the chip's bumps (50 um pitch, VDD and VSS
+staggered by a quarter pitch, 16 um pads), at six alignments of the bump
+grid: centred, half a pitch in x, in y and in both, and a quarter pitch in x
+and in y. The worst of 1.0 was 2.90% (VSS, at the pin of u_bank0), and
+scaled by 1.176 it would be 3.41%. The grid is therefore strengthened below
+M9, in the M8 mesh and the via stacks, while the M9 straps stay exactly as
+in 1.0. For the grade's drop of each rail at each alignment, see the figures
+in the runs record.
+
+What stays equal
+~~~~~~~~~~~~~~~~
+
+============================  ==========================================  ==============================================
+item                          as in 1.0                                   held by
+============================  ==========================================  ==============================================
+die and core                  355.32 by 238.41 um, 351.0 by 234.09 um     the grade's sign-off goals and frozen table
+signal pins                   position, layer and order of every pin      the frozen table, against the 1.0 routed
+                                                                          database
+M9 straps and supply pins     1.0's straps exactly                        the hand-off's comparison of the grade's LEF
+                                                                          abstract with 1.0's, VDD and VSS included
+layers                        signals on M1 to M7, supply on M8 and M9    the sign-off routing limits
+Vt                            RVT and LVT only                            the library set
+function, ID and schedule     revision 2, 0xC03D0002, the cycle figures   the bench
+============================  ==========================================  ==============================================
 
 Accuracy
 --------
