@@ -65,7 +65,7 @@ include tools/tools.mk
 
 .PHONY: handoff-1.1 check-views-1.1 eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
 .PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts route final gds ir-sources \
-	handoff check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean FORCE
+	handoff check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean grade-function FORCE
 all: place
 
 # CONTENT STAMPS
@@ -346,7 +346,8 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_DB) $(HANDO
 	python3 flow/vt_mix.py $(HANDOFF_DEF) --lef $(LEF_CELLS) $(LEF_MACROS) --out $(HANDOFF_DIR)/vt_mix.txt
 	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(HANDOFF_DEF) --config signoff/bumps/centre.toml \
 		--macro-lefs $(LEF_MACROS) --out $(HANDOFF_DIR)
-	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --release '$(RELEASE)' --run '$(RUN)' --tool-log $(HANDOFF_WORK)/views_SS.log
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --release '$(RELEASE)' --run '$(RUN)' --tool-log $(HANDOFF_WORK)/views_SS.log \
+		--func-sdc $(FUNC_SDC)
 
 $(ORFS_RESULTS)/6_final.odb: $(FINAL_DIR)/$(TOP).gds
 
@@ -589,12 +590,20 @@ eco-1.1-clock-report: $(ECO11_FINAL)/$(TOP).gds
 # The grade keeps 1.0's M9 straps, so it is fed at the points that make ir-sources wrote from the
 # 1.0 layout, and has no ir-sources of its own.
 GRADE_TARGETS := synth floorplan place cts route gds eco early equiv check-floorplan vt-mix clock-report \
-	scan-sim xcheck ir-alignments handoff check-views
+	scan-sim xcheck ir-alignments check-views
 GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2 ir-alignments-1.2
-.PHONY: $(addsuffix -1.2,$(GRADE_TARGETS))
+.PHONY: $(addsuffix -1.2,$(GRADE_TARGETS)) handoff-1.2
 
 $(addsuffix -1.2,$(GRADE_TARGETS)): %-1.2: $(ECO11_SRC)/applied
 	$(RUN_MAKE) --no-print-directory GRADE=1g $*
+
+# The grade's views, and its LEF pins against release 1.0's: every signal pin whole, and the supply
+# pins on M9, where the chip's bumps feed them. Changes on M8 are listed as notes.
+handoff-1.2: $(ECO11_SRC)/applied $(HANDOFF_DIR)/MANIFEST.tsv
+	$(RUN_MAKE) --no-print-directory GRADE=1g handoff RUN='$(RUN)'
+	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef build/conv3d_1g/handoff/$(TOP).lef --supply-layers M9 \
+		> build/conv3d_1g/reports/handoff/pins_against_1.0.txt || { cat build/conv3d_1g/reports/handoff/pins_against_1.0.txt; exit 1; }
+	cat build/conv3d_1g/reports/handoff/pins_against_1.0.txt
 
 # CHECKS
 check-floorplan: $(ORFS_RESULTS)/3_place.def
@@ -636,9 +645,14 @@ model-checks:
 eco-1.1-function: $(ECO11_SRC)/applied
 	signoff run signoff/conv3d_eco.toml --only lock,design,bench --out $(ECO11_DIR)/signoff-function
 
+# The grade's lock, design and bench checks, at its own clock periods.
+grade-function: $(ECO11_SRC)/applied
+	signoff run signoff/conv3d_1g.toml --only lock,design,bench --out build/conv3d_1g/signoff-function
+
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := signoff-function model-checks check-floorplan equiv early scan-sim xcheck eco-1.1-function eco-1.1-bench-base
+CI_STEPS := signoff-function model-checks check-floorplan equiv early scan-sim xcheck eco-1.1-function eco-1.1-bench-base \
+	grade-function check-floorplan-1.2 early-1.2
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -24,7 +24,7 @@ SOURCES = [
     ("conv3d_SS.spef", True, "extract_parasitics of the routed database in the SS session"),
     ("conv3d_TT.spef", True, "extract_parasitics of the routed database in the TT session"),
     ("conv3d_FF.spef", True, "extract_parasitics of the routed database in the FF session"),
-    ("conv3d_func_*.sdc", True, "constraints/conv3d_func.sdc as read on the routed database at that corner (write_sdc), "
+    ("conv3d_func_*.sdc", True, "{func_sdc} as read on the routed database at that corner (write_sdc), "
                                 "port delays made plain numbers by flow/plain_sdc.py"),
     ("conv3d_shift_*.sdc", True, "constraints/conv3d_shift.sdc as read on the routed database at that corner (write_sdc), "
                                  "port delays made plain numbers by flow/plain_sdc.py"),
@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--run", default="", help="the name of the layout run, as the runs table gives it")
     parser.add_argument("--tool-log", required=True, help="a log of the views' sessions, for the router's version")
+    parser.add_argument("--func-sdc", default="constraints/conv3d_func.sdc", help="the functional constraints read")
     args = parser.parse_args()
 
     names = sorted(name for name in os.listdir(args.folder) if name != "MANIFEST.tsv" and not name.startswith("."))
@@ -70,7 +71,7 @@ def main():
         for name in found:
             if name not in matched:
                 matched.add(name)
-                rows.append((name, source))
+                rows.append((name, source.format(func_sdc=args.func_sdc)))
     strays = [name for name in names if name not in matched]
     if strays:
         problems.append(f"files of no known source: {', '.join(strays)}")
