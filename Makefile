@@ -646,8 +646,12 @@ eco-1.1-function: $(ECO11_SRC)/applied
 	signoff run signoff/conv3d_eco.toml --only lock,design,bench --out $(ECO11_DIR)/signoff-function
 
 # The grade's lock, design and bench checks, at its own clock periods.
+# The phase table then shows that every run but the workload sweeps pclk over the clk cycle.
 grade-function: $(ECO11_SRC)/applied
 	signoff run signoff/conv3d_1g.toml --only lock,design,bench --out build/conv3d_1g/signoff-function
+	python3 grade/phase_spread.py --fixed workload build/conv3d_1g/signoff-function/bench/run.*.log \
+		> build/conv3d_1g/signoff-function/phase_spread.txt || { cat build/conv3d_1g/signoff-function/phase_spread.txt; exit 1; }
+	cat build/conv3d_1g/signoff-function/phase_spread.txt
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
