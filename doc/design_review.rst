@@ -191,3 +191,231 @@ free of collisions, and the coefficient fold exactly 2,048 words.
      - One rule: chg_first restarts FX only before beat 8,192 is accepted;
        later it is dropped. A restart discards all pairs in flight.
      - framing run
+
+Release 1.2: the 1 GHz grade
+----------------------------
+
+The grade's limits, its floorplan, grid and clock plan, and its bench clocks
+were reviewed against the requirements by reviewers who had no part in the
+grade's floorplan. G1 to G5 come from the review of the draft limits, which
+were corrected before they were locked. G6 onwards come from the review of
+the floorplan plan, worked through the grade's trial layout (the 1.0
+floorplan and settings with the grade's constraints). Their figures are the
+trial's sign-off slack, clocks and sdc checks, and a separate timing session
+on the same extracted parasitics for the paths that those checks do not
+print.
+
+The trial also showed the following to be sound. Every port register lies
+within 20.6 ps of its clock's mean arrival at SS and 16.8 ps at FF, against
+50 ps. The macro powers of the limits are those of 850 MHz times 1.176. Hold
+in shift mode equals hold in functional mode (+6.1 ps at FF, scan_in[5]),
+since both modes time one tree and the repairs run with scan_en free. An RVT
+twin has a smaller input capacitance than its LVT cell (0.467 against
+0.484 fF on the A1 pin of AO32x1), so the Vt stage slows no path that does
+not pass the swapped cell, and hold can only gain. LVT leakage does not bind the drop.
+At SS the kit's LVT cells leak about 6.8 times their RVT twins and about ten
+times their own TT figure, so the trial's 34.1 uW at TT comes to about
+0.4 mW at SS, under 0.5% of the block's power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The draft limits scaled the stream budgets with the period, to 349 ps
+       in and 502 ps out. The spreading units and the channel to the
+       interpolation units do not get faster with our clock, so this took
+       61 ps from one neighbour and 88 ps from the other and relaxed a stated
+       target.
+     - high
+     - The grade keeps 410 ps in and 590 ps out. chg_valid (+48 ps at
+       1.176 ns, run 14) is named as a path to recover.
+     - the grade's limits (chg\_ 410 ps, pot\_ 590 ps); sign-off slack check
+       of conv3d_1g at SS on chg\_ and pot\_
+   * - G2
+     - The drop-in outline was only an area cap. At most 84,712 um2 passes a
+       300 by 282 um die or any smaller one, and the outline that the frozen
+       table keeps stood in no locked file.
+     - medium
+     - Goals pin the die to 84,711 to 84,712 um2 and the core to 82,165 to
+       82,166 um2. The frozen table keeps outline, ports, pins and pin order
+       against the 1.0 routed database.
+     - goals check (die_area_um2, core_area_um2) and frozen check of
+       conv3d_1g
+   * - G3
+     - Drop-in said nothing of the supply pins, which the grid work changes.
+       Scaled by 1.176, the worst drop of 1.0 (2.90%) reads 3.41%, so the grid
+       must change, while the chip feeds the M9 straps of the 1.0 abstract and
+       the frozen checks compare no supply shape.
+     - medium
+     - The M9 straps stay as in 1.0 and the grid is strengthened below them.
+       The drop is computed at bump feeds on those straps at every alignment.
+       The LEF comparison covers VDD and VSS.
+     - LEF comparison of every pin with 1.0's, VDD and VSS included
+       (``make handoff-1.2``); sign-off ir check and
+       ``make ir-alignments-1.2`` at the six alignments on those straps
+   * - G4
+     - At 1.000 ns the bench's clocks lock in phase. With clk from 250 ps and
+       pclk from 3,301 ps, every rising pclk edge falls 551 ps after a clk edge
+       for the whole run, so each crossing is seen at one alignment in all
+       eight runs.
+     - medium
+     - Seven runs use clk periods of 0.992 to 1.008 ns that move the phase,
+       and the workload keeps 1.000 ns for power.
+     - periods in ``grade/design.json``; phase table (verification notes,
+       section 1 GHz grade bench clocks)
+   * - G5
+     - The functional scan budget came from the file that both 850 MHz
+       configurations include. Its 588 ps would bind the grade at 59% of the
+       period, and scan_in[5] (+56 ps at 588 ps) is about 120 ps short at
+       500 ps and 1.0 ns.
+     - low
+     - Each configuration sets its own budget, half its period (0.5 ns for
+       the grade). The chain ends are placed next to their pins.
+     - sdc check of conv3d_1g (``signoff/conv3d_1g_base.toml``) and of both
+       850 MHz configurations; setup on scan_in at SS
+   * - G6
+     - The chg_valid shortfall does not come from where the input registers
+       stand. At SS the 82 ps between the reference register's late clock
+       (501.4 ps) and beat_data[28]'s early clock (419.1 ps) is 75 ps of 5%
+       derate on a 459 ps tree and only 7 ps of skew. Four hold cells after
+       the enable mux add 164 ps (slack +24.0 ps). They serve chg_data hold at
+       FF, where an input counts from the reference's early clock with a
+       minimum delay of 0. There chg_data[28] reads +49.1 ps with them and
+       about -17 ps without. A region beside the pins shortens the chg_data wires
+       and asks for more such cells.
+     - medium
+     - Hold delay for chg_data goes on each data leg ahead of the enable mux,
+       and none between the mux and the register. The derate share falls only
+       with the tree's insertion delay.
+     - sign-off slack check of conv3d_1g (setup at SS on chg_valid, hold at
+       FF on chg_data), with the cells between each enable mux and its
+       register listed
+   * - G7
+     - The clock insertion delay is part of the drop-in, and the grade's
+       differs. The integration notes have the chip bring clk to the pin
+       487 ps (SS) and 266 ps (FF) ahead of the registers facing the block,
+       because the port budgets count from the mean arrival. The trial's mean
+       is 459.2 and 250.6 ps, and the grade's LVT clock buffers took it to
+       about 415 ps at SS at placement. A chip balanced for 1.0 then captures
+       chg\_ 28 to 72 ps early at SS, more than chg_valid's +24.0 ps.
+     - medium
+     - The grade's insertion delay at SS and FF is stated as a change for
+       the chip, and the drop-in claim is limited to outline, pins and
+       straps. Padding the root to 1.0's figures is the alternative, and it
+       gives back the derate that the LVT tree saves.
+     - ``make clock-report-1.2`` against the 1.0 clock table; integration
+       notes, section Release 1.2
+   * - G8
+     - Grade changes in scripts that release 1.0 also reads would move 1.0's
+       layout. With GRADE=1g the build reads 1.0's floorplan, placement,
+       clock-tree and grid scripts (regions, scan stitch, tree, repair after
+       the tree, power grid). The west-edge region, chain ends and grid below
+       M9 put there would change 1.0's final DEF from run 16's (sha256
+       f4b6b774ed51).
+     - high
+     - Every grade change goes into the grade's own settings and scripts,
+       which release 1.0 never reads.
+     - ``make gds`` and ``make eco-1.1`` from a clean checkout, final DEF
+       against run 16's hash
+   * - G9
+     - The Vt stage stood outside the signed-off database. It runs in the
+       post-route ECO (``make eco-1.2``, 30 ps margin), while the grade's
+       sign-off read ``build/conv3d_1g/final``, ``make signoff`` built
+       ``gds-1.2`` and the Vt mix counted the final DEF. Sign-off, hand-off and
+       the leakage figure then described a layout without the stage.
+     - medium
+     - Sign-off, hand-off, Vt mix, clock report and scan simulation of the
+       grade read the ECO's database, and ``make signoff`` builds
+       ``eco-1.2``.
+     - sign-off of conv3d_1g on ``build/conv3d_1g/eco``; hold at FF after the
+       Vt stage; ``make vt-mix-1.2`` on the same DEF
+   * - G10
+     - Two points pass 3% once the macro powers scale, not one. At the
+       quarter pitch north alignment run 16 read 2.90% on VSS at u_bank0 and
+       2.75% on VDD at u_tags, which become 3.41% and 3.23%. The plan explains
+       only the banks' stacks, while the tag macro's two strap pairs are M9
+       that stays.
+     - medium
+     - Both points are taken under 3% with a stated margin, each by relief
+       below M9 of its own, and the record gives the drop at u_bank0 and
+       u_tags at every alignment.
+     - sign-off ir check and ``make ir-alignments-1.2``, worst drop at
+       u_bank0 (VSS) and u_tags (VDD)
+   * - G11
+     - The six alignments hold the worst VSS case at the bank centres but not
+       the worst VDD case. The bump grids of the two nets stand half a pitch
+       apart each way. u_bank0's peak (y 119.7 um) lies midway between VSS rows
+       at 94.2 and 144.2 um with the grid 12.5 um north, while VDD rows fall
+       there with the grid 37.5 um north, which none of the six has. The 1.0
+       estimate read 2.65% on VDD there, 3.12% scaled.
+     - low
+     - The 16-alignment estimate sweep is repeated on the grade's layout and
+       the ir check runs at the worst alignment of each rail, or alignments
+       37.5 um east and north are added.
+     - ``make ir-alignments-1.2`` with the added alignments; estimate sweep in
+       the runs record
+   * - G12
+     - A comparison of all supply pins cannot pass as planned. 1.0's hand-off
+       abstract gives VDD as 12,087 rectangles on M8 and M9, and the grade
+       adds M8 straps, so every added strap is a difference. The chip feeds
+       M9, where 1.0's DEF has 93 wires (89 of 1.6 um, one of 0.8 um, three
+       of 0.4 um).
+     - low
+     - The comparison requires signal pins and M9 supply shapes to be
+       identical shape for shape, lists M8 supply shapes as changed inside
+       the block, and fails on any other difference.
+     - LEF comparison in ``make handoff-1.2``, seen failing once on an
+       abstract with one M9 strap moved
+   * - G13
+     - The SRAM inputs' 50 ps of extra hold is checked nowhere after routing,
+       and the paths that pay for it have no group. The 58 ps hold
+       uncertainty on the macro clock pins is set for the repairs only. On the
+       trial the worst macro-input hold at FF is +60.9 ps with the sign-off's
+       8 ps of uncertainty (u_bank0 wd_in), 10.9 ps beyond the 50 ps. At SS eight hold cells
+       (355 ps) sit on u_bank0 addr_in[9], and u_coef addr_in reads +74.8 ps,
+       which shows only when it is the worst of clk_all.
+     - low
+     - A macro-input group in the path-group report (setup at SS, hold at FF
+       with 58 ps), and an own check that fails below 50 ps of hold beyond
+       the constraints.
+     - path groups after routing; hold at FF on every macro input after the
+       Vt stage
+   * - G14
+     - The phase check behind G4 runs only by hand. The phase script is in no
+       make target and no step of ``make signoff``, so a run that loses its
+       own period, and then takes the 1.000 ns that the sign-off command
+       appends, passes at one phase.
+     - low
+     - A phase-spread step among the grade's sign-off steps, on the
+       sign-off's own bench logs, with the workload as the fixed run.
+     - ``make signoff``, seen failing once with one run's period removed
+   * - G15
+     - The phase table counts pclk edges, not crossings. At 0.996 ns one pclk
+       cycle in 25 holds 11 rising clk edges, so a crossing whose outcome
+       depends on that count and that happens five times in a run meets it
+       with a chance of about 18%. Most crossings happen a few times a run
+       (verification notes, section Results at 1 GHz).
+     - low
+     - The bench prints, for each kind of crossing, the clk edges from the
+       pclk-side change to its synchronised sample, and each kind must meet
+       the shortest and the longest count in some run.
+     - phase table by kind of crossing in the verification notes
+   * - G16
+     - CI runs no step of the grade. Its bench periods, constraints and
+       floorplan check run only in ``make signoff``, so a grade constraint
+       that matches nothing, or a bench change that breaks a 0.992 ns run,
+       lands unseen.
+     - low
+     - CI adds the lock, design and bench checks of conv3d_1g and its early
+       check on the synthesized netlist.
+     - ``make ci`` step list
+
+Not checked in this review: the drop of any strengthened grid (no ir check
+was run), the database after the Vt stage, and the grade's gate simulation,
+coverage and mutants with its bench periods.
