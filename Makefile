@@ -24,7 +24,7 @@ FUNC_SDC         := constraints/conv3d_1g_func.sdc
 FLOW_CONFIG      := flow/config_1g.mk
 ROUTE_CONFIG     := flow/route_1g.mk
 FLOORPLAN_SCRIPTS := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/pdn_check.tcl
+	flow/pdn_1g.tcl flow/pdn_check.tcl
 PLACE_SCRIPTS    := flow/scan_stitch.tcl flow/scan_stitch_1g.tcl
 CTS_SCRIPTS      := flow/cts.tcl flow/post_cts.tcl
 ROUTE_SCRIPTS    := flow/global_route.tcl flow/fill.tcl
@@ -419,7 +419,7 @@ eco_timing = LAYOUT_DB=$(1) REPORT_DIR=$(ECO_DIR) REPORT_NAME=$(2) SLOW_LIBS='$(
 	RCX_RULES=$(RCX_RULES) TIMING_SDC=$(FUNC_SDC) $(call pnr_script,flow/eco_timing.tcl,$(ECO_DIR)/$(2).log,$(THREADS))
 ECO_INPUTS   := flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py flow/global_route.tcl flow/route.mk $(ROUTE_CONFIG) $(FUNC_SDC)
 
-$(ECO_DIR)/$(TOP).gds: $(ECO_START) $(ECO_INPUTS)
+$(ECO_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds $(ECO_START) $(ECO_INPUTS)
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	$(call eco_timing,$(ECO_START),before)
