@@ -42,6 +42,8 @@ HANDOFF_GDS      := $(OUT)/eco/conv3d.gds
 CLOCK_DB         := $(OUT)/eco/conv3d.odb
 SCAN_NETLIST     := $(OUT)/checks/scan_shift/final.v
 VT_MIX_DEF       := $(OUT)/eco/conv3d.def
+# The grade's macro stacks end on M7 straps over the macros.
+CHECK_FLOORPLAN_ARGS := --macro-strap-layers M7
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_1g
 CLEAN_EXTRA      :=
@@ -606,9 +608,10 @@ handoff-1.2: $(ECO11_SRC)/applied $(HANDOFF_DIR)/MANIFEST.tsv
 	cat build/conv3d_1g/reports/handoff/pins_against_1.0.txt
 
 # CHECKS
+CHECK_FLOORPLAN_ARGS ?=
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	python3 flow/check_floorplan.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
-		--config $(FLOW_CONFIG) --limits $(LIMITS)
+		--config $(FLOW_CONFIG) --limits $(LIMITS) $(CHECK_FLOORPLAN_ARGS)
 
 # Vt mix of the routed database, as it is handed off: instances and cell area of each Vt.
 VT_MIX_DEF ?= $(FINAL_DIR)/$(TOP).def

@@ -287,7 +287,7 @@ def check_pins(design, report):
     report.check(not disordered, "buses in bit order along their edge", ", ".join(disordered))
 
 
-def check_layers(design, settings, limits, report):
+def check_layers(design, settings, limits, report, placed, macro_strap_layers):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     routing = limits.get("routing", {})
     report.check(low == "M2" and high == "M7" and routing.get("top_layer") == "M7",
@@ -295,10 +295,25 @@ def check_layers(design, settings, limits, report):
     report.check(routing.get("top_supply_layer") == "M9", "supply grid up to M9", str(routing.get("top_supply_layer")))
     stray = design["signal_layers"] - SIGNAL_LAYERS
     report.check(not stray, "no signal wire above M7", ", ".join(sorted(stray)))
+    extra = set(macro_strap_layers)
+    over_macros = f", and {', '.join(sorted(extra))} over the macros" if extra else ""
     for net in ("VDD", "VSS"):
         layers = design["supply"].get(net, {}).get("layers", set())
-        report.check({"M8", "M9"} <= layers and layers <= SUPPLY_WIRE_LAYERS,
-                     f"{net} wires only as rails (M1, M2) and grid (M8, M9)", ", ".join(sorted(layers)))
+        report.check({"M8", "M9"} <= layers and layers <= SUPPLY_WIRE_LAYERS | extra,
+                     f"{net} wires only as rails (M1, M2) and grid (M8, M9){over_macros}", ", ".join(sorted(layers)))
+        if not extra:
+            continue
+        # A macro strap runs over one macro from end to end of its wire.
+        units = design["units"]
+        stray = []
+        for layer, width, x0, y0, x1, y1 in design["supply"].get(net, {}).get("wires", []):
+            if layer not in extra:
+                continue
+            ends = [(float(x0) / units, float(y0) / units), (float(x1) / units, float(y1) / units)]
+            if not any(all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in ends) for box in placed.values()):
+                stray.append(f"{layer} ({ends[0][0]:.2f}, {ends[0][1]:.2f})")
+        report.check(not stray, f"{net} {', '.join(sorted(extra))} wires only over the macros",
+                     f"{len(stray)} outside, such as {', '.join(stray[:3])}" if stray else "")
 
 
 def check_straps(design, lef, placed, core, report):
@@ -440,6 +455,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--no-scan", action="store_true", help="the chains are not stitched yet")
+    parser.add_argument("--macro-strap-layers", nargs="*", default=[],
+                        help="layers on which the grid may also run over the macros, and only there")
     args = parser.parse_args()
 
     try:
@@ -457,7 +474,7 @@ def main():
     placed = check_macros(design, lef, core, report)
     check_keepouts(design, lef, report)
     check_pins(design, report)
-    check_layers(design, settings, limits, report)
+    check_layers(design, settings, limits, report, placed or {}, args.macro_strap_layers)
     check_straps(design, lef, placed, core, report)
     if not args.no_scan:
         check_scan(design, lef, report)
