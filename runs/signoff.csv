@@ -33,3 +33,20 @@ conv3d-eco,setup_slack_ns,0.061073
 conv3d-eco,synth_cells,59505
 conv3d-eco,timed_endpoints,77942
 conv3d-eco,wire_length_um,651515
+conv3d_1g,bench_conv_cycles,49780
+conv3d_1g,bench_turnaround_cycles,2
+conv3d_1g,bench_workload_end_ns,173123
+conv3d_1g,bench_workload_start_ns,123325
+conv3d_1g,cell_area_um2,13859.4
+conv3d_1g,core_area_um2,82165.6
+conv3d_1g,die_area_um2,84711.8
+conv3d_1g,excepted_endpoints,628
+conv3d_1g,exceptions,14
+conv3d_1g,hold_slack_ns,0.014662
+conv3d_1g,max_delays_ns,11
+conv3d_1g,period_ns,1
+conv3d_1g,power_mw,92.9715
+conv3d_1g,setup_slack_ns,0.035516
+conv3d_1g,synth_cells,60964
+conv3d_1g,timed_endpoints,77954
+conv3d_1g,wire_length_um,641392
