@@ -78,14 +78,14 @@ scan ports, func            588 ps                           500 ps
 clk and pclk crossings      bounded to 1,176 ps              bounded to 1,000 ps
 timing views                1.0's Liberty for SS, TT and FF  the grade's own for SS, TT and FF
 clock tree buffers          RVT                              LVT
-clk insertion delay         487 ps SS, 266 ps FF             see the runs record
-clk skew                    76.7 ps SS, 56.0 ps FF           see the runs record
+clk insertion delay         487 ps SS, 266 ps FF             353 ps SS, 209 ps FF (run 25)
+clk skew                    76.7 ps SS, 56.0 ps FF           60.8 ps SS, 27.2 ps FF (run 25)
 macro powers                5.0 and 1.0 mW                   5.88 and 1.18 mW
 power, workload, SS         79.9 mW                          see the runs record
 worst drop, six alignments  2.90% (VSS)                      see the runs record
-LVT share of logic cells    10.1% of cells, 7.65% of area    see the runs record
-leakage against 1.0, TT     1.00                             see the runs record
-scan chain lengths          as under Scan                    see the runs record
+LVT share of logic cells    10.1% of cells, 7.65% of area    9.54% of cells, 10.0% of area
+leakage against 1.0, TT     1.00 (27.3 uW)                   1.58 (43.0 uW), most in the LVT
+scan chain lengths          as under Scan                    2,549 to 2,554 on clk, 235 on pclk
 ==========================  ===============================  ==================================
 
 The shift constraints are those of 1.0, and the 3% drop limit is the same.

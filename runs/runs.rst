@@ -31,6 +31,16 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 16     as 14, four-cut stacks, banks       sign-off    +61.1      0       +6.4      13         0         54.7%        closure_signoff
 17     release 1.0, same layout as 16      sign-off    +61.1      0       +6.4      13         0         54.7%        release_1_0
 18     1.1 ECO on run 16's database        sign-off    +61.1      0       +6.3      -          0         54.7%        eco_1_1
-19     release 1.1, as 16 and 18          sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_1
-20     1.1 bench with slow-clock reads    sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_1
+19     release 1.1, as 16 and 18           sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_1
+20     1.1 bench with slow-clock reads     sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_1
+21     1 GHz grade, 1.0 floorplan          timing      +24.0      0       +6.1      -          0         54.5%        grade_1g
+22     as 21, input region, chain ends     tree        +14.5      0       -         -          not run   -            grade_1g
+23     as 22, LVT clock trees              tree        +31.2      0       -         -          not run   -            grade_1g
+24     as 23, no region, Vt stage          ECO         +27.5      0       +15.4     15         0         -            grade_1g
+25     as 24, the grade's grid             sign-off    +35.5      0       +14.7     17         0         54.8%        grade_1g
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
+
+Runs 21 to 25 are the 1 GHz grade at clk 1.000 ns. Run 21's slacks are the
+sign-off's timing checks alone; runs 22 and 23 were judged after the clock
+tree by the worst of the path groups on estimated wires, and run 24 by the
+post-route ECO stage's own extraction.
