@@ -44,6 +44,7 @@ SCAN_NETLIST     := $(OUT)/checks/scan_shift/final.v
 VT_MIX_DEF       := $(OUT)/eco/conv3d.def
 # The grade's macro stacks end on M7 straps over the macros.
 CHECK_FLOORPLAN_ARGS := --macro-strap-layers M7
+PICTURE_DEF      := $(OUT)/eco/conv3d.def
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_1g
 CLEAN_EXTRA      :=
@@ -270,11 +271,12 @@ $(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/$(TOP).gds
 LAYOUT_PICTURE := $(OUT)/reports/layout.png
 LAYOUT_ROUTED  := $(OUT)/reports/layout_routed.png
 
-$(LAYOUT_PICTURE): $(FINAL_DIR)/$(TOP).def flow/floorplan_image.py
+PICTURE_DEF ?= $(FINAL_DIR)/$(TOP).def
+$(LAYOUT_PICTURE): $(PICTURE_DEF) flow/floorplan_image.py
 	python3 flow/floorplan_image.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) --out $@ \
 		> $(OUT)/reports/floorplan_image.log
 
-$(LAYOUT_ROUTED): $(FINAL_DIR)/$(TOP).def flow/layout_image.tcl
+$(LAYOUT_ROUTED): $(PICTURE_DEF) flow/layout_image.tcl
 	LEFS='$(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS)' LAYOUT_DEF=$< IMAGE=$(OUT)/reports/layout_routed_full.png \
 		IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(OUT)/reports/layout_image.log 2>&1
 	convert $(OUT)/reports/layout_routed_full.png -strip -colors 32 PNG8:$@
@@ -591,7 +593,7 @@ eco-1.1-clock-report: $(ECO11_FINAL)/$(TOP).gds
 # NAME-1.2 makes NAME for the grade (GRADE=1g) in build/conv3d_1g, from the revision 2 copy.
 # The grade keeps 1.0's M9 straps, so it is fed at the points that make ir-sources wrote from the
 # 1.0 layout, and has no ir-sources of its own.
-GRADE_TARGETS := synth floorplan place cts route gds eco early equiv check-floorplan vt-mix clock-report \
+GRADE_TARGETS := synth floorplan place cts route gds final eco early equiv check-floorplan vt-mix clock-report \
 	scan-sim xcheck ir-alignments check-views
 GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2 ir-alignments-1.2
 .PHONY: $(addsuffix -1.2,$(GRADE_TARGETS)) handoff-1.2
