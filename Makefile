@@ -45,6 +45,8 @@ VT_MIX_DEF       := $(OUT)/eco/conv3d.def
 # The grade's macro stacks end on M7 straps over the macros.
 CHECK_FLOORPLAN_ARGS := --macro-strap-layers M7
 PICTURE_DEF      := $(OUT)/eco/conv3d.def
+# The grade's views read the block's port slack within 5 ps in every group.
+VIEW_DIFFERENCES := flow/view_differences_1g.tsv
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_1g
 CLEAN_EXTRA      :=
@@ -376,9 +378,10 @@ check-views-1.1: $(ECO11_FINAL)/$(TOP).gds
 # the views.
 CHECK_DIR     ?= $(HANDOFF_DIR)
 CHECK_LIMIT   := 5
+VIEW_DIFFERENCES ?= flow/view_differences.tsv
 check_views = LEF_TECH=$(LEF_TECH) LEF_CELLS='$(LEF_CELLS)' VIEW_LEF=$(CHECK_DIR)/$(TOP).lef CELL_LIBS='$(LIB_$(1))' \
 	VIEW_LIB=$(CHECK_DIR)/$(TOP)_$(1).lib VIEW_SDC=$(CHECK_DIR)/$(TOP)_func_$(1).sdc WRAPPER=flow/conv3d_ports.v \
-	BLOCK_PORTS=$(HANDOFF_WORK)/func_$(1).ports.tsv DIFFERENCES=flow/view_differences.tsv VIEW_CORNER=$(1) \
+	BLOCK_PORTS=$(HANDOFF_WORK)/func_$(1).ports.tsv DIFFERENCES=$(VIEW_DIFFERENCES) VIEW_CORNER=$(1) \
 	VIEW_MODE=func LIMIT_PS=$(CHECK_LIMIT) VIEW_REPORT=$(HANDOFF_WORK)/check_views_$(1).txt \
 	$(call pnr_script,flow/check_views.tcl,$(HANDOFF_WORK)/check_views_$(1).log,$(THREADS))
 
@@ -603,7 +606,8 @@ $(addsuffix -1.2,$(GRADE_TARGETS)): %-1.2: $(ECO11_SRC)/applied
 
 # The grade's views, and its LEF pins against release 1.0's: every signal pin whole, and the supply
 # pins on M9, where the chip's bumps feed them. Changes on M8 are listed as notes.
-handoff-1.2: $(ECO11_SRC)/applied $(HANDOFF_DIR)/MANIFEST.tsv
+handoff-1.2: $(ECO11_SRC)/applied
+	@test -f $(HANDOFF_DIR)/$(TOP).lef || { echo "handoff-1.2: no 1.0 abstract to compare with; make handoff first"; exit 1; }
 	$(RUN_MAKE) --no-print-directory GRADE=1g handoff RUN='$(RUN)'
 	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef build/conv3d_1g/handoff/$(TOP).lef --supply-layers M9 \
 		> build/conv3d_1g/reports/handoff/pins_against_1.0.txt || { cat build/conv3d_1g/reports/handoff/pins_against_1.0.txt; exit 1; }
