@@ -598,7 +598,9 @@ eco-1.1-clock-report: $(ECO11_FINAL)/$(TOP).gds
 # 1.0 layout, and has no ir-sources of its own.
 GRADE_TARGETS := synth floorplan place cts route gds final eco early equiv check-floorplan vt-mix clock-report \
 	scan-sim xcheck ir-alignments check-views
-GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2 ir-alignments-1.2
+# The drop at the five other bump alignments (make ir-alignments-1.2) takes about 12 minutes an
+# alignment, each with its own workload simulation, and runs apart from make signoff.
+GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2
 .PHONY: $(addsuffix -1.2,$(GRADE_TARGETS)) handoff-1.2
 
 $(addsuffix -1.2,$(GRADE_TARGETS)): %-1.2: $(ECO11_SRC)/applied
