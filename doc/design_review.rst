@@ -419,3 +419,32 @@ times their own TT figure, so the trial's 34.1 uW at TT comes to about
 Not checked in this review: the drop of any strengthened grid (no ir check
 was run), the database after the Vt stage, and the grade's gate simulation,
 coverage and mutants with its bench periods.
+
+Where the grade's rows stand after its whole sign-off (run 25, runs record
+"The 1 GHz grade"):
+
+- G1, G2 and G5 hold: the stream and scan ports met their budgets (pot_data
+  +175 ps, the worst setup path is inside a lane), the goals read 84,712 and
+  82,166 um2, and the frozen check found no change of outline, port, pin or
+  order.
+- G3: ``make handoff-1.2`` found the 241 pins of 1.0's abstract with equal
+  shapes, the supply pins compared on M9; the M8 shapes of both supply pins
+  changed, as the grid's rework intends. The centred drop is 0.89% on VDD
+  and 1.49% on VSS. The five other alignments are not yet run on run 25.
+- G4 and G14: the phase table runs in CI after the grade's function checks.
+- G6 stays as found: the charge inputs' hold cells still stand after the
+  enable mux. With LVT clock trees chg_valid is no longer the worst path.
+- G7 is answered in the integration notes: the grade's clk insertion is
+  353 ps at SS against 1.0's 487 ps, and the chip must balance its tree for
+  the grade.
+- G8: the grade's changes sit in files of its own (``flow/config_1g.mk``,
+  ``flow/route_1g.mk``, ``flow/pdn_1g.tcl``, ``flow/scan_stitch_1g.tcl``),
+  and the 1.0 and 1.1 stamps read the same inputs as before. That 1.0 and
+  1.1 still build byte for byte needs the release run.
+- G9 and G16 are fixed: the sign-off and ``make signoff`` read the ECO's
+  database, and CI runs the grade's function, floorplan and early checks.
+- G10: with the grade's grid the worst drop moved off the macros to clock
+  buffers in the cell rows.
+- G11, G13 and G15 stay open, as written in their rows.
+- G12 is fixed: the pin comparison takes the supply pins on M9 only and
+  lists other layers' changes as notes.
