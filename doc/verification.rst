@@ -854,3 +854,16 @@ What was not checked:
   phase.
 - The grade's gate simulation, coverage and mutant checks were not run with
   these periods.
+
+Coverage and mutants at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's whole sign-off (run 25) measured coverage and drew mutants on the
+patched copy with the grade's eight runs. Lines were 100% and branches 99.5%,
+with the three uncovered branches of release 1.1. The default draw caught 28
+of 30 and 19 of 20 in control logic, with the same three survivors as on 1.1
+(``rfft_pack.sv`` input_valid inverted, ``conv3d.sv`` advance stuck at 1 in
+the tag take, ``exp_unit.sv`` the IX condition of job_active stuck at 0),
+each with its written reason under Surviving mutants. Gate simulation of
+every run passed on the grade's synthesized and final netlists. No other
+draw was run on the grade.
