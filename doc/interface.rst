@@ -259,7 +259,11 @@ revision  release  ID           differences
 ========  =======  ===========  ==================================================================
 1         1.0      0xC03D0001   STATUS[8:7] read 0
 2         1.1      0xC03D0002   STATUS.saturated and STATUS.underflow as above
+2         1.2      0xC03D0002   none: the 1 GHz grade of revision 2, a layout of its own
 ========  =======  ===========  ==================================================================
 
 Ports, pin positions, port timing, the convolution time, the pass turnaround
-and every other register are the same in both revisions.
+and every other register are the same in both revisions. Release 1.2 is a
+second speed grade of revision 2 at clk 1.000 ns: the same RTL, registers and
+cycle figures, the same pins, and port budgets of the same length in
+picoseconds (the specification, 1 GHz grade).
