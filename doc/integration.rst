@@ -99,7 +99,7 @@ placement, so test patterns must be generated for the grade.
 
 At equal activity the power rises with the clock by about 18%, from 79.9 mW
 to about 94 mW. The sign-off read 93.0 mW on the workload (run 25), of which
-1.7 mW is leakage at SS, most of it in the LVT clock buffers. The static drop
+1.7 mW is leakage at SS, two thirds of it in LVT cells (TT Liberty figures). The static drop
 at the centred bump feed is 0.89% on VDD and 1.49% on VSS, against 2.71% and
 2.56% for 1.0, because the grade's M8 mesh now crosses the macros.
 
