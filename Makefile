@@ -5,6 +5,7 @@ ECO11_FINAL := $(ECO11_DIR)/final
 ECO11_SRC   := $(ECO11_DIR)/src
 TOP         := conv3d
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 BASE_RTL    := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
