@@ -69,9 +69,9 @@ ECO_VT_MARGIN ?=
 
 include tools/tools.mk
 
-.PHONY: handoff-1.1 check-views-1.1 eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
+.PHONY: handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
 .PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts route final gds ir-sources \
-	handoff check-views eco check-floorplan vt-mix equiv clock-report early ci signoff clean grade-function FORCE
+	handoff check-views eco check-floorplan vt-mix equiv clock-report macro-hold early ci signoff clean grade-function FORCE
 all: place
 
 # CONTENT STAMPS
@@ -414,6 +414,23 @@ clock-report: $(if $(filter $(ORFS_RESULTS)/6_final.odb,$(CLOCK_DB)),$(FINAL_DIR
 	$(call clock_report,FF,$(LIB_FF_ALL),0)
 	@cat $(REPORT_DIR)/clock_table.txt
 
+# HOLD AT THE SRAM INPUTS
+# The SRAM views are typical only, so the repairs keep each macro input MACRO_HOLD_MARGIN ps of hold
+# beyond the constraints. This checks it on the routed database, one corner a session, and fails
+# on an input under the margin or one that is not tied and has no timed path.
+MACRO_HOLD_MARGIN ?= 50
+macro_hold = MACRO_CORNER=$(1) MACRO_LIBS='$(LIB_$(1)_ALL)' MACRO_HOLD_MARGIN=$(MACRO_HOLD_MARGIN) \
+	LAYOUT_DB=$(CLOCK_DB) MACRO_SDC=$(FUNC_SDC) RCX_RULES=$(RCX_RULES) MACRO_REPORT=$(REPORT_DIR)/macro_hold_$(1).txt \
+	$(call pnr_script,flow/macro_hold.tcl,$(REPORT_DIR)/macro_hold_$(1).log,$(THREADS)) \
+	|| { tail -n 3 $(REPORT_DIR)/macro_hold_$(1).log; echo "macro-hold: $(1) failed"; failed=1; }
+
+macro-hold: $(if $(filter $(ORFS_RESULTS)/6_final.odb,$(CLOCK_DB)),$(FINAL_DIR)/$(TOP).gds)
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/macro_hold_SS.txt $(REPORT_DIR)/macro_hold_TT.txt $(REPORT_DIR)/macro_hold_FF.txt
+	failed=0; $(call macro_hold,SS); $(call macro_hold,TT); $(call macro_hold,FF); \
+		tail -qn 1 $(REPORT_DIR)/macro_hold_SS.txt $(REPORT_DIR)/macro_hold_TT.txt $(REPORT_DIR)/macro_hold_FF.txt; \
+		test $$failed -eq 0
+
 # POST-ROUTE ECO
 # A repair of setup, hold, slew and load on the extracted routed database, with the flow's margins,
 # then a route of the touched nets. It starts from the database of the last make gds and does not
@@ -593,15 +610,20 @@ eco-1.1-check-floorplan: $(ECO11_FINAL)/$(TOP).gds
 eco-1.1-clock-report: $(ECO11_FINAL)/$(TOP).gds
 	$(RUN_MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO11_FINAL)/$(TOP).odb REPORT_DIR=$(ECO11_DIR)/reports
 
+# Not among the ECO's steps, nor among 1.0's: the 1.0 layout leaves two SRAM inputs under the margin
+# at FF (runs/grade_1g.rst, Hold at the SRAM inputs).
+eco-1.1-macro-hold: $(ECO11_FINAL)/$(TOP).gds
+	$(RUN_MAKE) --no-print-directory macro-hold CLOCK_DB=$(ECO11_FINAL)/$(TOP).odb REPORT_DIR=$(ECO11_DIR)/reports
+
 # RELEASE 1.2, 1 GHZ GRADE
 # NAME-1.2 makes NAME for the grade (GRADE=1g) in build/conv3d_1g, from the revision 2 copy.
 # The grade keeps 1.0's M9 straps, so it is fed at the points that make ir-sources wrote from the
 # 1.0 layout, and has no ir-sources of its own.
-GRADE_TARGETS := synth floorplan place cts route gds final eco early equiv check-floorplan vt-mix clock-report \
+GRADE_TARGETS := synth floorplan place cts route gds final eco early equiv check-floorplan vt-mix clock-report macro-hold \
 	scan-sim xcheck ir-alignments check-views
 # The drop at the five other bump alignments (make ir-alignments-1.2) takes about 12 minutes an
 # alignment, each with its own workload simulation, and runs apart from make signoff.
-GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2
+GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2 macro-hold-1.2
 .PHONY: $(addsuffix -1.2,$(GRADE_TARGETS)) handoff-1.2
 
 $(addsuffix -1.2,$(GRADE_TARGETS)): %-1.2: $(ECO11_SRC)/applied
