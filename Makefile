@@ -32,6 +32,7 @@ ROUTE_SCRIPTS    := flow/global_route.tcl flow/fill.tcl
 SIGNOFF_CONFIG   := signoff/conv3d_1g.toml
 LIMITS           := signoff/conv3d_1g.limits.toml
 BUMPS_CONFIG     := signoff/conv3d_1g_bumps.toml
+IR_ALIGNMENTS     = $(BUMP_ALIGNMENTS) $(BUMP_ALIGNMENTS_ADDED)
 CHECKS_DIR       := $(OUT)/checks
 XCHECK_SOURCE    := $(ECO11_SRC)
 RELEASE          := 1.2
@@ -289,16 +290,21 @@ final gds: $(FINAL_DIR)/$(TOP).gds $(LAYOUT_PICTURE) $(LAYOUT_ROUTED)
 # Feed points for the static IR drop, one [power] table for each alignment of the chip's bump grid
 # over the block (name:east:north, in um). The sign-off reads the centred one; the others serve
 # the second configuration, signoff/conv3d_bumps.toml.
+# Release 1.0 was checked at the first six. The grade adds three (design review G11): a quarter pitch
+# each way, where 1.0's estimate sweep put its worst VDD case, and three quarters of a pitch east and
+# north, where the VDD bumps fall on the bank centres that the six miss.
 BUMP_ALIGNMENTS := centre:0:0 half_x:25:0 half_y:0:25 half_xy:25:25 quarter_x:12.5:0 quarter_y:0:12.5
+BUMP_ALIGNMENTS_ADDED := quarter_xy:12.5:12.5 three_quarter_x:37.5:0 three_quarter_y:0:37.5
+IR_ALIGNMENTS ?= $(BUMP_ALIGNMENTS)
 ir-sources: $(FINAL_DIR)/$(TOP).def
 	mkdir -p signoff/bumps
-	$(foreach alignment,$(BUMP_ALIGNMENTS),python3 flow/ir_sources.py $< \
+	$(foreach alignment,$(BUMP_ALIGNMENTS) $(BUMP_ALIGNMENTS_ADDED),python3 flow/ir_sources.py $< \
 		--shift $(word 2,$(subst :, ,$(alignment))) $(word 3,$(subst :, ,$(alignment))) \
 		--toml signoff/bumps/$(word 1,$(subst :, ,$(alignment))).toml &&) true
 
 # The drop at each alignment, the ir check alone, each in a folder of its own.
 ir-alignments:
-	$(foreach alignment,$(filter-out centre,$(foreach entry,$(BUMP_ALIGNMENTS),$(word 1,$(subst :, ,$(entry))))), \
+	$(foreach alignment,$(filter-out centre,$(foreach entry,$(IR_ALIGNMENTS),$(word 1,$(subst :, ,$(entry))))), \
 		signoff run $(BUMPS_CONFIG) -D alignment=$(alignment) --only ir --out $(OUT)/ir-$(alignment) &&) true
 
 # HAND-OFF VIEWS
@@ -621,8 +627,9 @@ eco-1.1-macro-hold: $(ECO11_FINAL)/$(TOP).gds
 # 1.0 layout, and has no ir-sources of its own.
 GRADE_TARGETS := synth floorplan place cts route gds final eco early equiv check-floorplan vt-mix clock-report macro-hold \
 	scan-sim xcheck ir-alignments check-views
-# The drop at the five other bump alignments (make ir-alignments-1.2) takes about 12 minutes an
-# alignment, each with its own workload simulation, and runs apart from make signoff.
+# The drop at the eight other bump alignments (make ir-alignments-1.2: the five of release 1.0 and the
+# three that design review G11 adds) takes about 12 minutes an alignment, each with its own workload
+# simulation, and runs apart from make signoff.
 GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2 macro-hold-1.2
 .PHONY: $(addsuffix -1.2,$(GRADE_TARGETS)) handoff-1.2
 
