@@ -695,18 +695,14 @@ grade-function: $(ECO11_SRC)/applied
 	cat build/conv3d_1g/signoff-function/phase_spread.txt
 
 # CONTINUOUS INTEGRATION
-# Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := signoff-function model-checks check-floorplan equiv early scan-sim xcheck eco-1.1-function eco-1.1-bench-base \
-	grade-function check-floorplan-1.2 early-1.2
+# Three lanes side by side (flow/ci.sh): the bench and model checks, the release 1.0 layout through
+# placement, and the grade's layout through placement. Every step runs even when an earlier one fails,
+# and the last line counts them.
+CI_FUNCTION := signoff-function model-checks eco-1.1-function eco-1.1-bench-base grade-function
+CI_BASE     := check-floorplan equiv early scan-sim xcheck
+CI_GRADE    := check-floorplan-1.2 early-1.2
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
-		if $(RUN_MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	CI_FUNCTION='$(CI_FUNCTION)' CI_BASE='$(CI_BASE)' CI_GRADE='$(CI_GRADE)' flow/ci.sh
 
 # SIGN-OFF
 # Every level rebuilt from a clean build folder: release 1.0 to GDS, the 1.1 ECO on its database and
