@@ -29,6 +29,8 @@ set groups [list \
     [list scan_out {} {} [get_ports scan_out*]] \
     [list apb_in [get_ports -filter "direction == input" apb_*] {} {}] \
     [list apb_out {} {} [get_ports -filter "direction == output" apb_*]] \
+    [list macro_in {} {} [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram7_*"] \
+        -filter "direction == input && name != clk"]] \
     [list clk_all [all_registers -clock clk] {} {}] \
 ]
 
