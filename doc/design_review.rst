@@ -430,7 +430,9 @@ Where the grade's rows stand after its whole sign-off (run 25, runs record
 - G3: ``make handoff-1.2`` found the 241 pins of 1.0's abstract with equal
   shapes, the supply pins compared on M9; the M8 shapes of both supply pins
   changed, as the grid's rework intends. The centred drop is 0.89% on VDD
-  and 1.49% on VSS. The five other alignments are not yet run on run 25.
+  and 1.49% on VSS; over all nine alignments the worst is 1.57% on VSS and
+  1.02% on VDD, both a quarter pitch each way (runs record "The 1 GHz
+  grade", section Drop at every bump alignment).
 - G4 and G14: the phase table runs in CI after the grade's function checks.
 - G6 stays as found: the charge inputs' hold cells still stand after the
   enable mux. With LVT clock trees chg_valid is no longer the worst path.
@@ -445,6 +447,20 @@ Where the grade's rows stand after its whole sign-off (run 25, runs record
   database, and CI runs the grade's function, floorplan and early checks.
 - G10: with the grade's grid the worst drop moved off the macros to clock
   buffers in the cell rows.
-- G11, G13 and G15 stay open, as written in their rows.
+- G11 is fixed as its row proposes: ``make ir-alignments-1.2`` adds a
+  quarter pitch each way and three quarters of a pitch east and north. On
+  run 25's database every alignment passes; three quarters of a pitch north,
+  the case that G11 raised, reads 0.81% on VDD, the least of the nine. The
+  16-alignment estimate sweep was not repeated on the grade.
+- G13 is fixed: ``make macro-hold-1.2``, one of the grade's own
+  steps, fails on an SRAM input with less than 50 ps of hold beyond the
+  constraints at SS, TT or FF. On run 25's database the worst is +73.2 ps at
+  FF; with an 80 ps margin it failed, as it should. Run on the released 1.0
+  and 1.1 databases, it finds two inputs at 44.3 and 47.3 ps at FF, under the
+  flow's margin; their sign-off hold passes, and they stay as released. The
+  path-group report has a macro-input group for setup (+126.1 ps at SS on
+  run 25's database).
+- G15 stays open, as written in its row: the bench is locked, and the phase
+  table still counts pclk edges.
 - G12 is fixed: the pin comparison takes the supply pins on M9 only and
   lists other layers' changes as notes.

@@ -82,7 +82,7 @@ clk insertion delay         487 ps SS, 266 ps FF             353 ps SS, 209 ps F
 clk skew                    76.7 ps SS, 56.0 ps FF           60.8 ps SS, 27.2 ps FF (run 25)
 macro powers                5.0 and 1.0 mW                   5.88 and 1.18 mW
 power, workload, SS         79.9 mW                          93.0 mW (run 25)
-worst drop                  2.90% (VSS), six alignments      1.49% (VSS), centred (run 25)
+worst drop                  2.90% (VSS), six alignments      1.57% (VSS), nine alignments
 LVT share of logic cells    10.1% of cells, 7.65% of area    9.54% of cells, 10.0% of area
 leakage against 1.0, TT     1.00 (27.3 uW)                   1.58 (43.0 uW), most in the LVT
 scan chain lengths          as under Scan                    2,549 to 2,554 on clk, 235 on pclk
@@ -101,7 +101,12 @@ At equal activity the power rises with the clock by about 18%, from 79.9 mW
 to about 94 mW. The sign-off read 93.0 mW on the workload (run 25), of which
 1.7 mW is leakage at SS, two thirds of it in LVT cells (TT Liberty figures). The static drop
 at the centred bump feed is 0.89% on VDD and 1.49% on VSS, against 2.71% and
-2.56% for 1.0, because the grade's M8 mesh now crosses the macros.
+2.56% for 1.0, because the grade's M8 mesh now crosses the macros. Over the
+six alignments of 1.0 and three more (a quarter pitch each way, three
+quarters of a pitch east and north), the worst is 1.57% on VSS and 1.02% on
+VDD, both with the bump grids a quarter pitch each way, so the grade, like
+1.0, needs no particular alignment (runs record "The 1 GHz grade", run 25's
+database).
 
 ``make handoff-1.2`` compares the grade's abstract with 1.0's: the 239 signal
 pins are equal in every shape, and VDD and VSS are equal on M9. Their M8

@@ -209,3 +209,84 @@ While run 25 was being prepared, a build target of the grade was started
 with ``THREADS=4``. The flow's thread count is one of the stamps' inputs, so
 make began the grade again from the floorplan; it was stopped and the grade
 rebuilt with 8 threads before run 25.
+
+Hold at the SRAM inputs
+-----------------------
+
+The SRAM timing views are typical only, so the repairs of the flow and of
+the ECO stage give each macro clock pin 58 ps of hold uncertainty, 50 ps
+beyond the constraints' 8 (design review G13). ``make macro-hold`` checks
+what is left of that margin on a routed database: one session a corner, the
+functional constraints as the sign-off reads them, parasitics extracted in
+the session, and every input of the ten SRAMs but the clock. It fails on an
+input with less than 50 ps of hold slack, or on an untied input with no timed
+path. It ran on the grade's database of run 25 (eco DEF sha256
+a0f6f9f7d156, rebuilt by ``make eco-1.2`` on commit edc62af) and, as a probe
+with the same command, on the 1.0 and 1.1 databases of the release run 26
+(final DEFs f4b6b774ed51 and 1bfdfcbf2c48):
+
+=============  ================  ================  ================  ================
+database       SS, worst         TT, worst         FF, worst         under 50 ps
+=============  ================  ================  ================  ================
+grade          +153.1 ps         +101.9 ps         +73.2 ps          none
+1.0            +125.7 ps         +73.1 ps          +44.3 ps          2 at FF
+1.1            +125.6 ps         +73.0 ps          +44.3 ps          2 at FF
+=============  ================  ================  ================  ================
+
+All 510 inputs were timed at every corner, and none is tied. The grade's
+worst input at FF is u_bank0's wd_in[3]. On 1.0 and 1.1, u_bank7's wd_in[18]
+(44.3 ps) and u_bank6's wd_in[0] (47.3 and 47.2 ps) stand under the margin at
+FF, so those two layouts keep less than the flow meant to keep; their
+sign-off hold, with the constraints' 8 ps, passes. The check is one of the
+grade's own steps in ``make signoff`` (``macro-hold-1.2``) and is not among
+1.0's or 1.1's, whose layouts are released and stay as they are. With the
+margin raised to 80 ps (``MACRO_HOLD_MARGIN=80``) the check failed on the
+grade's database at FF, on 20 inputs, as it should.
+
+The path-group report (``flow/path_groups.tcl``) now has a group for setup
+into the SRAM inputs, ``macro_in``. On run 25's database, with the SS
+parasitics that the ir check of the half x alignment extracted, it reads
++126.1 ps, from u_xbar's bank_addr[86] to u_bank0's addr_in[9], through the
+eight hold buffers that design review G13 found there; lane_cmul reads +35.3
+ps against the sign-off's +35.5 ps on the same path.
+
+Drop at every bump alignment
+----------------------------
+
+The ir check ran on run 25's database (eco DEF sha256 a0f6f9f7d156, rebuilt
+by ``make eco-1.2`` on commit edc62af) with the second configuration
+``signoff/conv3d_1g_bumps.toml``, at the five other alignments of release 1.0
+and at the three that design review G11 adds: a quarter pitch each way,
+where 1.0's estimate sweep put its worst VDD case, and three quarters of a
+pitch east and north. The feed points of the three were written by
+``flow/ir_sources.py`` from the 1.0 final DEF (sha256 f4b6b774ed51), which
+wrote the six existing files byte for byte again. The first alignment ran
+under ``make ir-alignments-1.2``; the other seven were then started side by
+side with the same command lines (``signoff run
+signoff/conv3d_1g_bumps.toml -D alignment=NAME --only ir``), since each run
+is mostly one thread and takes 40 to 70 minutes on a loaded machine. The
+centred figures are run 25's whole sign-off.
+
+===========================  ================  ================
+alignment (east, north)      VDD               VSS
+===========================  ================  ================
+centred                      0.89%, 5.62 mV    1.49%, 9.36 mV
+half x (25, 0)               0.94%, 5.91 mV    1.54%, 9.71 mV
+half y (0, 25)               0.82%, 5.15 mV    1.45%, 9.12 mV
+half xy (25, 25)             0.93%, 5.83 mV    1.50%, 9.45 mV
+quarter x (12.5, 0)          0.93%, 5.85 mV    1.52%, 9.57 mV
+quarter y (0, 12.5)          1.01%, 6.37 mV    1.50%, 9.42 mV
+quarter xy (12.5, 12.5)      1.02%, 6.42 mV    1.57%, 9.86 mV
+three quarter x (37.5, 0)    0.93%, 5.84 mV    1.49%, 9.38 mV
+three quarter y (0, 37.5)    0.81%, 5.10 mV    1.44%, 9.10 mV
+===========================  ================  ================
+
+Every alignment passes the 3% limit. The worst is VSS with both grids a
+quarter pitch each way, 1.57% (9.86 mV), against 2.90% for 1.0 over its six
+alignments. The worst VSS instance is the same clock buffer at every
+alignment (clkbuf_leaf_1_clk at 121.2, 64.3 um); the worst VDD instance is
+clkbuf_leaf_4_clk (48.9, 36.5 um), or the clock buffer clkbuf_1_1__f_clk
+(211.7, 158.5 um) with the grids half or three quarters of a pitch north.
+Three quarters of a pitch north, the case that G11 raised for the VDD pins
+of the banks, is the smallest VDD drop of the nine. No macro pin is the worst
+of either rail at any alignment.
