@@ -38,9 +38,12 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 23     as 22, LVT clock trees              tree        +31.2      0       -         -          not run   -            grade_1g
 24     as 23, no region, Vt stage          ECO         +27.5      0       +15.4     15         0         -            grade_1g
 25     as 24, the grade's grid             sign-off    +35.5      0       +14.7     17         0         54.8%        grade_1g
+26     release 1.2, as 16, 18 and 25       sign-off    +35.5      0       +14.7     -          0         54.8%        release_1_2
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
 
-Runs 21 to 25 are the 1 GHz grade at clk 1.000 ns. Run 21's slacks are the
+Runs 21 to 25 are the 1 GHz grade at clk 1.000 ns; run 26 rebuilt 1.0, the
+1.1 ECO and the grade from a clean checkout, and its row gives the grade's
+figures (1.0's and 1.1's equal runs 17 and 19). Run 21's slacks are the
 sign-off's timing checks alone; runs 22 and 23 were judged after the clock
 tree by the worst of the path groups on estimated wires, and run 24 by the
 post-route ECO stage's own extraction.
