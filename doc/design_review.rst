@@ -464,3 +464,82 @@ Where the grade's rows stand after its whole sign-off (run 25, runs record
   table still counts pclk edges.
 - G12 is fixed: the pin comparison takes the supply pins on M9 only and
   lists other layers' changes as notes.
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+The derivative's plan and its draft limits were reviewed against the
+requirements before they were locked. C1 to C4 come from that review. Later
+rows were found while the derivative was laid out, and each gives the run
+that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The outline was only an area cap. A 360 by 176 um die (63,360 um2)
+       passed it, and so did the planned die turned on its side. The
+       spreading units abut the west edge and cannot be drawn to the chg\_
+       pins while that edge can be anything from 199 to 213 um. The plan's
+       own die was 63,510 um2, over its cap, and its core was not a whole
+       number of rows.
+     - medium
+     - The slot is fixed on the site and row grid: core 5,635 sites by 746
+       rows (304.29 by 201.42 um) in the 2.16 um ring, die 308.61 by
+       205.74 um. Locked goals bound the die's width, height and area and
+       the core's width and height. The pin positions are fixed at the
+       trial and given in the integration notes before closure.
+     - goals check of conv3d_compact; ``make check-floorplan-1.3`` (slot,
+       ratio, pins on their 1.0 edges in 1.0's order); pin table in the
+       integration notes, Release 1.3
+   * - C2
+     - The cycle figures that the plan keeps were not held. The limits asked
+       for at most 50,000 and 8 cycles, so an RTL patch that added a
+       pipeline stage would move the convolution to about 49,785 cycles and
+       pass unstated.
+     - low
+     - A locked goal pins bench_conv_cycles at exactly 49,780. Any patch
+       keeps it and the turnaround within 8.
+     - goals check of conv3d_compact (bench_conv_cycles min and max 49,780)
+   * - C3
+     - Supply joins on M7 break the layer rule. The draft counted the
+       grade's upright M7 straps over the macros as part of the via stacks.
+       A strap that joins stacks is supply on a signal layer and takes M7
+       tracks over the macros, while the grade's own documents said supply
+       on M8 and M9 only.
+     - low
+     - In the derivative no supply strap runs on M7. Where the M8 mesh
+       crosses a macro it lies over the macro's own M4 stripes of its net,
+       and a macro stack stays only where its M8 pads lie inside a strap of
+       its net, so the stacks go straight down. The grade's specification
+       and integration notes now name its M7 straps as supply on a signal
+       layer, with their reason. The released layout stays.
+     - ``make check-floorplan-1.3`` (supply wires on M1, M2, M8 and M9
+       only), seen failing on an added M7 supply strap; specification,
+       section What stays equal of the grade
+   * - C4
+     - The size bar is three times the statement of work's estimate. With
+       cells = 100,000 the size check admits 150,000 synthesized cells.
+     - none
+     - No change. The key is twice each level's estimate for every level,
+       the derivative synthesizes the locked revision 2 RTL, and its count
+       is reported against 1.0's.
+     - size check of conv3d_compact; cell counts in the runs record
+   * - C5
+     - The strap offset of the grid generator places a strap's centre line,
+       not its edge, so every M9 pair stood 0.8 um west of the centre meant
+       for it. Over the tag macro the second pair's VDD strap was then
+       dropped, and the tag macro's VDD was cut off from the grid at the
+       derivative's first floorplan.
+     - medium
+     - The derivative's grid script centres each pair by half a strap more.
+       The released grids keep their straps, whose tag macros are joined
+       through the strap that the generator adds.
+     - the flow's grid check after the grid (an open stops the stage);
+       sign-off grid check of conv3d_compact

@@ -57,7 +57,11 @@ The chip sees the following as in 1.0:
   VSS included.
 - Signals on M1 to M7 and supply on M8 and M9. The chip runs no signal on
   M8 or M9 over the block and connects only to the M9 straps, so the work
-  below M9 is no change for the chip.
+  below M9 is no change for the chip. Unlike 1.0, the grade also has upright
+  M7 supply straps over each macro, under its M9 straps, which join the
+  macros' via stacks to the M8 mesh. They are supply on a signal layer. The
+  abstract blocks M7 over the whole block and gives supply pins on M8 and M9
+  only, so they change nothing for the chip's router.
 - RVT and LVT cells only.
 - The port budgets in time: 410 ps on chg\_, 590 ps on pot\_ and 5 ns on
   apb\_, so the spreading and interpolation units keep their own timing.

@@ -856,6 +856,15 @@ M9, in the M8 mesh and the via stacks, while the M9 straps stay exactly as
 in 1.0. For the grade's drop of each rail at each alignment, see the figures
 in the runs record.
 
+The grade's M8 mesh runs straight across the macros on the row grid, where
+it does not lie over the macros' own M4 stripes. Its macro stacks therefore
+stop at M7, and the pads under each M9 strap over a macro are joined by an
+upright M7 strap, 0.416 um wide, that meets every M8 strap of its net. These
+M7 straps are supply on a signal layer. They stand only over the macros,
+where the pads already close the M7 tracks that they use, and they take at
+most one more track each. ``make check-floorplan-1.2`` allows supply wires
+on M7 over the macros only.
+
 What stays equal
 ~~~~~~~~~~~~~~~~
 
@@ -867,7 +876,9 @@ signal pins                   position, layer and order of every pin      the fr
                                                                           database
 M9 straps and supply pins     1.0's straps exactly                        the hand-off's comparison of the grade's LEF
                                                                           abstract with 1.0's, VDD and VSS included
-layers                        signals on M1 to M7, supply on M8 and M9    the sign-off routing limits
+layers                        signals on M1 to M7, supply on M8 and M9;   the sign-off routing limits and the
+                              the grade adds M7 supply straps over the    floorplan check
+                              macros (above)
 Vt                            RVT and LVT only                            the library set
 function, ID and schedule     revision 2, 0xC03D0002, the cycle figures   the bench
 ============================  ==========================================  ==============================================
