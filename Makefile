@@ -53,6 +53,40 @@ VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_1g
 CLEAN_EXTRA      :=
 endif
+# GRADE=compact builds the compact derivative of release 1.3 in its own folder: the revision 2 copy
+# at 850 MHz in the cost-down slot, with its own constraints, layout settings and spare cells.
+ifeq ($(GRADE),compact)
+OUT              := build/conv3d_compact
+RTL_SOURCES      := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
+FUNC_SDC         := constraints/conv3d_compact_func.sdc
+FLOW_CONFIG      := flow/config_compact.mk
+ROUTE_CONFIG     := flow/route_compact.mk
+FLOORPLAN_SCRIPTS := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/tapcell.tcl \
+	flow/pdn_compact.tcl flow/pdn_check.tcl
+PLACE_SCRIPTS    := flow/place_compact.tcl flow/scan_stitch.tcl flow/scan_stitch_1g.tcl flow/spares.tcl
+CTS_SCRIPTS      := flow/cts.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS    := flow/global_route.tcl flow/fill.tcl
+SIGNOFF_CONFIG   := signoff/conv3d_compact.toml
+LIMITS           := signoff/conv3d_compact.limits.toml
+BUMPS_CONFIG     := signoff/conv3d_compact_bumps.toml
+BUMPS_DIR        := signoff/bumps/compact
+IR_ALIGNMENTS     = $(BUMP_ALIGNMENTS) $(BUMP_ALIGNMENTS_ADDED)
+CHECKS_DIR       := $(OUT)/checks
+XCHECK_SOURCE    := $(ECO11_SRC)
+RELEASE          := 1.3
+ECO_VT_MARGIN    := 30
+HANDOFF_DB       := $(OUT)/eco/conv3d.odb
+HANDOFF_DEF      := $(OUT)/eco/conv3d.def
+HANDOFF_GDS      := $(OUT)/eco/conv3d.gds
+CLOCK_DB         := $(OUT)/eco/conv3d.odb
+SCAN_NETLIST     := $(OUT)/checks/scan_shift/final.v
+VT_MIX_DEF       := $(OUT)/eco/conv3d.def
+CHECK_FLOORPLAN_ARGS := --utilisation 70 --pair-channel 5 7 --pins-like build/conv3d/final/conv3d.def
+PICTURE_DEF      := $(OUT)/eco/conv3d.def
+VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
+SIGNOFF_OUT      := build/signoff/conv3d_compact
+CLEAN_EXTRA      :=
+endif
 OUT         ?= build/conv3d
 FUNC_SDC    ?= constraints/conv3d_func.sdc
 FLOW_CONFIG ?= flow/config.mk
@@ -70,8 +104,8 @@ ECO_VT_MARGIN ?=
 
 include tools/tools.mk
 
-.PHONY: handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
-.PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts route final gds ir-sources \
+.PHONY: compact-function handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
+.PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts global-route path-groups route final gds ir-sources \
 	handoff check-views eco check-floorplan vt-mix equiv clock-report macro-hold early ci signoff clean grade-function FORCE
 all: place
 
@@ -252,6 +286,22 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
 
 route: $(ORFS_RESULTS)/5_route.odb
 
+# GLOBAL ROUTE AND PATH GROUPS
+# For judging a floorplan before the detailed route: the global route of the tree's database, and
+# the worst path of each group at the slow corner on the database of STAGE (3_place, 4_cts or 5_1_grt).
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+	$(ORFS_ROUTE) do-5_1_grt
+
+global-route: $(ORFS_RESULTS)/5_1_grt.odb
+
+STAGE ?= 4_cts
+path-groups:
+	mkdir -p $(OUT)/reports
+	LIBS='$(LIB_SS_ALL)' LAYOUT_DB=$(ORFS_RESULTS)/$(STAGE).odb LAYOUT_SDC=$(FUNC_SDC) \
+		CLOCK_TREE_BUILT=$(if $(filter 3_place,$(STAGE)),0,1) GROUP_REPORT=$(OUT)/reports/path_groups_$(STAGE).txt \
+		$(call pnr_script,flow/path_groups.tcl,$(OUT)/reports/path_groups_$(STAGE).log,$(THREADS))
+	cat $(OUT)/reports/path_groups_$(STAGE).txt
+
 # FINAL LAYOUT AND GDS
 # The GDS is merged from the kit's cells; the macros have no layout in the kit and stay empty
 # cells of their abstract's size.
@@ -296,16 +346,23 @@ final gds: $(FINAL_DIR)/$(TOP).gds $(LAYOUT_PICTURE) $(LAYOUT_ROUTED)
 BUMP_ALIGNMENTS := centre:0:0 half_x:25:0 half_y:0:25 half_xy:25:25 quarter_x:12.5:0 quarter_y:0:12.5
 BUMP_ALIGNMENTS_ADDED := quarter_xy:12.5:12.5 three_quarter_x:37.5:0 three_quarter_y:0:37.5
 IR_ALIGNMENTS ?= $(BUMP_ALIGNMENTS)
+BUMPS_DIR ?= signoff/bumps
 ir-sources: $(FINAL_DIR)/$(TOP).def
-	mkdir -p signoff/bumps
+	mkdir -p $(BUMPS_DIR)
 	$(foreach alignment,$(BUMP_ALIGNMENTS) $(BUMP_ALIGNMENTS_ADDED),python3 flow/ir_sources.py $< \
 		--shift $(word 2,$(subst :, ,$(alignment))) $(word 3,$(subst :, ,$(alignment))) \
-		--toml signoff/bumps/$(word 1,$(subst :, ,$(alignment))).toml &&) true
+		--toml $(BUMPS_DIR)/$(word 1,$(subst :, ,$(alignment))).toml &&) true
 
 # The drop at each alignment, the ir check alone, each in a folder of its own.
+# IR_JOBS of them run side by side; each is mostly one thread. The drop lines of each are printed.
+IR_JOBS ?= 4
+IR_NAMES = $(filter-out centre,$(foreach entry,$(IR_ALIGNMENTS),$(word 1,$(subst :, ,$(entry)))))
 ir-alignments:
-	$(foreach alignment,$(filter-out centre,$(foreach entry,$(IR_ALIGNMENTS),$(word 1,$(subst :, ,$(entry))))), \
-		signoff run $(BUMPS_CONFIG) -D alignment=$(alignment) --only ir --out $(OUT)/ir-$(alignment) &&) true
+	mkdir -p $(OUT)
+	printf '%s\n' $(IR_NAMES) | xargs -P $(IR_JOBS) -I NAME sh -c \
+		'signoff run $(BUMPS_CONFIG) -D alignment=NAME --only ir --out $(OUT)/ir-NAME > $(OUT)/ir-NAME.log 2>&1'; \
+		status=$$?; for name in $(IR_NAMES); do echo "$$name:"; grep -h "drop/\|^SIGNOFF" $(OUT)/ir-$$name.log; done; \
+		exit $$status
 
 # HAND-OFF VIEWS
 # Each corner's timing view and parasitics come from a session with that corner alone. The views
@@ -326,7 +383,7 @@ SIGNOFF_OUT  ?= build/signoff/$(TOP)
 RELEASE      ?= 1.0
 RUN          ?=
 HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/port_slack.tcl flow/plain_sdc.py flow/abstract_supply.py \
-	flow/ir_report.py flow/handoff_manifest.py flow/vt_mix.py $(FUNC_SDC) constraints/conv3d_shift.sdc signoff/bumps/centre.toml
+	flow/ir_report.py flow/handoff_manifest.py flow/vt_mix.py $(FUNC_SDC) constraints/conv3d_shift.sdc $(BUMPS_DIR)/centre.toml
 
 write_views = VIEW_CORNER=$(1) VIEW_LIBS='$(LIB_$(1)_ALL)' VIEW_FIRST=$(2) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
 	VIEW_ABSTRACT=$(HANDOFF_WORK)/$(TOP)_abstract.lef LAYOUT_DB=$(HANDOFF_DB) RCX_RULES=$(RCX_RULES) \
@@ -357,7 +414,7 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_DB) $(HANDO
 	cp $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP).def
 	cp $(HANDOFF_DB) $(HANDOFF_DIR)/$(TOP).odb
 	python3 flow/vt_mix.py $(HANDOFF_DEF) --lef $(LEF_CELLS) $(LEF_MACROS) --out $(HANDOFF_DIR)/vt_mix.txt
-	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(HANDOFF_DEF) --config signoff/bumps/centre.toml \
+	python3 flow/ir_report.py --signoff $(SIGNOFF_OUT) --def $(HANDOFF_DEF) --config $(BUMPS_DIR)/centre.toml \
 		--macro-lefs $(LEF_MACROS) --out $(HANDOFF_DIR)
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --release '$(RELEASE)' --run '$(RUN)' --tool-log $(HANDOFF_WORK)/views_SS.log \
 		--func-sdc $(FUNC_SDC)
@@ -645,6 +702,35 @@ handoff-1.2: $(ECO11_SRC)/applied
 		> build/conv3d_1g/reports/handoff/pins_against_1.0.txt || { cat build/conv3d_1g/reports/handoff/pins_against_1.0.txt; exit 1; }
 	cat build/conv3d_1g/reports/handoff/pins_against_1.0.txt
 
+# RELEASE 1.3, COMPACT DERIVATIVE
+# NAME-1.3 makes NAME for the derivative (GRADE=compact) in build/conv3d_compact, from the revision 2
+# copy. Its M9 straps are its own, so it writes its own bump feed points (make ir-sources-1.3).
+COMPACT_TARGETS := synth floorplan place cts global-route path-groups route gds final eco early equiv check-floorplan vt-mix clock-report \
+	macro-hold scan-sim xcheck ir-sources ir-alignments spare-report check-views
+COMPACT_STEPS   := scan-sim-1.3 xcheck-1.3 vt-mix-1.3 check-floorplan-1.3 clock-report-1.3 macro-hold-1.3 \
+	spare-report-1.3 ir-alignments-1.3
+.PHONY: $(addsuffix -1.3,$(COMPACT_TARGETS)) handoff-1.3 spare-report
+
+$(addsuffix -1.3,$(COMPACT_TARGETS)): %-1.3: $(ECO11_SRC)/applied
+	$(RUN_MAKE) --no-print-directory GRADE=compact $*
+
+# The derivative's views, and its LEF pins against release 1.0's: every pin with the same direction,
+# use and layers, and every signal pin on the same edge in the same order, at the slot's own positions.
+handoff-1.3: $(ECO11_SRC)/applied
+	@test -f $(HANDOFF_DIR)/$(TOP).lef || { echo "handoff-1.3: no 1.0 abstract to compare with; make handoff first"; exit 1; }
+	$(RUN_MAKE) --no-print-directory GRADE=compact handoff RUN='$(RUN)'
+	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef build/conv3d_compact/handoff/$(TOP).lef --same-order \
+		> build/conv3d_compact/reports/handoff/pins_against_1.0.txt \
+		|| { cat build/conv3d_compact/reports/handoff/pins_against_1.0.txt; exit 1; }
+	cat build/conv3d_compact/reports/handoff/pins_against_1.0.txt
+
+# The derivative's spare cells on its signed-off layout: count, area, Vt and reach.
+spare-report: $(VT_MIX_DEF)
+	mkdir -p $(OUT)/reports
+	python3 flow/spare_report.py --def $< --lef $(LEF_CELLS) $(LEF_MACROS) > $(OUT)/reports/spares.txt \
+		|| { cat $(OUT)/reports/spares.txt; exit 1; }
+	cat $(OUT)/reports/spares.txt
+
 # CHECKS
 CHECK_FLOORPLAN_ARGS ?=
 check-floorplan: $(ORFS_RESULTS)/3_place.def
@@ -694,25 +780,32 @@ grade-function: $(ECO11_SRC)/applied
 		> build/conv3d_1g/signoff-function/phase_spread.txt || { cat build/conv3d_1g/signoff-function/phase_spread.txt; exit 1; }
 	cat build/conv3d_1g/signoff-function/phase_spread.txt
 
+# The derivative's lock, design and bench checks: its limits pin the convolution at exactly 49,780
+# cycles, so its bench is judged under its own configuration.
+compact-function: $(ECO11_SRC)/applied
+	signoff run signoff/conv3d_compact.toml --only lock,design,bench --out build/conv3d_compact/signoff-function
+
 # CONTINUOUS INTEGRATION
-# Three lanes side by side (flow/ci.sh): the bench and model checks, the release 1.0 layout through
-# placement, and the grade's layout through placement. Every step runs even when an earlier one fails,
-# and the last line counts them.
-CI_FUNCTION := signoff-function model-checks eco-1.1-function eco-1.1-bench-base grade-function
+# Four lanes side by side (flow/ci.sh): the bench and model checks, the release 1.0 layout through
+# placement, the grade's layout through placement and the derivative's. Every step runs even when an
+# earlier one fails, and the last line counts them.
+CI_FUNCTION := signoff-function model-checks eco-1.1-function eco-1.1-bench-base grade-function compact-function
 CI_BASE     := check-floorplan equiv early scan-sim xcheck
 CI_GRADE    := check-floorplan-1.2 early-1.2
+CI_COMPACT  := check-floorplan-1.3 early-1.3
 ci:
-	CI_FUNCTION='$(CI_FUNCTION)' CI_BASE='$(CI_BASE)' CI_GRADE='$(CI_GRADE)' flow/ci.sh
+	CI_FUNCTION='$(CI_FUNCTION)' CI_BASE='$(CI_BASE)' CI_GRADE='$(CI_GRADE)' CI_COMPACT='$(CI_COMPACT)' flow/ci.sh
 
 # SIGN-OFF
-# Every level rebuilt from a clean build folder: release 1.0 to GDS, the 1.1 ECO on its database and
-# the 1 GHz grade, each signed off and checked by the own steps. The sequence is flow/signoff.sh.
+# Every level rebuilt from a clean build folder: release 1.0 to GDS, the 1.1 ECO on its database, the
+# 1 GHz grade and the compact derivative, each signed off and checked by the own steps. The lanes and
+# their order are flow/signoff.sh.
 SIGNOFF_STEPS := scan-sim xcheck vt-mix check-floorplan clock-report
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record or --release.
 SIGNOFF_ARGS ?=
 signoff:
 	SIGNOFF_STEPS='$(SIGNOFF_STEPS)' ECO11_STEPS='$(ECO11_STEPS)' GRADE_STEPS='$(GRADE_STEPS)' \
-		flow/signoff.sh $(SIGNOFF_ARGS)
+		COMPACT_STEPS='$(COMPACT_STEPS)' flow/signoff.sh $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(OUT)/synth $(OUT)/orfs $(OUT)/stamps $(OUT)/reports $(OUT)/final $(OUT)/handoff $(CLEAN_EXTRA)

@@ -11,9 +11,10 @@ set core_y [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core xMax] - [$core xMin]) / $dbu}]
 set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
 
-set input_band 20.0
-set pair_channel 8.0
-set output_band 14.0
+# A configuration may set the bands and channels; these are release 1.0's.
+set input_band [expr {[info exists ::env(MACRO_INPUT_BAND)] ? $::env(MACRO_INPUT_BAND) : 20.0}]
+set pair_channel [expr {[info exists ::env(MACRO_PAIR_CHANNEL)] ? $::env(MACRO_PAIR_CHANNEL) : 8.0}]
+set output_band [expr {[info exists ::env(MACRO_OUTPUT_BAND)] ? $::env(MACRO_OUTPUT_BAND) : 14.0}]
 set site_width 0.054
 # Macros that stand back to back keep their M4 obstructions, which reach their edges, 0.072 um
 # apart: the M4 spacing to wide metal. Snapped to the site grid alone they came 0.028 um apart.

@@ -8,7 +8,7 @@
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set ::keep_out 1.0
-set ::pair_channel 8.0
+set ::pair_channel [expr {[info exists ::env(MACRO_PAIR_CHANNEL)] ? $::env(MACRO_PAIR_CHANNEL) : 8.0}]
 
 proc microns {value} {
     global dbu
