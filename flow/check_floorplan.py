@@ -29,6 +29,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_[RL]$")
 PLAIN_FLOP = re.compile(r"^DFF")
 NOT_SCANNED = re.compile(r"^DFFASRHQN")
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 
 
 class Report:
@@ -146,7 +147,7 @@ def box_of(component, lef):
     return (component["x"], component["y"], component["x"] + master["width"], component["y"] + master["height"])
 
 
-def check_outline(design, lef, report):
+def check_outline(design, lef, report, target, limits):
     x0 = min(row[0] for row in design["rows"])
     y0 = min(row[1] for row in design["rows"])
     x1 = max(row[2] for row in design["rows"])
@@ -155,18 +156,34 @@ def check_outline(design, lef, report):
     report.check(ASPECT[0] <= width / height <= ASPECT[1] and width > height,
                  "outline about 3:2, long side west to east", f"core {width:.2f} x {height:.2f} um, {width / height:.3f}")
 
+    die = design["die"]
+    figures = {"die_width_um": die[2] - die[0], "die_height_um": die[3] - die[1],
+               "die_area_um2": (die[2] - die[0]) * (die[3] - die[1]), "core_width_um": width, "core_height_um": height}
+    for goal in limits.get("goal", []):
+        figure = goal.get("figure")
+        if figure not in figures:
+            continue
+        low, high = goal.get("min", float("-inf")), goal.get("max", float("inf"))
+        report.check(low <= figures[figure] <= high, f"{figure} within the slot",
+                     f"{figures[figure]:.2f}, limit {goal.get('min', '')} to {goal.get('max', '')}")
+
     used = 0.0
-    for component in design["components"].values():
+    spares = 0.0
+    for name, component in design["components"].items():
         if FILL.match(component["master"]):
             continue
         master = lef.get(component["master"])
         if master is None:
             report.check(False, "every master has a LEF view", component["master"])
             return (x0, y0, x1, y1)
-        used += master["width"] * master["height"]
+        if name.startswith(SPARE_PREFIX):
+            spares += master["width"] * master["height"]
+        else:
+            used += master["width"] * master["height"]
     utilisation = 100.0 * used / (width * height)
-    report.check(abs(utilisation - TARGET_UTILISATION) <= UTILISATION_MARGIN,
-                 f"utilisation near {TARGET_UTILISATION:.0f}%", f"{utilisation:.1f}% (cells, taps and macros over the core)")
+    with_spares = f", {100.0 * (used + spares) / (width * height):.1f}% with the spare cells" if spares else ""
+    report.check(abs(utilisation - target) <= UTILISATION_MARGIN,
+                 f"utilisation near {target:.0f}%", f"{utilisation:.1f}% (cells, taps and macros over the core){with_spares}")
     return (x0, y0, x1, y1)
 
 
@@ -181,7 +198,7 @@ def macro_by_prefix(design, prefix, master):
     return found[0] if len(found) == 1 else None
 
 
-def check_macros(design, lef, core, report):
+def check_macros(design, lef, core, report, pair_channel):
     components = design["components"]
     macros = {name: c for name, c in components.items() if lef.get(c["master"], {}).get("class") == "BLOCK"}
     report.check(len(macros) == 10, "ten macros", f"{len(macros)} found")
@@ -212,7 +229,7 @@ def check_macros(design, lef, core, report):
     report.check(order == sorted(order), "banks west to east as B0 to B7, then the coefficient macro")
     for west, east in PAIRS:
         channel = placed[east][0] - placed[west][2]
-        report.check(PAIR_CHANNEL[0] <= channel <= PAIR_CHANNEL[1], f"{west} and {east} face to face",
+        report.check(pair_channel[0] <= channel <= pair_channel[1], f"{west} and {east} face to face",
                      f"pin channel {channel:.2f} um")
     report.check(placed["u_bank3"][2] < placed["u_tags"][0] and placed["u_tags"][2] < placed["u_bank4"][0],
                  "u_tags in the centre, between the bank groups")
@@ -285,6 +302,32 @@ def check_pins(design, report):
         if along != sorted(along):
             disordered.append(bus)
     report.check(not disordered, "buses in bit order along their edge", ", ".join(disordered))
+
+
+def check_pins_like(design, reference, report):
+    """Every port of the reference on the same edge, in the same order along it."""
+    edges = {}
+    for label, source in (("reference", reference), ("layout", design)):
+        for name, pin in source["pins"].items():
+            if pin["x"] is None:
+                continue
+            side = side_of(pin, source["die"])
+            along = pin["y"] if side in ("west", "east") else pin["x"]
+            edges.setdefault(label, {}).setdefault(side, []).append((along, name))
+    reference_sides = {name: side for side, pins in edges.get("reference", {}).items() for _, name in pins}
+    layout_sides = {name: side for side, pins in edges.get("layout", {}).items() for _, name in pins}
+    missing = sorted(set(reference_sides) - set(layout_sides))
+    moved = [f"{name} {reference_sides[name]} to {layout_sides[name]}" for name in sorted(reference_sides)
+             if name in layout_sides and layout_sides[name] != reference_sides[name]]
+    report.check(bool(reference_sides) and not missing and not moved, "every pin on its release 1.0 edge",
+                 "; ".join(missing[:3] + moved[:3]) or f"{len(reference_sides)} pins")
+    for side, pins in sorted(edges.get("reference", {}).items()):
+        wanted = [name for _, name in sorted(pins)]
+        found = [name for _, name in sorted(edges.get("layout", {}).get(side, []))]
+        first = next((i for i, (a, b) in enumerate(zip(wanted, found)) if a != b), None)
+        report.check(wanted == found, f"{side} pins in release 1.0's order",
+                     f"{len(found)} pins" if wanted == found else
+                     f"first difference at position {first}: {wanted[first] if first is not None else ''}")
 
 
 def check_layers(design, settings, limits, report, placed, macro_strap_layers):
@@ -384,6 +427,9 @@ def check_scan(design, lef, report):
             net = pin_net.get((driver[0], "A"))
         return None, inversions
 
+    spare_flops = sorted(name for name, c in components.items()
+                         if name.startswith(SPARE_PREFIX) and (SCAN_FLOP.match(c["master"]) or PLAIN_FLOP.match(c["master"])))
+    components = {name: c for name, c in components.items() if not name.startswith(SPARE_PREFIX)}
     flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
     plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"]) and not NOT_SCANNED.match(c["master"])]
     report.check(not plain, "every flop but the reset synchronisers' first stages is a scan flop",
@@ -446,6 +492,9 @@ def check_scan(design, lef, report):
                      broken or f"{len(order)} flops, clocks {sorted(str(r) for r in roots)}")
     missing = flops - seen
     report.check(not missing, "every scan flop on a chain", f"{len(missing)} not, such as {sorted(missing)[:3]}" if missing else "")
+    if spare_flops:
+        chained = [name for name in spare_flops if name in seen]
+        report.check(not chained, "spare flops on no chain", f"{len(spare_flops)} spare flops, {len(chained)} chained")
 
 
 def main():
@@ -455,6 +504,10 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--no-scan", action="store_true", help="the chains are not stitched yet")
+    parser.add_argument("--utilisation", type=float, default=TARGET_UTILISATION,
+                        help="starting utilisation in percent, without spare cells")
+    parser.add_argument("--pair-channel", type=float, nargs=2, default=PAIR_CHANNEL, metavar=("MIN", "MAX"))
+    parser.add_argument("--pins-like", help="a DEF whose pins give every port's edge and order")
     parser.add_argument("--macro-strap-layers", nargs="*", default=[],
                         help="layers on which the grid may also run over the macros, and only there")
     args = parser.parse_args()
@@ -465,15 +518,18 @@ def main():
         settings = read_config(args.config)
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
+        reference = read_def(args.pins_like) if args.pins_like else None
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL  inputs could not be read: {error}")
         sys.exit(1)
 
     report = Report()
-    core = check_outline(design, lef, report)
-    placed = check_macros(design, lef, core, report)
+    core = check_outline(design, lef, report, args.utilisation, limits)
+    placed = check_macros(design, lef, core, report, args.pair_channel)
     check_keepouts(design, lef, report)
     check_pins(design, report)
+    if reference is not None:
+        check_pins_like(design, reference, report)
     check_layers(design, settings, limits, report, placed or {}, args.macro_strap_layers)
     check_straps(design, lef, placed, core, report)
     if not args.no_scan:

@@ -103,12 +103,19 @@ foreach name $::env(CLOCKS) {
         $least $mean $most [expr {$most - $least}] $reference_delay]
 }
 
-# A register that no listed clock reaches would drop out of the figures unseen.
+# A register that no listed clock reaches would drop out of the figures unseen. Spare flops have
+# their clock tied low and are counted apart.
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-    if {![dict exists $measured [get_full_name $pin]] && ![on_macro $pin]} {
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spare_flops
+    } elseif {![dict exists $measured [get_full_name $pin]] && ![on_macro $pin]} {
         lappend unclocked [get_full_name $pin]
     }
+}
+if {$spare_flops} {
+    lappend lines "" "$spare_flops spare flops, clock tied low, not counted"
 }
 if {[llength $unclocked]} {
     error "clock report: [llength $unclocked] registers get none of the clocks $::env(CLOCKS), [lindex $unclocked 0] first"

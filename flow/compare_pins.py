@@ -38,16 +38,79 @@ def is_supply(lines):
     return any(line in ("USE POWER ;", "USE GROUND ;") for line in lines)
 
 
+def read_size(path):
+    with open(path) as handle:
+        found = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", handle.read(), re.M)
+    if not found:
+        sys.exit(f"compare_pins: {path} has no SIZE")
+    return float(found.group(1)), float(found.group(2))
+
+
+def placement(lines, size):
+    """The edge of a signal pin's first shape and its place along that edge."""
+    for line in lines:
+        if line.startswith("RECT"):
+            x0, y0, x1, y1 = (float(value) for value in line.split()[1:5])
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            edges = {"west": x, "east": size[0] - x, "south": y, "north": size[1] - y}
+            edge = min(edges, key=edges.get)
+            return edge, (y if edge in ("west", "east") else x)
+    return None, None
+
+
+def without_shapes(lines):
+    return [line for line in lines if not line.startswith(("RECT", "POLYGON"))]
+
+
+def compare_order(args, base, other):
+    """Every pin of the base with the same direction, use and layers, on the same edge in the same order."""
+    sizes = read_size(args.base), read_size(args.other)
+    faults = []
+    for name in sorted(base.keys() - other.keys()):
+        faults.append(f"pin {name} is missing")
+    for name in sorted(other.keys() - base.keys()):
+        faults.append(f"pin {name} is new")
+    edges = ({}, {})
+    for name in sorted(base.keys() & other.keys()):
+        if without_shapes(base[name]) != without_shapes(other[name]):
+            faults.append(f"pin {name} differs in direction, use or layer")
+        if is_supply(base[name]):
+            continue
+        for side, (pins, size) in enumerate(((base, sizes[0]), (other, sizes[1]))):
+            edge, along = placement(pins[name], size)
+            edges[side].setdefault(edge, []).append((along, name))
+    for edge in sorted(set(edges[0]) | set(edges[1]), key=str):
+        wanted = [name for _, name in sorted(edges[0].get(edge, []))]
+        found = [name for _, name in sorted(edges[1].get(edge, []))]
+        if wanted != found:
+            first = next((i for i, (a, b) in enumerate(zip(wanted, found)) if a != b), min(len(wanted), len(found)))
+            faults.append(f"{edge} edge: {len(found)} pins, {len(wanted)} in the base; first difference at position {first}")
+    print(f"{args.base}: {len(base)} pins, {sizes[0][0]:g} by {sizes[0][1]:g} um")
+    print(f"{args.other}: {len(other)} pins, {sizes[1][0]:g} by {sizes[1][1]:g} um")
+    for edge in sorted(edges[1], key=str):
+        print(f"{edge} edge: {len(edges[1][edge])} signal pins")
+    for fault in faults:
+        print(f"FAIL: {fault}")
+    if faults:
+        sys.exit(1)
+    print("PASS: every pin has the same name, direction, use and layers, and every signal pin the same edge and order")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="the LEF abstract of the base release")
     parser.add_argument("other", help="the LEF abstract to compare")
     parser.add_argument("--supply-layers", nargs="+",
                         help="compare the supply pins' shapes on these layers only, and list other changes as notes")
+    parser.add_argument("--same-order", action="store_true",
+                        help="positions may differ: compare each signal pin's edge and its order along the edge")
     args = parser.parse_args()
 
     base = read_pins(args.base)
     other = read_pins(args.other)
+    if args.same_order:
+        compare_order(args, base, other)
+        return
     notes = []
     if args.supply_layers:
         for name in sorted(base.keys() & other.keys()):

@@ -31,6 +31,40 @@ def read_pins(lef_path):
     return float(size.group(1)), float(size.group(2)), pins
 
 
+def read_def_pins(def_path):
+    """The same from a placed DEF, whose pins may stand before the abstract is written."""
+    try:
+        with open(def_path) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"pin_table: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text, re.M)
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    if not (units and die and section):
+        sys.exit(f"pin_table: {def_path} has no units, die area or pins")
+    scale = float(units.group(1))
+    pins = {}
+    for statement in re.split(r";\s*\n", section.group(1)):
+        name = re.search(r"-\s+(\S+)", statement)
+        if not name or re.search(r"USE\s+(POWER|GROUND)|\+\s+SPECIAL", statement):
+            continue
+        direction = re.search(r"DIRECTION\s+(\w+)", statement)
+        layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        place = re.search(r"(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        if not (direction and layer and place):
+            sys.exit(f"pin_table: pin {name.group(1)} has no direction, layer or place")
+        x0, y0, x1, y1 = (float(value) for value in layer.groups()[1:])
+        x = (float(place.group(1)) + (x0 + x1) / 2) / scale
+        y = (float(place.group(2)) + (y0 + y1) / 2) / scale
+        pins[name.group(1).replace("\\", "")] = (direction.group(1).lower(), layer.group(1), x, y)
+    if not pins:
+        sys.exit(f"pin_table: no signal pin in {def_path}")
+    width = (float(die.group(3)) - float(die.group(1))) / scale
+    height = (float(die.group(4)) - float(die.group(2))) / scale
+    return width, height, pins
+
+
 def edge_of(width, height, x, y):
     distances = {"west": x, "east": width - x, "south": y, "north": height - y}
     edge = min(distances, key=distances.get)
@@ -41,9 +75,10 @@ def edge_of(width, height, x, y):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("lef", help="the block's abstract")
+    parser.add_argument("lef", help="the block's abstract, or a placed DEF")
     arguments = parser.parse_args()
-    width, height, pins = read_pins(arguments.lef)
+    reader = read_def_pins if arguments.lef.endswith(".def") else read_pins
+    width, height, pins = reader(arguments.lef)
 
     # GROUP BY BUS
     # Bits of one bus share direction, layer and edge, so a bus is one row with the span of its

@@ -8,20 +8,21 @@ BARRED = ("SLVT", "SRAM")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 CELL = re.compile(r"_ASAP7_75t_(SL|SRAM|R|L)$")
 PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
+SPARE = "spare_"
 
 
-def masters_from_def(text):
+def instances_from_def(text):
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         sys.exit("vt_mix: the DEF has no COMPONENTS section")
-    return re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
+    return [(master, name) for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)]
 
 
-def masters_from_verilog(text):
+def instances_from_verilog(text):
     text = re.sub(r"//.*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M | re.S)
-    return [name for name in found if name not in KEYWORDS]
+    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M | re.S)
+    return [(master, name.lstrip("\\")) for master, name in found if master not in KEYWORDS]
 
 
 def read_sizes(lef_paths):
@@ -69,17 +70,22 @@ def read_leakage(liberty_paths):
     return leakage
 
 
-def read_masters(path):
+def read_instances(path):
+    """Return [(master, instance name)] of a DEF or a gate netlist."""
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         sys.exit(f"vt_mix: {error}")
     is_def = path.endswith(".def") or re.search(r"^DESIGN\s", text, re.M)
-    masters = masters_from_def(text) if is_def else masters_from_verilog(text)
-    if not masters:
+    instances = instances_from_def(text) if is_def else instances_from_verilog(text)
+    if not instances:
         sys.exit(f"vt_mix: no instances found in {path}")
-    return masters
+    return instances
+
+
+def read_masters(path):
+    return [master for master, _ in read_instances(path)]
 
 
 def leakage_by_class(masters, leakage):
@@ -113,17 +119,24 @@ def main():
     if args.against and not args.liberty:
         sys.exit("vt_mix: --against needs --liberty")
 
-    masters = read_masters(args.design)
+    instances = read_instances(args.design)
+    masters = [master for master, _ in instances]
 
     # COUNT BY VT
-    # Logic cells and physical cells (taps, decaps, fillers) are counted apart, so that the share
-    # of LVT speaks of the cells that time.
+    # Logic cells, spare cells and physical cells (taps, decaps, fillers) are counted apart, so
+    # that the share of LVT speaks of the cells that time. The spare rows appear only in a
+    # design that has spare cells.
     sizes = read_sizes(args.lef) if args.lef else None
     counts = {}
     areas = {}
-    for master in masters:
+    for master, name in instances:
         kind = classify(master)
-        group = "physical" if PHYSICAL.match(master) else "logic"
+        if PHYSICAL.match(master):
+            group = "physical"
+        elif name.startswith(SPARE):
+            group = "spare"
+        else:
+            group = "logic"
         counts[(group, kind)] = counts.get((group, kind), 0) + 1
         if sizes is not None:
             if master not in sizes:
@@ -135,12 +148,13 @@ def main():
     if sizes is not None:
         header += f" {'area um2':>12} {'share':>8}"
     lines.append(header)
-    for group in ("logic", "physical"):
+    has_spares = any(group == "spare" for group, _ in counts)
+    for group in ("logic", "spare", "physical") if has_spares else ("logic", "physical"):
         group_cells = sum(counts.get((group, vt), 0) for vt in VT_TAGS.values())
         group_area = sum(areas.get((group, vt), 0.0) for vt in VT_TAGS.values())
         for kind in ("RVT", "LVT", "SLVT", "SRAM", "macro", "other"):
             count = counts.get((group, kind), 0)
-            if group == "physical" and kind in ("macro", "other") and not count:
+            if group != "logic" and kind in ("macro", "other") and not count:
                 continue
             is_cell = kind in VT_TAGS.values()
             line = f"{group:9} {kind:6} {count:10d}"
