@@ -1,6 +1,7 @@
 #!/bin/sh
-# Called by make ci. CI_FUNCTION, CI_BASE and CI_GRADE hold the steps of three lanes that share no
-# build folder: the bench and model checks, the release 1.0 layout, and the 1 GHz grade's layout.
+# Called by make ci. CI_FUNCTION, CI_BASE, CI_GRADE and CI_COMPACT hold the steps of four lanes that
+# share no build folder: the bench and model checks, the release 1.0 layout, the 1 GHz grade's layout
+# and the compact derivative's layout.
 # The library set and the revision 2 copy, which more than one lane reads, are made first. The lanes
 # then run side by side, each step even when an earlier one failed; each lane writes its log and its
 # counts, the logs are printed lane by lane, and the last line counts every step.
@@ -31,11 +32,12 @@ start=$(date +%s)
 lane function $CI_FUNCTION > "$log/function.log" 2>&1 &
 lane base $CI_BASE > "$log/base.log" 2>&1 &
 lane grade $CI_GRADE > "$log/grade.log" 2>&1 &
+lane compact $CI_COMPACT > "$log/compact.log" 2>&1 &
 wait
 
 passed=0
 failed=0
-for name in function base grade; do
+for name in function base grade compact; do
     echo "ci: lane $name"
     cat "$log/$name.log"
     if [ -f "$log/$name.count" ]; then
