@@ -83,6 +83,7 @@ SCAN_NETLIST     := $(OUT)/checks/scan_shift/final.v
 VT_MIX_DEF       := $(OUT)/eco/conv3d.def
 CHECK_FLOORPLAN_ARGS := --utilisation 70 --pair-channel 5 7 --pins-like build/conv3d/final/conv3d.def
 PICTURE_DEF      := $(OUT)/eco/conv3d.def
+PICTURE_MARK     := spare_g
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_compact
 CLEAN_EXTRA      :=
@@ -326,8 +327,13 @@ LAYOUT_PICTURE := $(OUT)/reports/layout.png
 LAYOUT_ROUTED  := $(OUT)/reports/layout_routed.png
 
 PICTURE_DEF ?= $(FINAL_DIR)/$(TOP).def
+# PICTURE_MARK names a prefix of cells to mark, as the derivative does with its spare cells.
+PICTURE_MARK ?=
 $(LAYOUT_PICTURE): $(PICTURE_DEF) flow/floorplan_image.py
+	if [ -n '$(PICTURE_MARK)' ]; then sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \($(PICTURE_MARK)[A-Za-z0-9_]*\).*/\1/p' \
+		$< > $(OUT)/reports/marked_cells.txt; fi
 	python3 flow/floorplan_image.py --def $< --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) --out $@ \
+		$(if $(PICTURE_MARK),--mark $(OUT)/reports/marked_cells.txt --mark-label 'spare cell') \
 		> $(OUT)/reports/floorplan_image.log
 
 $(LAYOUT_ROUTED): $(PICTURE_DEF) flow/layout_image.tcl

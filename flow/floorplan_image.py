@@ -247,7 +247,7 @@ class Canvas:
             handle.write(bytes(min(255, max(0, round(value))) for pixel in self.pixels for value in pixel))
 
 
-def draw(design, macros, cells, out, width, marked=frozenset()):
+def draw(design, macros, cells, out, width, marked=frozenset(), mark_label="cell added by the ECO"):
     units = design["units"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     margin = 14
@@ -307,7 +307,7 @@ def draw(design, macros, cells, out, width, marked=frozenset()):
     entries = [(label, colour, "cell") for label, colour, _ in UNITS + GREYS]
     entries += [("SRAM macro", MACRO_FILL, "macro"), ("M9 strap", STRAP_COLOUR, "strap")]
     if marked:
-        entries.append(("cell added by the ECO", MARK_COLOUR, "cell"))
+        entries.append((mark_label, MARK_COLOUR, "cell"))
     pin_entries = [(label, colour, "pin") for label, colour, _ in PIN_GROUPS]
     cell_rows = -(-len(entries) // columns)
     height = legend_top + (cell_rows + 2) * row_height + 8
@@ -414,6 +414,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=700)
     parser.add_argument("--mark", help="a file of cell names, one a line, to draw as added by an ECO")
+    parser.add_argument("--mark-label", default="cell added by the ECO", help="the legend's entry for the marked cells")
     args = parser.parse_args()
 
     try:
@@ -440,7 +441,7 @@ def main():
             if marked - known:
                 raise PictureError(f"{len(marked - known)} marked cells are not in {args.def_path}, such as "
                                    f"{sorted(marked - known)[0]}")
-        width, height = draw(design, macros, cells, args.out, args.width, marked)
+        width, height = draw(design, macros, cells, args.out, args.width, marked, args.mark_label)
     except (OSError, PictureError) as error:
         print(f"floorplan_image: {error}", file=sys.stderr)
         return 1

@@ -148,7 +148,9 @@ set groups [dict size $bins]
 
 # GROUP SIZE
 # The required classes come first, then the most used functions until the group is full.
-set target [expr {0.01 * [llength $logic]}]
+# The clock trees, the repairs and the hold cells add about a third more cells after placement
+# (64,272 placed logic cells became 84,591 routed in the derivative), so 1.3% now is about 1% then.
+set target [expr {0.013 * [llength $logic]}]
 set size [expr {max($required, int(round($target / $groups)))}]
 foreach {function count} [lsort -stride 2 -index 1 -integer -decreasing $function_uses] {
     if {[dict size $mix] >= $size} break
