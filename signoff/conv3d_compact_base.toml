@@ -1,4 +1,4 @@
-design = "eco/design.json"
+design = "compact/design.json"
 
 # Release 1.3, the compact derivative of revision 2: the patched copy of make eco-1.1-src at 850 MHz,
 # laid out afresh in the cost-down slot. The signed-off layout is the post-route ECO's.
