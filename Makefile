@@ -360,8 +360,9 @@ ir-sources: $(FINAL_DIR)/$(TOP).def
 		--toml $(BUMPS_DIR)/$(word 1,$(subst :, ,$(alignment))).toml &&) true
 
 # The drop at each alignment, the ir check alone, each in a folder of its own.
-# IR_JOBS of them run side by side; each is mostly one thread. The drop lines of each are printed.
-IR_JOBS ?= 4
+# IR_JOBS of them run side by side; each is mostly one thread and takes about 2.6 GB. The drop lines
+# of each are printed.
+IR_JOBS ?= 8
 IR_NAMES = $(filter-out centre,$(foreach entry,$(IR_ALIGNMENTS),$(word 1,$(subst :, ,$(entry)))))
 ir-alignments:
 	mkdir -p $(OUT)
