@@ -360,14 +360,14 @@ ir-sources: $(FINAL_DIR)/$(TOP).def
 		--toml $(BUMPS_DIR)/$(word 1,$(subst :, ,$(alignment))).toml &&) true
 
 # The drop at each alignment, the ir check alone, each in a folder of its own.
-# IR_JOBS of them run side by side; each is mostly one thread and takes about 2.6 GB. The drop lines
-# of each are printed.
-IR_JOBS ?= 8
+# IR_JOBS of them run side by side; each is mostly one thread and takes about 2.6 GB, so four fit
+# beside a whole sign-off. The drop lines of each are printed.
+IR_JOBS ?= 4
 IR_NAMES = $(filter-out centre,$(foreach entry,$(IR_ALIGNMENTS),$(word 1,$(subst :, ,$(entry)))))
 ir-alignments:
 	mkdir -p $(OUT)
 	printf '%s\n' $(IR_NAMES) | xargs -P $(IR_JOBS) -I NAME sh -c \
-		'signoff run $(BUMPS_CONFIG) -D alignment=NAME --only ir --out $(OUT)/ir-NAME > $(OUT)/ir-NAME.log 2>&1'; \
+		'signoff run $(BUMPS_CONFIG) -D alignment=NAME --only ir -v --out $(OUT)/ir-NAME > $(OUT)/ir-NAME.log 2>&1'; \
 		status=$$?; for name in $(IR_NAMES); do echo "$$name:"; grep -h "drop/\|^SIGNOFF" $(OUT)/ir-$$name.log; done; \
 		exit $$status
 

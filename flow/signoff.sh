@@ -2,13 +2,13 @@
 # Called by make signoff with the step lists in SIGNOFF_STEPS, ECO11_STEPS, GRADE_STEPS and COMPACT_STEPS;
 # its arguments go to the sign-off command. The 1.0 to 1.1 chain, the grade and the derivative share no
 # layout, so they run side by side in three lanes, each at the thread count that make pins. The grade's
-# and the derivative's sign-off wait for 1.0's final DEF, which their frozen tables read. At most
-# SIGNOFF_SLOTS sign-off runs go at once, to keep within the machine's memory, and the derivative's drop
-# at the other bump alignments takes a slot as one of them. Every step of a lane runs even when an
-# earlier one failed; each lane writes its log and its counts, the logs are printed lane by lane, and the
-# last lines give the wall time, the peak memory in use and the count of every step.
+# and the derivative's sign-off wait for 1.0's final DEF, which their frozen tables read. Only
+# SIGNOFF_SLOTS sign-off runs go at once (one by default): two whole sign-offs of this block side by side
+# filled the machine's 47 GB, and the kernel killed both. Every step of a lane runs even when an earlier
+# one failed; each lane writes its log and its counts, the logs are printed lane by lane, and the last
+# lines give the wall time, the peak memory in use and the count of every step.
 log=build/signoff-lanes
-slots=${SIGNOFF_SLOTS:-2}
+slots=${SIGNOFF_SLOTS:-1}
 rm -rf "$log"
 mkdir -p "$log" || exit 1
 
@@ -95,10 +95,7 @@ lane() {
         step "release 1.0 database" wait_for_base
         step "sign-off command on conv3d_compact" with_slot signoff run signoff/conv3d_compact.toml "$@"
         for target in $COMPACT_STEPS; do
-            case $target in
-            ir-alignments*) step "$target" with_slot make --no-print-directory "$target" ;;
-            *) step "$target" make --no-print-directory "$target" ;;
-            esac
+            step "$target" make --no-print-directory "$target"
         done
         ;;
     esac
