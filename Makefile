@@ -81,7 +81,9 @@ HANDOFF_GDS      := $(OUT)/eco/conv3d.gds
 CLOCK_DB         := $(OUT)/eco/conv3d.odb
 SCAN_NETLIST     := $(OUT)/checks/scan_shift/final.v
 VT_MIX_DEF       := $(OUT)/eco/conv3d.def
-CHECK_FLOORPLAN_ARGS := --utilisation 70 --pair-channel 5 7 --pins-like build/conv3d/final/conv3d.def
+# 1.0's pins are placed at its floorplan and stay: its placed and routed DEFs give every pin the same
+# edge, layer and position, so the placed one, which CI builds too, is the reference for edges and order.
+CHECK_FLOORPLAN_ARGS := --utilisation 70 --pair-channel 5 7 --pins-like build/conv3d/orfs/results/asap7/conv3d/base/3_place.def
 PICTURE_DEF      := $(OUT)/eco/conv3d.def
 PICTURE_MARK     := spare_g
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
@@ -799,9 +801,11 @@ compact-function: $(ECO11_SRC)/applied
 CI_FUNCTION := signoff-function model-checks eco-1.1-function eco-1.1-bench-base grade-function compact-function
 CI_BASE     := check-floorplan equiv early scan-sim xcheck
 CI_GRADE    := check-floorplan-1.2 early-1.2
-CI_COMPACT  := check-floorplan-1.3 early-1.3
+CI_COMPACT  := place-1.3 early-1.3
+# Steps that read more than one lane's layout run once every lane has ended.
+CI_LAST     := check-floorplan-1.3
 ci:
-	CI_FUNCTION='$(CI_FUNCTION)' CI_BASE='$(CI_BASE)' CI_GRADE='$(CI_GRADE)' CI_COMPACT='$(CI_COMPACT)' flow/ci.sh
+	CI_FUNCTION='$(CI_FUNCTION)' CI_BASE='$(CI_BASE)' CI_GRADE='$(CI_GRADE)' CI_COMPACT='$(CI_COMPACT)' CI_LAST='$(CI_LAST)' flow/ci.sh
 
 # SIGN-OFF
 # Every level rebuilt from a clean build folder: release 1.0 to GDS, the 1.1 ECO on its database, the
