@@ -50,3 +50,20 @@ conv3d_1g,setup_slack_ns,0.035516
 conv3d_1g,synth_cells,60964
 conv3d_1g,timed_endpoints,77954
 conv3d_1g,wire_length_um,641392
+conv3d_compact,bench_conv_cycles,49780
+conv3d_compact,bench_turnaround_cycles,2
+conv3d_compact,bench_workload_end_ns,181871
+conv3d_compact,bench_workload_start_ns,123325
+conv3d_compact,cell_area_um2,14166.9
+conv3d_compact,core_area_um2,61290.1
+conv3d_compact,die_area_um2,63493.4
+conv3d_compact,excepted_endpoints,628
+conv3d_compact,exceptions,14
+conv3d_compact,hold_slack_ns,0.01503
+conv3d_compact,max_delays_ns,12.176
+conv3d_compact,period_ns,1.176
+conv3d_compact,power_mw,80.0356
+conv3d_compact,setup_slack_ns,0.029659
+conv3d_compact,synth_cells,59505
+conv3d_compact,timed_endpoints,77948
+conv3d_compact,wire_length_um,639479
