@@ -532,14 +532,41 @@ that showed it.
        is reported against 1.0's.
      - size check of conv3d_compact; cell counts in the runs record
    * - C5
-     - The strap offset of the grid generator places a strap's centre line,
-       not its edge, so every M9 pair stood 0.8 um west of the centre meant
-       for it. Over the tag macro the second pair's VDD strap was then
-       dropped, and the tag macro's VDD was cut off from the grid at the
-       derivative's first floorplan.
+     - The grid generator takes a strap's offset as its centre line, so
+       every M9 pair stood 0.8 um west of the centre meant for it. Over the
+       tag macro it also drops a VDD strap that stands one strap gap after
+       the VSS strap before it. 1.0 got a 0.8 um strap in its place. In the
+       derivative the tag macro's VDD was cut off from the grid, at the
+       first floorplan and again once the wide M8 straps were trimmed (C6).
      - medium
-     - The derivative's grid script centres each pair by half a strap more.
-       The released grids keep their straps, whose tag macros are joined
-       through the strap that the generator adds.
+     - The derivative's grid script centres each pair by half a strap more
+       and moves the tag macro's first pair 1.2 um west, so a strap of each
+       net stands wholly over the tag macro. The released grids keep their
+       straps.
      - the flow's grid check after the grid (an open stops the stage);
        sign-off grid check of conv3d_compact
+   * - C6
+     - Over a macro the M8 straps widen to 0.48 um. Where an M9 strap crosses
+       the macro's edge, as at both edges of the tag macro, the via arrays of
+       the wide and the narrow part under it came too close: 16 V8 cut
+       spacing markers after the first route (run 28).
+     - medium
+     - The wide part stops 0.2 um short of an M9 strap that crosses the
+       macro's edge.
+     - router DRC of every later run (0 markers from run 29 on); sign-off
+       drc check of conv3d_compact
+   * - C7
+     - The plan asks for about 1% of the logic cells as spares but not at
+       which stage. 1% of the placed logic cells (658 spares) was 0.78% of
+       the routed ones, because the clock trees, repairs and hold cells add
+       about a third more cells after placement.
+     - low
+     - The spares are 1.3% of the placed logic cells, 1.00% of the routed
+       ones (846 of 84,381, run 30).
+     - ``make spare-report-1.3`` (share of the routed logic cells)
+   * - C8
+     - A spare flip-flop's clock is tied low. The clock report fails on any
+       register that no clock reaches, so it failed on the 47 spare flops.
+     - low
+     - The clock report counts flops named spare\_ apart and lists them.
+     - ``make clock-report-1.3``

@@ -128,6 +128,132 @@ for each corner, netlists, SPEF and SDC) into ``build/conv3d_1g/handoff/``,
 with a manifest that names release 1.2, and ``make check-views-1.2`` checks
 them as for 1.0.
 
+Release 1.3: the compact derivative
+-----------------------------------
+
+Release 1.3 is revision 2 laid out afresh for the cost-down slot (level
+conv3d_compact), at 850 MHz. Its function, registers, ID (0xC03D0002),
+ports, clocks and budgets are those of release 1.1. The outline, the pin
+positions, the grid, the clock trees and the spare cells are its own, so the
+chip takes it as a new abstract and new views.
+
+The chip sees the following as in 1.0 and 1.1:
+
+- Every port, with its direction and layer (M4 on the west and east edges,
+  M5 on the north edge), on the same edge and in the same order along it.
+  The sign-off's frozen table keeps ports and pin order against the 1.0
+  routed database, and ``make handoff-1.3`` compares the abstract's pins
+  with 1.0's by edge and order.
+- The port budgets: 410 ps on chg\_, 590 ps on pot\_, 5 ns on apb\_ and
+  588 ps on the scan ports in functional mode, all counted from the clk edge
+  at the block's registers.
+- clk at 1.176 ns and pclk at 10 ns, both at 10 ns in scan shift.
+- Signals on M1 to M7 and supply on M8 and M9. Below M8 the derivative has
+  only the cell rails and the via stacks, and no supply strap on M7.
+- RVT and LVT cells only.
+- The function, the ID and the cycle figures: exactly 49,780 cycles from the
+  first word in to the last word out, a turnaround of 2 cycles, and 41,589
+  cycles from the last word in to the last word out.
+
+What differs for the chip:
+
+==========================  ===============================  =====================================
+item                        1.0                              compact derivative
+==========================  ===============================  =====================================
+die                         355.32 by 238.41 um              308.61 by 205.74 um
+core                        351.0 by 234.09 um               304.29 by 201.42 um
+pin positions               table under Pins and edges       table below
+M9 straps and supply pins   1.0's                            the derivative's own (abstract)
+functional constraints      ``constraints/conv3d_func.sdc``  ``constraints/conv3d_compact_func.sdc``
+clk insertion delay         487 ps SS, 266 ps FF             470 ps SS, 250 ps FF (run 35)
+clk skew                    76.7 ps SS, 56.0 ps FF           78.8 ps SS, 58.3 ps FF (run 35)
+power, workload, SS         79.9 mW                          80.0 mW (run 35)
+worst drop                  2.90% (VSS), six alignments      2.22% (VDD), nine alignments (run 35)
+LVT share of logic cells    10.1% of cells, 7.65% of area    4.14% of cells, 4.13% of area
+leakage against 1.0, TT     1.00 (27.3 uW)                   0.83 (22.6 uW)
+spare cells                 none                             846 in 47 groups, RVT (below)
+scan chain lengths          as under Scan                    2,547 to 2,554 on clk, 235 on pclk
+==========================  ===============================  =====================================
+
+The derivative's constraints carry the same numbers as 1.0's. The chains are
+stitched on the derivative's placement, so test patterns must be generated
+for it. The chip's tree must be balanced against the derivative's own
+insertion delay, which the hand-off views carry.
+
+The chip's bumps keep their 50 um pitch, with VDD and VSS staggered by a
+quarter pitch and 16 um pads, and feed the derivative's own M9 straps, so the
+bump map over the block is new. The sign-off feed points are
+``signoff/bumps/compact/centre.toml``; ``make ir-sources-1.3`` writes them
+and those of the eight other alignments from the derivative's layout.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The table is written by ``flow/pin_table.py`` from the placed database of the
+trial (run 27). The pins are placed by the 1.0 script on the new outline, so
+the positions of every later run are the same. The spreading units abut the
+west edge and are drawn to these positions.
+
+=====  ================  =========  =====  ============================
+edge   pins              direction  layer  position along the edge (um)
+=====  ================  =========  =====  ============================
+west   chg_data[63:0]    input      M4     54.492 to 148.236
+west   chg_first         input      M4     149.724
+west   chg_valid         input      M4     151.212
+north  scan_in[7:0]      input      M5     105.804 to 112.524
+north  scan_en           input      M5     113.484
+north  rst_n             input      M5     114.444
+north  presetn           input      M5     115.404
+north  pclk              input      M5     116.364
+north  apb_psel          input      M5     117.324
+north  apb_penable       input      M5     118.284
+north  apb_pwrite        input      M5     119.244
+north  apb_paddr[11:0]   input      M5     120.204 to 130.764
+north  apb_pwdata[31:0]  input      M5     131.724 to 161.484
+north  clk               input      M5     162.444
+north  apb_prdata[31:0]  output     M5     163.404 to 193.164
+north  apb_pready        output     M5     194.124
+north  apb_pslverr       output     M5     195.084
+north  scan_out[7:0]     output     M5     196.044 to 202.764
+east   pot_data[63:0]    output     M4     50.796 to 144.540
+east   pot_exp[4:0]      output     M4     146.028 to 151.980
+east   pot_first         output     M4     153.468
+east   pot_valid         output     M4     154.956
+=====  ================  =========  =====  ============================
+
+239 signal pins; positions are pin centres, from the south-west corner of the
+308.61 by 205.74 um block (y on the west and east edges, x on the north edge).
+Bits of a bus are 1.488 um apart on M4 and 0.96 um apart on M5.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry 846 spare cells in 47 groups, one group in each 38.0 by
+33.6 um bin of the core that holds logic, so every logic cell has a group
+within 30 um (28.2 um at most, run 30). Each group holds one TIELOx1 and one
+cell of each of SDFHx1, INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2,
+AO22x1 (a 2-input mux with the group's inverter on the select), AND2x2,
+AND3x1, AND4x1, AO21x1, AO32x1, AO332x1, BUFx3, FAx1, OA332x1 and OR2x2, all
+RVT. Their names start with ``spare_g`` and the group number, such as
+``spare_g26_nand2_0``, and the tie of a group is ``spare_g26_tie`` on net
+``spare_g26_low``.
+
+Every spare input is on its group's tie net and every output is open, so a
+metal-only change uses a spare by moving its inputs from the tie net to the
+nets it needs and connecting its output. The spare flip-flops are not on a
+scan chain, and their clock is tied low, so one that is put to use needs its
+CLK on the clk tree and its SE on scan_en, with SI tied or on a chain. The
+cells and tie nets are marked do-not-touch in the database. ``make
+spare-report-1.3`` lists their count, area, Vt and reach, and the Vt mix
+counts them apart from the function's cells.
+
+``make eco-1.3`` builds the derivative into ``build/conv3d_compact/``: it
+synthesizes the revision 2 copy of the RTL at 1.176 ns, lays it out with its
+own floorplan, grid and spare cells, routes it and runs the post-route ECO
+with its Vt stage. ``make handoff-1.3`` writes the views listed under Views
+into ``build/conv3d_compact/handoff/``, with a manifest that names release
+1.3, and ``make check-views-1.3`` checks them as for 1.0.
+
 Views
 -----
 

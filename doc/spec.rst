@@ -883,6 +883,122 @@ Vt                            RVT and LVT only                            the li
 function, ID and schedule     revision 2, 0xC03D0002, the cycle figures   the bench
 ============================  ==========================================  ==============================================
 
+Compact derivative
+------------------
+
+Release 1.3 lays out revision 2 afresh for a cost-down chip whose four
+engines each get a slot 25% smaller than the 850 MHz block (level
+conv3d_compact). It keeps the 1.1 RTL and bench, the ID 0xC03D0002, the
+cycle figures, clk at 1.176 ns and every port, edge and order, so the
+neighbours see the same block on a shorter west and east edge. Its base
+layers carry spare cells for a later metal-only change.
+
+Slot
+~~~~
+
+The slot is 25% below the 84,712 um2 of 1.0 at 3:2, rounded down to the site
+and row grid. The core is 5,635 sites by 746 rows (304.29 by 201.42 um,
+61,290 um2) inside the 2.16 um ring of 1.0, so the die is 308.61 by
+205.74 um (63,493 um2), long side west to east. The macros take 30,834 um2
+and the cells about 11,900 um2 after the scan swap, so the starting
+utilisation is about 70%, against 52% for the 850 MHz block and its grade.
+Outside the macros the cells fill 39% of the core at the start, against 23%
+in 1.0.
+
+Floorplan
+~~~~~~~~~
+
+The order of 1.0 stays, because the data flow has not changed. The charge
+stream enters on the west edge, the banks stand in two groups of four with
+the lanes, the exponent unit and the tag macro between them, and the
+coefficient macro and the output stream sit at the east end:
+
+    west | in_packer | B0> <B1  B2> <B3 | lane 0, hub, exp_unit + tags, lane 1 | B4> <B5  B6> <B7 | coef> | out_stream | east
+
+Upright 2048x39 macros leave bands of 17.4 um north and south (33.7 um in
+1.0). Across the core the nine 2048x39 macros and their three back-to-back
+gaps take 183.2 um, which leaves 121.1 um for the rest. Every band and
+channel shrinks by the same factor of 0.72 from 1.0:
+
+===================  ======  =============
+space                1.0     derivative
+===================  ======  =============
+input band           20 um   14.4 um
+pair channel         8 um    5.8 um
+coefficient channel  8 um    5.8 um
+centre column        94 um   67.5 um
+output band          14 um   10.1 um
+===================  ======  =============
+
+The crossbar registers of each pair stay in their pin channel as placement
+regions, and the chains' ends are moved next to their scan pins, as in the
+grade. The pins are placed by the 1.0 script on the new outline, each group
+in bus order and centred on its edge, so every port keeps its edge and its
+order (integration notes, Release 1.3). The trial layout with these sizes
+routed globally with no overflow at the flow's layer settings, and every
+path group met timing after the clock tree, so the floorplan was kept.
+
+Power grid
+~~~~~~~~~~
+
+The 1.0 grid, scaled by the smaller bump count, would read about 3.9% of
+drop. The derivative's grid is therefore stronger, and it keeps the layer
+rule strictly: below M8 the only supply shapes are the cell rails and the
+via stacks with their landing pads, and no supply strap runs on M7.
+
+- M9 straps follow the derivative's own macros and channels: three VDD and
+  VSS pairs over each 2048x39 macro, pairs at about 12 um in every band and
+  channel, and over the tag macro one strap of each net with a second VSS
+  strap at its east edge. The straps are 1.6 um wide.
+- M8 straps lie over the rails of their net, 6 rows apart per net with the
+  nets 3 rows apart, and run straight across the core and the macros, so
+  that current crosses the macros sideways. They are 0.36 um wide over the
+  rows and 0.48 um over a macro.
+- A macro stack from M9 to one of the macro's M4 stripes stays only where its
+  M8 pads lie inside an M8 strap of its own net, so that it goes straight
+  down. The stripes of a net are 0.768 um apart and the straps 1.62 um, so
+  about one stack in four stays (2,911 of 11,015 on the first floorplan);
+  the rest are removed with their pads.
+- Every crossing of M8 and M9 of one net gets a full via array.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are inserted after global placement and scan stitching, so they
+stay off the chains. The core is divided into bins of at most 40 by 40 um
+(8 by 6 bins of 38.0 by 33.6 um), and every bin that holds logic cells gets
+one group near its centre, so every logic cell has a group within about
+30 um. Each group is one TIELOx1 and one cell of each function in the mix,
+all RVT: the most used flip-flop (SDFHx1), INVx1, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, XOR2x2 and AO22x1, which stands in for a 2-input mux (the library
+has none), then the functions that the netlist uses most. Every input is tied
+to the group's TIELOx1, every output is left open, and the cells and their
+tie nets are marked do-not-touch so that no repair changes them. The count
+is 1.3% of the placed logic cells, which the clock trees, repairs and hold
+cells bring to about 1% of the routed ones. Names start with ``spare_``
+(``spare_g12_nand2_0``, ``spare_g12_tie``, net ``spare_g12_low``), and the
+Vt mix and spare reports count them apart from the function's cells.
+
+What stays equal
+~~~~~~~~~~~~~~~~
+
+============================  ==========================================  ==============================================
+item                          as in 1.0 and 1.1                           held by
+============================  ==========================================  ==============================================
+ports, edges and pin order    every port on its 1.0 edge in 1.0's order   the frozen table (ports, pin order) against
+                                                                          the 1.0 routed database, and the floorplan
+                                                                          check
+clocks and budgets            clk 1.176 ns, pclk 10 ns, 410 ps on chg\_,  the derivative's limits and configuration
+                              590 ps on pot\_, 5 ns on apb\_, 588 ps on
+                              scan ports in func
+layers                        signals on M1 to M7, supply on M8 and M9    the sign-off routing limits and the
+                                                                          floorplan check
+drop limit and powers         3% per rail at SS, 5.0 and 1.0 mW macros    the derivative's limits
+Vt                            RVT and LVT only                            the library set
+function, ID and schedule     revision 2, 0xC03D0002, exactly 49,780      the bench and the locked goals
+                              cycles per convolution
+============================  ==========================================  ==============================================
+
 Accuracy
 --------
 
