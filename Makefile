@@ -87,6 +87,9 @@ CHECK_FLOORPLAN_ARGS := --utilisation 70 --pair-channel 5 7 --pins-like build/co
 PICTURE_DEF      := $(OUT)/eco/conv3d.def
 PICTURE_MARK     := spare_g
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
+# The derivative's views read every port group within 5 ps of the routed block at SS and FF (run 35),
+# so its list of known differences is empty, as the grade's is.
+VIEW_DIFFERENCES := flow/view_differences_compact.tsv
 SIGNOFF_OUT      := build/signoff/conv3d_compact
 CLEAN_EXTRA      :=
 endif

@@ -296,3 +296,78 @@ a copy of a macro abstract with one pin rectangle moved ("FAIL: pin rd_out[0]
 differs in direction, use, layer or shape"). The bench target fails unless
 the status run fails, and it passes on the 1.0 RTL only because the run fails
 there (verification notes, Release 1.1 bench).
+
+Release 1.3 checks
+------------------
+
+The compact derivative runs the own steps of the grade on its database,
+under ``make scan-sim-1.3``, ``xcheck-1.3``, ``vt-mix-1.3``,
+``check-floorplan-1.3``, ``clock-report-1.3`` and ``macro-hold-1.3``, and
+two more: ``make spare-report-1.3`` and ``make ir-alignments-1.3``, the drop
+at the eight bump alignments besides the centred one that the sign-off
+reads. The shared scripts take the derivative's own settings:
+
+===============================  ==========================================================
+script                           what the derivative adds, and what it fails on
+===============================  ==========================================================
+``flow/check_floorplan.py``      the slot's die and core goals, the core ratio, a
+                                 starting utilisation of at least 70% without spare cells
+                                 (``--utilisation``), pair channels of 5 to 7 um
+                                 (``--pair-channel``), every port on the edge and in the
+                                 order of 1.0's placed DEF (``--pins-like``), and supply
+                                 wires below M8 only as the cell rails on M1 and M2 and
+                                 the via stacks' landing pads; spare cells stay off the
+                                 scan checks
+``flow/spare_report.py``         a spare cell that is not RVT or belongs to no group, a
+                                 group whose mix differs from the others, a spare input
+                                 not on a TIELO net, a spare output connected, a logic
+                                 cell more than 30 um from the nearest group, a 40 um bin
+                                 of the core with logic cells and no group
+``flow/compare_pins.py``         a pin of one LEF that the other lacks, or that differs in
+``--same-order``                 direction, use or layer, or a signal pin on another edge
+                                 or at another place in its edge's order
+``flow/clock_report.tcl``        as for 1.0; flops whose names start with ``spare_`` have
+                                 their clock tied low and are counted apart
+``flow/vt_mix.py``               as for 1.0; spare cells are counted apart from the logic
+                                 cells
+===============================  ==========================================================
+
+The floorplan check was seen to fail on three bad inputs (runs record of the
+derivative, run 27): a copy of the trial's database with an M7 supply strap
+added, a copy with chg_data[0] and chg_data[1] swapped, and the 1.0
+database, whose outline misses the slot. The spare report was seen to fail
+on two copies of the signed-off DEF, which were not kept: without group 26
+it printed "FAIL  u_exp_unit.cache[1][108]$_DFFE_PP\_ is 33.7 um from the
+nearest group" and "FAIL  1 bins with logic cells and no group, such as
+(column, row) (3, 3)", and with spare_g3_nand2_0 made LVT it printed "FAIL  1
+spare cells are not RVT" and "FAIL  1 groups differ from the common mix".
+Each exited with status 1. The clock report failed on the 47 spare flops
+before they were counted apart (review C8).
+The pin comparison with ``--same-order`` was seen to fail on two copies of
+the derivative's abstract of run 35, which were not kept: with the shapes of
+chg_data[0] and chg_data[1] swapped it printed "FAIL: west edge: 66 pins, 66
+in the base; first difference at position 0", and with chg_data[0] moved to
+the east edge "FAIL: east edge: 72 pins, 71 in the base; first difference at
+position 3" and the same for the west edge. Each exited with status 1.
+
+The view check of the derivative reads its own list of known differences,
+``flow/view_differences_compact.tsv``, which is empty. With 1.0's list it
+failed on run 35's views, as it must, since every port group of the
+derivative reads within 5 ps of the routed block and a listed difference
+that does not appear is a failure ("pot\_ setup is listed but differs by
+-3.66 ps only").
+
+Limits
+~~~~~~
+
+- The clock report excuses every flop whose name starts with ``spare_``. A
+  spare flop that a later change puts on the clock tree would drop out of
+  the figures unless it is renamed.
+- The spare report measures reach from the centre of each logic cell to the
+  centre of the nearest spare gate, not along the routes that a metal-only
+  change would take.
+- Bins are counted on the same grid of at most 40 um over the core as the
+  placement script uses. That script made 47 groups, one for each bin that
+  held logic cells at global placement; on the routed layout 44 bins hold
+  logic cells, so the report would not see a group missing from one of the
+  other three.
