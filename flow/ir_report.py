@@ -115,7 +115,9 @@ def main():
     args = parser.parse_args()
 
     # SAME LAYOUT
-    # The drop belongs to the views only if the sign-off run read this very DEF.
+    # The drop belongs to the views only if the sign-off run read this very DEF. A run can read more
+    # than one DEF (a frozen table reads the base release's as its reference), so the DEF is looked up
+    # by its path in the run's inputs and its content compared.
     report_path = os.path.join(args.signoff, "report.json")
     ir_dir = os.path.join(args.signoff, "ir")
     if not os.path.isfile(report_path) or not os.path.isdir(ir_dir):
@@ -123,9 +125,9 @@ def main():
         return
     with open(report_path) as handle:
         report = json.load(handle)
-    read_hash = next((value for key, value in report.get("inputs", {}).items() if key.endswith(".def")), None)
+    read_hash = report.get("inputs", {}).get(os.path.relpath(args.def_file))
     if read_hash != sha256(args.def_file):
-        print(f"ir_report: the sign-off run in {args.signoff} read another DEF; the hand-off has no IR report")
+        print(f"ir_report: the sign-off run in {args.signoff} did not read this DEF; the hand-off has no IR report")
         return
     check = report.get("checks", {}).get("ir")
     if not check:
