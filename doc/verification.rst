@@ -867,3 +867,22 @@ the tag take, ``exp_unit.sv`` the IX condition of job_active stuck at 0),
 each with its written reason under Surviving mutants. Gate simulation of
 every run passed on the grade's synthesized and final netlists. No other
 draw was run on the grade.
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.3) is the release 1.1 RTL, unchanged, and
+its configuration runs the release 1.1 bench at clk 1.176 ns, so the bench
+and its bars are those of release 1.1; no RTL patch was needed, so no new
+bench run was added. Its whole sign-off (run 35, and the record run 36 on
+the same database) measured lines 100% (1,337 of 1,337) and branches 99.5%
+(629 of 632), with the three uncovered branches of release 1.1. The default
+draw caught 28 of 30 and 19 of 20 in control logic, with the same three
+survivors as on 1.1 and the grade, each with its written reason under
+Surviving mutants. Gate simulation of all eight runs passed on the
+derivative's synthesized and final netlists from three random start states
+and from all ones, and the goals check read exactly 49,780 cycles per
+convolution and a turnaround of 2. No other draw was run on the derivative.
+The spare cells are not in the RTL; the structure, equivalence, crossing
+and frozen checks passed with them in the routed netlist, whose spare
+inputs are tied and spare outputs open.

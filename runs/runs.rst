@@ -39,8 +39,34 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 24     as 23, no region, Vt stage          ECO         +27.5      0       +15.4     15         0         -            grade_1g
 25     as 24, the grade's grid             sign-off    +35.5      0       +14.7     17         0         54.8%        grade_1g
 26     release 1.2, as 16, 18 and 25       sign-off    +35.5      0       +14.7     -          0         54.8%        release_1_2
+27     derivative, 1.0 plan scaled         tree        +27.6      0       -         0          not run   70.2%        compact
+28     as 27, spare cells at 1%            ECO         +22.9      0       +15.3     1          16        -            compact
+29     as 28, tag macro straps, M8 trim    ECO         +28.1      0       +15.5     0          0         74.1%        compact
+30     as 29, spare cells at 1.3%          ECO         +23.3      0       +15.7     1          0         73.9%        compact
+31     release attempt, commit 2668a39     killed      -          -       -         -          -         -            release_1_3
+32     run 30's layout, whole sign-off     lost        -          -       -         -          -         -            compact
+33     release attempt, commit 593ff35     stopped     -          -       -         -          -         -            release_1_3
+34     release attempt, commit a0ad7fb     lost        -          -       -         -          -         -            release_1_3
+35     release attempt, commit a0ad7fb     sign-off    +29.7      0       +15.0     -          0         73.9%        release_1_3
+36     run 35's derivative, --record       sign-off    +29.7      0       +15.0     -          0         73.9%        release_1_3
+37     release attempt, commit 58f3ab6     stopped     -          -       -         -          -         -            release_1_3
+38     release 1.3, as 16, 18, 25 and 30   sign-off    +29.7      0       +15.0     -          0         73.9%        release_1_3
+39     run 38's 1.1 ECO, sign-off alone    sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_3
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
 
+Runs 27 to 30 are the compact derivative in its cost-down slot; run 27 was
+judged by the worst path group after the tree, and runs 28 to 30 by the
+post-route ECO stage's own extraction (hold at FF). Run 31, the first
+release attempt, ran out of memory before any sign-off verdict. Runs 32 and
+34 ended with the machine's restart, which also emptied the build folders,
+before the derivative's sign-off had given a verdict; run 33 was stopped
+after 1.0's sign-off to mend CI. Run 35 rebuilt all four levels from a clean
+checkout, and its row gives the derivative's figures; its sign-off of the
+derivative failed only the record check, which run 36 wrote. Run 37 was
+stopped after eight minutes to mend the derivative's view check. Run 38 is
+the release run, and its row gives the derivative's figures; its sign-off of
+the 1.1 ECO was killed for want of memory, and run 39 repeated it alone on
+the same database, whose row gives the ECO's figures.
 Runs 21 to 25 are the 1 GHz grade at clk 1.000 ns; run 26 rebuilt 1.0, the
 1.1 ECO and the grade from a clean checkout, and its row gives the grade's
 figures (1.0's and 1.1's equal runs 17 and 19). Run 21's slacks are the
