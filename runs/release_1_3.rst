@@ -189,3 +189,51 @@ had the same gap. Commit 73542eb looks the DEF up by its path; ``make
 handoff-1.3`` at that commit, in the same clone, added the derivative's IR
 report (1.89% VDD, 2.13% VSS centred) as seven more files; the other 18
 files of the hand-off are byte for byte those written at 0bd7166.
+
+Sign-off excerpts
+-----------------
+
+The check lines of the derivative's sign-off in run 38 and the verdicts of
+runs 38 and 39, as the sign-off command printed them (notes left out):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  bench        12 of 12 items passed, 87 s
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  macros       11 of 11 items passed, 146 s
+    PASS  crossings    9 of 9 items passed, 182 s
+    PASS  electrical   13 of 13 items passed, 233 s
+    PASS  parasitics   3 of 3 items passed, 237 s
+    PASS  corners      11 of 11 items passed, 253 s
+    PASS  slack        42 of 42 items passed, 254 s
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  coverage     3 of 3 items passed, 264 s
+    PASS  frozen       2 of 2 items passed, 293 s
+    PASS  mutants      2 of 2 items passed, 356 s
+    PASS  lvs          7 of 7 items passed, 435 s
+    PASS  exceptions   3 of 3 items passed, 575 s
+    PASS  clocks       16 of 16 items passed, 575 s
+    PASS  constrained  19 of 19 items passed, 575 s
+    PASS  sdc          21 of 21 items passed, 575 s
+    PASS  routing      6 of 6 items passed, 677 s
+    PASS  power        4 of 4 items passed, 1182 s
+    PASS  drc          3 of 3 items passed, 1643 s
+    PASS  rtl          7 of 7 items passed, 1647 s
+    PASS  ir           2 of 2 items passed, 1727 s
+    PASS  gatesim      16 of 16 items passed, 2069 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        13 of 13 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS conv3d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS conv3d_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS conv3d_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS conv3d-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
