@@ -30,6 +30,7 @@ job() {
     echo "constants: {scan_en: 0}"
     echo "threads: $threads"
     echo "budget_wall_s: 3600"
+    echo "max_reported_differences: 1000"
     echo "report_json: '$3/report.json'"
     echo "log_file: '$3/eqcheck.log'"
 }
@@ -43,8 +44,8 @@ if ! eqcheck --config control.yaml > control/run.log 2>&1; then
 fi
 
 # OLD AGAINST NEW SYNTHESIS
-# New registers have no partner, so the run ends without a verdict (exit 2) and its diagnosis names
-# the points that differ. Any other end, or a list cut short, fails.
+# New registers have no partner, so the run ends without a verdict (exit 2) and the report's diagnosis
+# lists the points that differ. Any other end, or a list shorter than its count, fails.
 job old new change > change.yaml
 status=0
 eqcheck --config change.yaml > change/run.log 2>&1 || status=$?
@@ -53,15 +54,18 @@ if [ "$status" -ne 2 ] && [ "$status" -ne 1 ]; then
     echo "eco_compare: the comparison of the two syntheses ended with status $status"
     exit 1
 fi
-line=$(grep -h "diagnosis: points that differ" change/run.log | tail -n 1 || true)
-if [ -z "$line" ]; then
-    echo "eco_compare: the comparison names no point that differs"
-    exit 1
-fi
-if echo "$line" | grep -q " and [0-9]* more"; then
-    echo "eco_compare: the list of differing points is cut short"
-    exit 1
-fi
-echo "${line#*): }" | tr ',' '\n' | sed -e 's/^ *//' -e 's/\$.*//' | sort -u > differing.txt
+python3 - change/report.json > differing.txt <<'LIST' || exit 1
+import json
+import sys
+
+diagnosis = json.load(open(sys.argv[1])).get("diagnosis") or {}
+failing = diagnosis.get("failing") or []
+if not failing:
+    sys.exit("eco_compare: the comparison names no point that differs")
+if len(failing) != diagnosis.get("failing_found"):
+    sys.exit(f"eco_compare: the report lists {len(failing)} of {diagnosis.get('failing_found')} differing points")
+for name in sorted({point["golden"].split("$")[0] for point in failing}):
+    print(name)
+LIST
 grep -h "diagnosis: registers without partner\|points rest on" change/run.log | sed 's/^.*diagnosis: //' > unpartnered.txt
 echo "eco_compare: $(wc -l < differing.txt) registers differ"
