@@ -110,7 +110,7 @@ ECO_VT_MARGIN ?=
 
 include tools/tools.mk
 
-.PHONY: compact-function handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
+.PHONY: mend-bench-base compact-function handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
 .PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts global-route path-groups route final gds ir-sources \
 	handoff check-views eco check-floorplan vt-mix equiv clock-report macro-hold early ci signoff clean grade-function FORCE
 all: place
@@ -549,14 +549,16 @@ $(OUT)/checks/scan_shift/final.v: $(ECO_DIR)/$(TOP).gds
 
 # RELEASE 1.1
 # Revision 2 is an ECO on the routed 1.0 database. The RTL and bench change is eco/release_1_1.patch,
-# applied to a copy under build/, and synthesized as the block is.
+# applied to a copy under build/, and synthesized as the block is. eco/reset_crossings.patch follows it
+# in the same copy: the mend of the APB reset's crossings, which every level of revision 2 carries.
 ECO11_PATCH  := eco/release_1_1.patch
+MEND_PATCH   := eco/reset_crossings.patch
 ECO11_RTL    := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
 ECO11_SYNTH  := $(ECO11_DIR)/synth
 ECO11_NETLIST := $(ECO11_SYNTH)/$(TOP).v
 
 $(STAMPS)/eco11_src.sum: FORCE
-	$(call refresh,eco11_src,$(ECO11_PATCH) $(BASE_RTL) $(BENCH),$(ECO11_SRC))
+	$(call refresh,eco11_src,$(ECO11_PATCH) $(MEND_PATCH) $(BASE_RTL) $(BENCH),$(ECO11_SRC))
 
 $(ECO11_SRC)/applied: $(STAMPS)/eco11_src.sum
 	rm -rf $(ECO11_SRC)
@@ -564,6 +566,7 @@ $(ECO11_SRC)/applied: $(STAMPS)/eco11_src.sum
 	cp -r rtl $(ECO11_SRC)/
 	cp -r tb/conv3d_tb.sv tb/models $(ECO11_SRC)/tb/
 	patch -p1 -s -d $(ECO11_SRC) < $(ECO11_PATCH)
+	patch -p1 -s -d $(ECO11_SRC) < $(MEND_PATCH)
 	touch $@
 
 eco-1.1-src: $(ECO11_SRC)/applied
@@ -592,6 +595,28 @@ eco-1.1-bench-base: $(ECO11_SRC)/applied
 	@if [ "$$(tail -n 1 $(ECO11_BASE_SIM)/status.log)" = "BENCH PASS" ]; then \
 		echo "eco-1.1-bench-base: the status run passes on the 1.0 RTL"; exit 1; fi
 	@echo "eco-1.1-bench-base: the status run fails on the 1.0 RTL, as it must"
+
+# The mended bench against revision 2 before the mend: each of its reset runs must fail there.
+MEND_BASE_SIM := $(ECO11_DIR)/bench-before-mend
+MEND_TESTS    := scale_reset status_reset clear_reset
+mend-bench-base: $(ECO11_SRC)/applied
+	rm -rf $(MEND_BASE_SIM)
+	mkdir -p $(MEND_BASE_SIM)/src/tb
+	cp -r rtl $(MEND_BASE_SIM)/src/
+	cp -r tb/conv3d_tb.sv tb/models $(MEND_BASE_SIM)/src/tb/
+	patch -p1 -s -d $(MEND_BASE_SIM)/src < $(ECO11_PATCH)
+	verilator --binary --timing --top-module conv3d_tb --Mdir $(MEND_BASE_SIM)/obj -j $(THREADS) \
+		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
+		-Wno-TIMESCALEMOD $(addprefix $(MEND_BASE_SIM)/src/,$(BASE_RTL)) $(ECO11_SRC)/tb/models/fakeram7_2048x39.sv \
+		$(ECO11_SRC)/tb/models/fakeram7_256x32.sv $(ECO11_SRC)/tb/conv3d_tb.sv $(KIT_MODELS) \
+		> $(MEND_BASE_SIM)/build.log 2>&1 || { tail -20 $(MEND_BASE_SIM)/build.log; exit 1; }
+	@for test in $(MEND_TESTS); do \
+		$(MEND_BASE_SIM)/obj/Vconv3d_tb +test=$$test +verilator+rand+reset+2 +period_ns=1.176 > $(MEND_BASE_SIM)/$$test.log 2>&1; \
+		grep -m 1 "ERROR" $(MEND_BASE_SIM)/$$test.log || { echo "mend-bench-base: $$test gives no error before the mend"; exit 1; }; \
+		if [ "$$(tail -n 1 $(MEND_BASE_SIM)/$$test.log)" = "BENCH PASS" ]; then \
+			echo "mend-bench-base: $$test passes before the mend"; exit 1; fi; \
+	done
+	@echo "mend-bench-base: every reset run fails on revision 2 before the mend, as it must"
 
 # RELEASE 1.1 ECO STAGE
 # From the routed 1.0 database of this checkout: the registers that change, by two equivalence runs
@@ -801,7 +826,8 @@ compact-function: $(ECO11_SRC)/applied
 # Four lanes side by side (flow/ci.sh): the bench and model checks, the release 1.0 layout through
 # placement, the grade's layout through placement and the derivative's. Every step runs even when an
 # earlier one fails, and the last line counts them.
-CI_FUNCTION := signoff-function model-checks eco-1.1-function eco-1.1-bench-base grade-function compact-function
+CI_FUNCTION := signoff-function model-checks eco-1.1-function eco-1.1-bench-base mend-bench-base grade-function \
+	compact-function
 CI_BASE     := check-floorplan equiv early scan-sim xcheck
 CI_GRADE    := check-floorplan-1.2 early-1.2
 CI_COMPACT  := place-1.3 early-1.3

@@ -78,7 +78,10 @@
       "+test=reset",
       "+test=apb",
       "+test=edge",
-      "+test=status"
+      "+test=status",
+      "+test=scale_reset",
+      "+test=status_reset",
+      "+test=clear_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,8 +2,8 @@ include $(PROJECT_DIR)/flow/config.mk
 
 # CLOCK TREE
 # The tree is built without the stock repair; post_cts.tcl reads the constraints again over the
-# built tree and then repairs. Skew is bounded at 30 ps, the sign-off limit on registers at the
-# ports, so that the builder does not spend skew on timing.
+# built tree and then repairs. Skew is bounded at 30 ps, the flow's own bound, well inside the
+# sign-off limit of 58.8 ps on registers at the ports, so that the builder does not spend skew on timing.
 export PRE_CTS_TCL       = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL      = $(PROJECT_DIR)/flow/post_cts.tcl
 export CONSTRAINTS_SDC   = $(PROJECT_DIR)/constraints/conv3d_func.sdc

@@ -78,7 +78,10 @@
       "+test=reset +period_ns=0.996",
       "+test=apb +period_ns=1.004",
       "+test=edge +period_ns=0.992",
-      "+test=status +period_ns=1.008"
+      "+test=status +period_ns=1.008",
+      "+test=scale_reset +period_ns=1.004",
+      "+test=status_reset +period_ns=0.996",
+      "+test=clear_reset +period_ns=1.008"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,11 +98,6 @@ scheme = "qualified"
 from = ["u_apb_regs.u_status_crossing.held"]
 reason = "the status snapshot is held in clk from its toggle until the pclk side has taken it, and taken only on the synchronised toggle"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.infl_scale"]
-reason = "INFL_SCALE is written only while CTRL.enable is clear and the engine idle, and the core takes it only at a grid start, which needs the synchronised enable"
-
 # STATIC IR DROP
 # Bumps at a 50 um pitch, VDD and VSS staggered by a quarter pitch each way, each feeding the straps
 # of its net under its 16 um pad along the whole pad. The feed points of each alignment of the
