@@ -145,8 +145,9 @@ The chip sees the following as in 1.0 and 1.1:
   routed database, and ``make handoff-1.3`` compares the abstract's pins
   with 1.0's by edge and order.
 - The port budgets: 410 ps on chg\_, 590 ps on pot\_, 5 ns on apb\_ and
-  588 ps on the scan ports in functional mode, all counted from the clk edge
-  at the block's registers.
+  588 ps on the scan ports in functional mode. The apb\_ ports and chain 7's
+  scan ports count from the pclk edge at the block's registers, and the
+  others from the clk edge there (Clocks and resets).
 - clk at 1.176 ns and pclk at 10 ns, both at 10 ns in scan shift.
 - Signals on M1 to M7 and supply on M8 and M9. Below M8 the derivative has
   only the cell rails and the via stacks, and no supply strap on M7.
@@ -505,5 +506,5 @@ Software sequence
 3. Set CTRL.enable.
 4. Send grids. Each grid's potential follows a fixed time after its last
    charge beat.
-5. To load a new table, clear CTRL.enable, wait until STATUS.busy is 0, and
-   repeat from step 2.
+5. To load a new table, clear CTRL.enable, wait 8 pclk cycles, read STATUS
+   until busy is 0, and repeat from step 2.

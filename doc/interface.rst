@@ -60,15 +60,19 @@ only. The stream may have gaps, and pot_valid is low in them. The potential of
 a point is mant * 2^(pot_exp - 16), in the units given in the specification.
 pot_exp = 0 marks a pencil whose mantissas are all zero.
 
-For a gap-free grid the time from the first beat in to the last beat out is a
-constant. For any grid the time from the last beat in to the last beat out is
-a constant. The README gives both figures.
+For a gap-free grid the time from the first beat in to the last beat out is
+49,780 clk cycles. For any grid the time from the last beat in to the last
+beat out is 41,589 clk cycles. Both are counted from the clk edge that samples
+the first (or the last) beat on chg_* to the edge that drives the last beat
+onto pot_*, which the interpolation units sample one edge later.
 
 Grid framing
 ------------
 
 The engine is idle, or running a grid through passes FX, FY, FZ, IZ, IY and
-IX. FX takes the grid's beats; the other passes run on their own.
+IX. FX takes the grid's beats; the other passes run on their own. A
+chg_first sampled on the clk edge that samples the last output beat, or
+later, finds the engine idle.
 
 =============================================================  ============================================================
 event                                                          outcome
@@ -94,12 +98,12 @@ its output is unchanged.
 APB
 ---
 
-The slave follows APB with wait states and errors. Inputs are registered, so
-an access without wait states takes three pclk cycles: the setup phase and
-two access cycles. apb_pready is high for one cycle at the end of each access
-and low otherwise. apb_pslverr is valid with apb_pready. Every address is a
-32-bit word; bits [1:0] of apb_paddr are ignored. Unmapped addresses read as 0,
-ignore writes and give no error.
+The slave follows APB with wait states and errors. Its inputs are registered.
+A COEF_HI write and a COEF_LO read may wait. Every other access takes three
+pclk cycles: the setup phase and two access cycles. apb_pready is high for
+one cycle at the end of each access and low otherwise. apb_pslverr is valid
+with apb_pready. Every address is a 32-bit word; bits [1:0] of apb_paddr are
+ignored. Unmapped addresses read as 0, ignore writes and give no error.
 
 Registers
 ---------
@@ -128,7 +132,8 @@ STATUS.pass is 0 while idle and 1 to 6 for FX to IX. STATUS.core_reset is 1
 while the clk domain is in reset, as seen from pclk. coef_pending is 1 while a
 coefficient word is crossing to the core. coef_lost is set when the core
 discards a coefficient word because it was busy, and is cleared with ERRORS.
-Fields that come from the clk domain are at most 8 pclk cycles old.
+Fields that come from the clk domain are at most 8 pclk cycles old when the
+read ends.
 
 STATUS.saturated and STATUS.underflow describe the last finished grid, so
 that software can find a clamped output without reading every beat:
@@ -163,9 +168,10 @@ access, a full table takes at least 12,288 pclk cycles.
 To read back, software writes COEF_INDEX, then for each word reads COEF_LO,
 which fetches the word from the macro (with wait states) and returns
 G(kx), and then reads COEF_HI, which returns G(kx + 4) from that fetch and
-increments COEF_INDEX. A COEF_HI read never waits or fails. It increments
-COEF_INDEX even when the last fetch was refused, and then returns what the
-last successful fetch held.
+increments COEF_INDEX. A COEF_LO read leaves the staged low coefficient
+unchanged. A COEF_HI read never waits or fails. It increments COEF_INDEX even
+when the last fetch was refused, and then returns what the last successful
+fetch held. Before the first successful fetch after presetn it returns 0.
 
 INFL_SCALE must hold the largest exponent of the loaded table. The core takes
 its value at each grid start.
@@ -186,11 +192,16 @@ COEF_LO fetch that reaches the core while it is busy               PSLVERR, STAT
 COEF_LO write, COEF_INDEX write at any time                        taken (pclk only)
 CTRL write during a grid                                           taken; the running grid goes on, the next chg_first sees it
 register reads at any time                                         taken, no wait, no error (COEF_LO aside)
-ERRORS write in the cycle a count changes                          the clear wins; the change is lost
+count change during or after an ERRORS write                       the write clears the counts before it ends (a change in the clk
+                                                                   cycle of the clear is lost), and a change after its end is
+                                                                   counted; if its setup phase is sampled on one of the first
+                                                                   eight rising pclk edges after another ERRORS write ends, its
+                                                                   clear can instead come up to five pclk cycles after it ends,
+                                                                   and a change until then may be lost
 =================================================================  ===============================================================
 
-The safe sequence for a table load is: clear CTRL.enable, read STATUS until
-busy is 0, load, write INFL_SCALE, set CTRL.enable.
+The safe sequence for a table load is: clear CTRL.enable, wait 8 pclk cycles,
+read STATUS until busy is 0, load, write INFL_SCALE, set CTRL.enable.
 
 Resets
 ------
@@ -202,21 +213,24 @@ crossing between the domains.
 =====================  ============================================================================================
 event                  effect
 =====================  ============================================================================================
-rst_n alone            the core stops at once and goes idle; a grid in flight is lost and its output stops;
-                       pot_valid and pot_first are 0; ERRORS, TURNAROUND and STATUS.coef_lost are cleared;
-                       a coefficient word in flight is lost; the memories keep their contents, so the coefficient
-                       table survives; CTRL, INFL_SCALE and COEF_INDEX keep their values
-presetn alone          CTRL, INFL_SCALE, COEF_INDEX and the staged coefficients are cleared; apb_pready is 0
-                       while presetn is low, except that an access may still end on one of the first two
-                       rising pclk edges after presetn falls; a coefficient word or an ERRORS clear in flight is
-                       lost; a running grid goes on and completes, and the next chg_first is dropped unless
-                       CTRL.enable is set again; ERRORS and STATUS.coef_lost keep their values
+rst_n alone            the core stops and goes idle; a grid in flight is lost and its output stops;
+                       pot_valid and pot_first are 0 from the fourth rising clk edge after rst_n falls; valid beats
+                       after it count as stray until the next chg_first; ERRORS, TURNAROUND and STATUS.coef_lost
+                       are cleared; a coefficient word in flight is lost; the memories keep their contents, so the
+                       coefficient table survives; CTRL, INFL_SCALE and COEF_INDEX keep their values
+presetn alone          CTRL, INFL_SCALE, COEF_INDEX and the staged coefficients are cleared; apb_pready is 0 while
+                       presetn is low, except that an access may still end on one of the first three rising pclk
+                       edges after presetn falls; an access that has not ended by then is never answered, so the
+                       APB master is reset with presetn; a coefficient word or an ERRORS clear in flight is lost; a
+                       running grid goes on and completes, and the next chg_first is dropped unless CTRL.enable is
+                       set again; ERRORS and STATUS.coef_lost keep their values
 =====================  ============================================================================================
 
 A coefficient word in flight when a reset asserts is either written whole or
-not at all. Because assertion also passes through the synchroniser, the
-reset reaches the logic two rising edges of its clock after the pin falls, and
-a transfer that ends on either of those two edges is taken normally.
+not at all. Because assertion also passes through the synchroniser, the reset
+acts on the third rising edge of its clock after the pin falls. A beat sampled
+on one of the first two edges is taken, and apb_pready, pot_valid and
+pot_first can still be high on the third edge.
 
 First transfer after a reset
 ----------------------------
@@ -226,15 +240,15 @@ port                                            first transfer taken
 ==============================================  =======================================================================
 west stream after rst_n rises                   the beat sampled on the fifth rising clk edge after rst_n rises
 APB after presetn rises                         an access whose setup phase is sampled on the fifth rising pclk edge
-                                                after presetn rises
+                                                after presetn rises, or later; earlier ones are never answered, so
+                                                the APB master must not start one
 APB accesses that need the core, after rst_n    an access whose setup phase is sampled on the fifth rising pclk
 rises                                           edge after rst_n rises, or later; earlier ones end with PSLVERR
 ==============================================  =======================================================================
 
-Beats and accesses before these are ignored and not counted. CTRL.enable
-reaches the core through a two-stage synchroniser that no reset clears, so
-the west stream's first transfer does not wait for it when CTRL.enable was
-already set.
+Beats before these are ignored and not counted. CTRL.enable reaches the core
+through a two-stage synchroniser that no reset clears, so the west stream's
+first transfer does not wait for it when CTRL.enable was already set.
 
 Timing at the ports
 -------------------

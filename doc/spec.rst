@@ -482,9 +482,8 @@ out is a constant. The target for the first is at most 50,000 cycles at L = 2.
 
 The figures below were measured in simulation of the whole design, from the
 cycle in which the first beat is at the chg_* pins to the cycle in which the
-last beat is at the pot_* pins, both included. Counted between the clock
-edges that sample the two beats, as the README gives it, the same grid takes
-49,780 cycles.
+last beat is at the pot_* pins, both included. Counted as in the interface
+notes (East stream), the same grid takes 49,780 cycles.
 
 ==========================================================  ===========
 item                                                        cycles
@@ -498,9 +497,9 @@ output stream and east port register                        14
 total, gap-free                                             49,782
 ==========================================================  ===========
 
-The time from the last word in to the last word out is the total less 8,192
-cycles (41,590 counted the same way), for any grid, because gaps only hold FX
-and its work after the last pair is fixed.
+The time from the last word in to the last word out is the total less 8,191
+cycles (41,591, or 41,589 counted as in the interface notes), for any grid,
+because gaps only hold FX and its work after the last pair is fixed.
 
 Grid control
 ------------
@@ -1034,7 +1033,7 @@ and compared with mant * 2^(pot_exp - 16). For each grid we report the
 relative RMS error (error RMS over reference RMS) and the worst error over
 the reference's peak.
 
-The limits follow from the formats. A pass holds every value on the grid
+The limits are sized from the formats. A pass holds every value on the grid
 2^S of its shared exponent, and its largest value lies below 2^(S+16), so one
 rounding costs at most 2^-17 of the pass's peak and 2^-17/sqrt(3) of it in
 RMS. Relative to the RMS of the data this grows by the crest factor (peak
@@ -1044,9 +1043,14 @@ which gives an RMS limit of 2^-9. Round half up leaves a mean error of up to
 a quarter LSB, and this adds coherently where a transform sums 32 values,
 while data of random sign grows by sqrt(32) only. Over three axes that is
 again 2^7.5, and six worst-case roundings add linearly, which gives a worst
-error of 6 * 2^-17 * 2^7.5 = 2^-6.9. The check fails above 2^-9 (RMS) or
-2^-7 (worst, of the peak), when a file is missing or malformed, and when a
-pencil with pot_exp = 0 has a non-zero mantissa.
+error of 6 * 2^-17 * 2^7.5 = 2^-6.9.
+
+The limits hold for the cases and for grids of spread charges. FZ rounds its
+products at 2^(S + maxexp - 16) whatever the coefficient, so a grid whose
+spectrum lies mostly where G is far below 2^(maxexp - 15) keeps few bits of
+its potential and can miss them. The check fails above 2^-9 (RMS) or 2^-7
+(worst, of the peak), when a file is missing or malformed, and when a pencil
+with pot_exp = 0 has a non-zero mantissa.
 
 ================  ==========  ===========  ==========
 case              RMS error   worst error  peak
