@@ -3,6 +3,7 @@ THREADS     ?= 8
 ECO11_DIR   := build/eco-1.1
 ECO11_FINAL := $(ECO11_DIR)/final
 ECO11_SRC   := $(ECO11_DIR)/src
+REV2_SRC    := build/rev2/src
 TOP         := conv3d
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
@@ -14,13 +15,13 @@ BASE_RTL    := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(w
 RUN_MAKE    := flow/make.sh
 
 # BUILD SELECTION
-# GRADE=1g builds the 1 GHz grade of release 1.2 in its own folder: the revision 2 copy of
-# make eco-1.1-src, its own constraints and its own layout settings. The targets NAME-1.2 below
+# GRADE=1g builds the 1 GHz grade of release 1.2 in its own folder: the mended revision 2 copy
+# (REV2_SRC), its own constraints and its own layout settings. The targets NAME-1.2 below
 # call these. Without GRADE, every variable keeps its release 1.0 value.
 GRADE ?=
 ifeq ($(GRADE),1g)
 OUT              := build/conv3d_1g
-RTL_SOURCES      := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
+RTL_SOURCES      := $(addprefix $(REV2_SRC)/,$(BASE_RTL))
 FUNC_SDC         := constraints/conv3d_1g_func.sdc
 FLOW_CONFIG      := flow/config_1g.mk
 ROUTE_CONFIG     := flow/route_1g.mk
@@ -34,7 +35,7 @@ LIMITS           := signoff/conv3d_1g.limits.toml
 BUMPS_CONFIG     := signoff/conv3d_1g_bumps.toml
 IR_ALIGNMENTS     = $(BUMP_ALIGNMENTS) $(BUMP_ALIGNMENTS_ADDED)
 CHECKS_DIR       := $(OUT)/checks
-XCHECK_SOURCE    := $(ECO11_SRC)
+XCHECK_SOURCE    := $(REV2_SRC)
 RELEASE          := 1.2
 ECO_VT_MARGIN    := 30
 # The grade's signed-off layout is the post-route ECO's, with the Vt stage in it.
@@ -53,11 +54,11 @@ VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_1g
 CLEAN_EXTRA      :=
 endif
-# GRADE=compact builds the compact derivative of release 1.3 in its own folder: the revision 2 copy
-# at 850 MHz in the cost-down slot, with its own constraints, layout settings and spare cells.
+# GRADE=compact builds the compact derivative of release 1.3 in its own folder: the mended revision 2
+# copy at 850 MHz in the cost-down slot, with its own constraints, layout settings and spare cells.
 ifeq ($(GRADE),compact)
 OUT              := build/conv3d_compact
-RTL_SOURCES      := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
+RTL_SOURCES      := $(addprefix $(REV2_SRC)/,$(BASE_RTL))
 FUNC_SDC         := constraints/conv3d_compact_func.sdc
 FLOW_CONFIG      := flow/config_compact.mk
 ROUTE_CONFIG     := flow/route_compact.mk
@@ -72,7 +73,7 @@ BUMPS_CONFIG     := signoff/conv3d_compact_bumps.toml
 BUMPS_DIR        := signoff/bumps/compact
 IR_ALIGNMENTS     = $(BUMP_ALIGNMENTS) $(BUMP_ALIGNMENTS_ADDED)
 CHECKS_DIR       := $(OUT)/checks
-XCHECK_SOURCE    := $(ECO11_SRC)
+XCHECK_SOURCE    := $(REV2_SRC)
 RELEASE          := 1.3
 ECO_VT_MARGIN    := 30
 HANDOFF_DB       := $(OUT)/eco/conv3d.odb
@@ -110,7 +111,7 @@ ECO_VT_MARGIN ?=
 
 include tools/tools.mk
 
-.PHONY: mend-bench-base compact-function handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
+.PHONY: rev2-src mend-bench-base compact-function handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
 .PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts global-route path-groups route final gds ir-sources \
 	handoff check-views eco check-floorplan vt-mix equiv clock-report macro-hold early ci signoff clean grade-function FORCE
 all: place
@@ -549,16 +550,14 @@ $(OUT)/checks/scan_shift/final.v: $(ECO_DIR)/$(TOP).gds
 
 # RELEASE 1.1
 # Revision 2 is an ECO on the routed 1.0 database. The RTL and bench change is eco/release_1_1.patch,
-# applied to a copy under build/, and synthesized as the block is. eco/reset_crossings.patch follows it
-# in the same copy: the mend of the APB reset's crossings, which every level of revision 2 carries.
+# applied to a copy under build/, and synthesized as the block is.
 ECO11_PATCH  := eco/release_1_1.patch
-MEND_PATCH   := eco/reset_crossings.patch
 ECO11_RTL    := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
 ECO11_SYNTH  := $(ECO11_DIR)/synth
 ECO11_NETLIST := $(ECO11_SYNTH)/$(TOP).v
 
 $(STAMPS)/eco11_src.sum: FORCE
-	$(call refresh,eco11_src,$(ECO11_PATCH) $(MEND_PATCH) $(BASE_RTL) $(BENCH),$(ECO11_SRC))
+	$(call refresh,eco11_src,$(ECO11_PATCH) $(BASE_RTL) $(BENCH),$(ECO11_SRC))
 
 $(ECO11_SRC)/applied: $(STAMPS)/eco11_src.sum
 	rm -rf $(ECO11_SRC)
@@ -566,10 +565,30 @@ $(ECO11_SRC)/applied: $(STAMPS)/eco11_src.sum
 	cp -r rtl $(ECO11_SRC)/
 	cp -r tb/conv3d_tb.sv tb/models $(ECO11_SRC)/tb/
 	patch -p1 -s -d $(ECO11_SRC) < $(ECO11_PATCH)
-	patch -p1 -s -d $(ECO11_SRC) < $(MEND_PATCH)
 	touch $@
 
 eco-1.1-src: $(ECO11_SRC)/applied
+
+# MENDED REVISION 2
+# eco/reset_crossings.patch mends the crossings at an APB reset (design review P1 to P3). It follows
+# the 1.1 patch in a copy of its own, from which the grade and the derivative are built. The 1.1 ECO
+# keeps revision 2 as released, since the mend changes the enables of clock gates, which the
+# functional ECO does not rebuild.
+MEND_PATCH   := eco/reset_crossings.patch
+
+$(STAMPS)/rev2_src.sum: FORCE
+	$(call refresh,rev2_src,$(ECO11_PATCH) $(MEND_PATCH) $(BASE_RTL) $(BENCH),$(REV2_SRC))
+
+$(REV2_SRC)/applied: $(STAMPS)/rev2_src.sum
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)/tb
+	cp -r rtl $(REV2_SRC)/
+	cp -r tb/conv3d_tb.sv tb/models $(REV2_SRC)/tb/
+	patch -p1 -s -d $(REV2_SRC) < $(ECO11_PATCH)
+	patch -p1 -s -d $(REV2_SRC) < $(MEND_PATCH)
+	touch $@
+
+rev2-src: $(REV2_SRC)/applied
 
 $(STAMPS)/eco11_synth.sum: $(ECO11_SRC)/applied build/lib/libs.mk FORCE
 	$(call refresh,eco11_synth,$(ECO11_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk build/lib/manifest.tsv,$(ECO11_RTL))
@@ -597,18 +616,15 @@ eco-1.1-bench-base: $(ECO11_SRC)/applied
 	@echo "eco-1.1-bench-base: the status run fails on the 1.0 RTL, as it must"
 
 # The mended bench against revision 2 before the mend: each of its reset runs must fail there.
-MEND_BASE_SIM := $(ECO11_DIR)/bench-before-mend
+MEND_BASE_SIM := build/rev2/bench-before-mend
 MEND_TESTS    := scale_reset status_reset clear_reset
-mend-bench-base: $(ECO11_SRC)/applied
+mend-bench-base: $(ECO11_SRC)/applied $(REV2_SRC)/applied
 	rm -rf $(MEND_BASE_SIM)
-	mkdir -p $(MEND_BASE_SIM)/src/tb
-	cp -r rtl $(MEND_BASE_SIM)/src/
-	cp -r tb/conv3d_tb.sv tb/models $(MEND_BASE_SIM)/src/tb/
-	patch -p1 -s -d $(MEND_BASE_SIM)/src < $(ECO11_PATCH)
+	mkdir -p $(MEND_BASE_SIM)
 	verilator --binary --timing --top-module conv3d_tb --Mdir $(MEND_BASE_SIM)/obj -j $(THREADS) \
 		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
-		-Wno-TIMESCALEMOD $(addprefix $(MEND_BASE_SIM)/src/,$(BASE_RTL)) $(ECO11_SRC)/tb/models/fakeram7_2048x39.sv \
-		$(ECO11_SRC)/tb/models/fakeram7_256x32.sv $(ECO11_SRC)/tb/conv3d_tb.sv $(KIT_MODELS) \
+		-Wno-TIMESCALEMOD $(ECO11_RTL) $(REV2_SRC)/tb/models/fakeram7_2048x39.sv \
+		$(REV2_SRC)/tb/models/fakeram7_256x32.sv $(REV2_SRC)/tb/conv3d_tb.sv $(KIT_MODELS) \
 		> $(MEND_BASE_SIM)/build.log 2>&1 || { tail -20 $(MEND_BASE_SIM)/build.log; exit 1; }
 	@for test in $(MEND_TESTS); do \
 		$(MEND_BASE_SIM)/obj/Vconv3d_tb +test=$$test +verilator+rand+reset+2 +period_ns=1.176 > $(MEND_BASE_SIM)/$$test.log 2>&1; \
@@ -727,12 +743,12 @@ GRADE_TARGETS := synth floorplan place cts route gds final eco early equiv check
 GRADE_STEPS   := scan-sim-1.2 xcheck-1.2 vt-mix-1.2 check-floorplan-1.2 clock-report-1.2 macro-hold-1.2
 .PHONY: $(addsuffix -1.2,$(GRADE_TARGETS)) handoff-1.2
 
-$(addsuffix -1.2,$(GRADE_TARGETS)): %-1.2: $(ECO11_SRC)/applied
+$(addsuffix -1.2,$(GRADE_TARGETS)): %-1.2: $(REV2_SRC)/applied
 	$(RUN_MAKE) --no-print-directory GRADE=1g $*
 
 # The grade's views, and its LEF pins against release 1.0's: every signal pin whole, and the supply
 # pins on M9, where the chip's bumps feed them. Changes on M8 are listed as notes.
-handoff-1.2: $(ECO11_SRC)/applied
+handoff-1.2: $(REV2_SRC)/applied
 	@test -f $(HANDOFF_DIR)/$(TOP).lef || { echo "handoff-1.2: no 1.0 abstract to compare with; make handoff first"; exit 1; }
 	$(RUN_MAKE) --no-print-directory GRADE=1g handoff RUN='$(RUN)'
 	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef build/conv3d_1g/handoff/$(TOP).lef --supply-layers M9 \
@@ -748,12 +764,12 @@ COMPACT_STEPS   := scan-sim-1.3 xcheck-1.3 vt-mix-1.3 check-floorplan-1.3 clock-
 	spare-report-1.3 ir-alignments-1.3
 .PHONY: $(addsuffix -1.3,$(COMPACT_TARGETS)) handoff-1.3 spare-report
 
-$(addsuffix -1.3,$(COMPACT_TARGETS)): %-1.3: $(ECO11_SRC)/applied
+$(addsuffix -1.3,$(COMPACT_TARGETS)): %-1.3: $(REV2_SRC)/applied
 	$(RUN_MAKE) --no-print-directory GRADE=compact $*
 
 # The derivative's views, and its LEF pins against release 1.0's: every pin with the same direction,
 # use and layers, and every signal pin on the same edge in the same order, at the slot's own positions.
-handoff-1.3: $(ECO11_SRC)/applied
+handoff-1.3: $(REV2_SRC)/applied
 	@test -f $(HANDOFF_DIR)/$(TOP).lef || { echo "handoff-1.3: no 1.0 abstract to compare with; make handoff first"; exit 1; }
 	$(RUN_MAKE) --no-print-directory GRADE=compact handoff RUN='$(RUN)'
 	python3 flow/compare_pins.py $(HANDOFF_DIR)/$(TOP).lef build/conv3d_compact/handoff/$(TOP).lef --same-order \
@@ -811,7 +827,7 @@ eco-1.1-function: $(ECO11_SRC)/applied
 
 # The grade's lock, design and bench checks, at its own clock periods.
 # The phase table then shows that every run but the workload sweeps pclk over the clk cycle.
-grade-function: $(ECO11_SRC)/applied
+grade-function: $(REV2_SRC)/applied
 	signoff run signoff/conv3d_1g.toml --only lock,design,bench --out build/conv3d_1g/signoff-function
 	python3 grade/phase_spread.py --fixed workload build/conv3d_1g/signoff-function/bench/run.*.log \
 		> build/conv3d_1g/signoff-function/phase_spread.txt || { cat build/conv3d_1g/signoff-function/phase_spread.txt; exit 1; }
@@ -819,7 +835,7 @@ grade-function: $(ECO11_SRC)/applied
 
 # The derivative's lock, design and bench checks: its limits pin the convolution at exactly 49,780
 # cycles, so its bench is judged under its own configuration.
-compact-function: $(ECO11_SRC)/applied
+compact-function: $(REV2_SRC)/applied
 	signoff run signoff/conv3d_compact.toml --only lock,design,bench --out build/conv3d_compact/signoff-function
 
 # CONTINUOUS INTEGRATION

@@ -78,10 +78,7 @@
       "+test=reset",
       "+test=apb",
       "+test=edge",
-      "+test=status",
-      "+test=scale_reset",
-      "+test=status_reset",
-      "+test=clear_reset"
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,7 +10,7 @@ log=build/ci
 mkdir -p "$log" || exit 1
 rm -f "$log"/*.log "$log"/*.count
 
-make --no-print-directory lib build/eco-1.1/src/applied || { echo "ci: shared inputs failed"; exit 1; }
+make --no-print-directory lib build/eco-1.1/src/applied build/rev2/src/applied || { echo "ci: shared inputs failed"; exit 1; }
 
 lane() {
     name=$1

@@ -1,4 +1,4 @@
-include = ["signoff/conv3d_1g.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_rev2.toml", "signoff/conv3d_1g_base.toml",
+include = ["signoff/conv3d_1g.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_scale_copy.toml", "signoff/conv3d_1g_base.toml",
            "signoff/bumps/centre.toml"]
 name = "conv3d_1g"
 

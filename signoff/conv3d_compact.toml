@@ -1,4 +1,4 @@
-include = ["signoff/conv3d_compact.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_rev2.toml", "signoff/conv3d_compact_base.toml",
+include = ["signoff/conv3d_compact.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_scale_copy.toml", "signoff/conv3d_compact_base.toml",
            "signoff/bumps/compact/centre.toml"]
 name = "conv3d_compact"
 

@@ -1,5 +1,5 @@
-include = ["signoff/conv3d.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_rev2.toml",
-           "signoff/bumps/centre.toml", "signoff/conv3d_eco_frozen.toml"]
+include = ["signoff/conv3d.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_scale_direct.toml", "signoff/bumps/centre.toml",
+           "signoff/conv3d_eco_frozen.toml"]
 name = "conv3d-eco"
 design = "eco/design.json"
 
@@ -27,7 +27,7 @@ input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
 # ECO TARGETS
-# The patched copy synthesizes to 332 cells in the copied cones: 319 gates and 13 flops
+# The patch synthesizes to 203 cells in the copied cones: 195 gates and 8 flops
 # (build/eco-1.1/work/cones.txt).
 [[goal]]
 figure = "cells_moved"
@@ -36,16 +36,16 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 664
-# the 332 copied cells, and at most one repair buffer for each of them
+max = 406
+# the 203 copied cells, and at most one repair buffer for each of them
 
 [[goal]]
 figure = "cells_removed"
-max = 319
-# the dead fan-in of the changed registers, which the new synthesis builds with 319 gates;
+max = 195
+# the dead fan-in of the four changed registers, which the new synthesis builds with 195 gates;
 # more would mean that live logic was swept
 
 [[goal]]
 figure = "nets_rerouted"
-max = 996
+max = 609
 # three nets for each copied cell: its output and, on average, two inputs that reach existing logic

@@ -27,10 +27,17 @@ A stage reruns when the content of its inputs changes, not their dates (the stam
 |---|---|---|---|
 | conv3d, release 1.0 | signoff/conv3d.toml | build/conv3d | `make gds`, `make handoff` |
 | conv3d-eco, release 1.1 | signoff/conv3d_eco.toml | build/eco-1.1 | `make eco-1.1`, `make handoff-1.1` |
-| conv3d_1g, release 1.2 | signoff/conv3d_1g.toml | build/conv3d_1g | `make gds-1.2`, `make handoff-1.2` |
+| conv3d_1g, release 1.2 | signoff/conv3d_1g.toml | build/conv3d_1g | `make eco-1.2`, `make handoff-1.2` |
+| conv3d_compact, release 1.3 | signoff/conv3d_compact.toml | build/conv3d_compact | `make eco-1.3`, `make handoff-1.3` |
 
-`make NAME-1.2` runs NAME for the 1 GHz grade (`make GRADE=1g NAME`). `make signoff` rebuilds
-all three from a clean build folder and signs each off (flow/signoff.sh).
+`make NAME-1.2` runs NAME for the 1 GHz grade (`make GRADE=1g NAME`), and `make NAME-1.3` for the
+compact derivative (`make GRADE=compact NAME`). `make signoff` rebuilds all four from a clean build
+folder and signs each off (flow/signoff.sh).
+
+Revision 2 is the frozen RTL and bench with `eco/release_1_1.patch` applied to a copy under
+`build/eco-1.1/src`, from which the 1.1 ECO is built. The grade and the derivative build from
+`build/rev2/src`, where `eco/reset_crossings.patch` follows it, so a change to their RTL is a
+further patch after these two.
 
 ## Rules of thumb
 
