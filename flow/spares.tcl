@@ -127,6 +127,11 @@ foreach {class pattern stand_in} $classes {
 }
 set required [dict size $mix]
 
+proc spare_overlaps {box other} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x0 < [$other xMax] && $x1 > [$other xMin] && $y0 < [$other yMax] && $y1 > [$other yMin]}]
+}
+
 # GRID
 # Bins of at most 40 um leave every cell within 28 um (half a bin's diagonal) of its bin's centre.
 set pitch 40.0
@@ -143,6 +148,42 @@ foreach inst $logic {
     set column [expr {max(0, min($columns - 1, int(($x - [$core xMin]) / $bin_width)))}]
     set row [expr {max(0, min($rows - 1, int(($y - [$core yMin]) / $bin_height)))}]
     dict lappend bins [list $row $column] [list $x $y $inst]
+}
+
+# A bin without logic cells at placement still gets a group where it has free rows, because clock,
+# repair and hold buffers can land there later.
+set step [expr {2 * $dbu}]
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        if {[dict exists $bins [list $row $column]]} continue
+        set x0 [expr {[$core xMin] + $column * $bin_width}]
+        set y0 [expr {[$core yMin] + $row * $bin_height}]
+        set free 0
+        for {set y [expr {$y0 + $step / 2}]} {!$free && $y < $y0 + $bin_height} {set y [expr {$y + $step}]} {
+            for {set x [expr {$x0 + $step / 2}]} {!$free && $x < $x0 + $bin_width} {set x [expr {$x + $step}]} {
+                set point [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
+                set on_row 0
+                foreach site_row [$block getRows] {
+                    set box [$site_row getBBox]
+                    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                        set on_row 1
+                        break
+                    }
+                }
+                if {!$on_row} continue
+                set free 1
+                foreach macro $blocked {
+                    if {[spare_overlaps $point $macro]} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+        }
+        if {$free} {
+            dict set bins [list $row $column] {}
+        }
+    }
 }
 set groups [dict size $bins]
 
@@ -218,11 +259,6 @@ proc spare_spot {x y master row_spans row_height row_base blocked fences} {
         if {[spare_overlaps $box [lindex $fence 0]]} { set fence_group [lindex $fence 1] }
     }
     return [list $x $y $orient $fence_group]
-}
-
-proc spare_overlaps {box other} {
-    lassign $box x0 y0 x1 y1
-    return [expr {$x0 < [$other xMax] && $x1 > [$other xMin] && $y0 < [$other yMax] && $y1 > [$other yMin]}]
 }
 
 # GROUPS
