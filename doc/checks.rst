@@ -286,6 +286,8 @@ script                           what it fails on
                                  direction, use, layer or shape
 ``make eco-1.1-bench-base``      the patched bench's status run passing on the 1.0 RTL, or
                                  ending without an error line
+``make mend-bench-base``         any of the bench's three reset runs passing on revision 2
+                                 before the mend, or ending without an error line
 ===============================  ==========================================================
 
 Each was seen to fail once. ``eco_report.py --functional`` failed on the
@@ -295,7 +297,10 @@ on the real summary, whose hold fell by 0.1 ps. ``compare_pins.py`` failed on
 a copy of a macro abstract with one pin rectangle moved ("FAIL: pin rd_out[0]
 differs in direction, use, layer or shape"). The bench target fails unless
 the status run fails, and it passes on the 1.0 RTL only because the run fails
-there (verification notes, Release 1.1 bench).
+there (verification notes, Release 1.1 bench). ``make mend-bench-base``
+failed when the mended RTL stood in for revision 2 before the mend
+("mend-bench-base: scale_reset gives no error before the mend", verification
+notes, Reset crossings of revision 2).
 
 Release 1.3 checks
 ------------------

@@ -83,8 +83,9 @@ free of collisions, and the coefficient fold exactly 2,048 words.
    * - R10
      - A reset of one domain alone leaves the handshake out of step.
      - medium
-     - Either reset clears both sides of every crossing; the index travels
-       with the data.
+     - rst_n clears both sides of every crossing, and presetn the
+       coefficient crossing and the pclk side of the ERRORS clear (P2, P3);
+       the index travels with the data.
      - reset run
    * - R11
      - An access in the first cycles after a reset is lost silently.
@@ -570,3 +571,60 @@ that showed it.
      - low
      - The clock report counts flops named spare\_ apart and lists them.
      - ``make clock-report-1.3``
+
+Faults of presetn alone
+-----------------------
+
+The rows below are faults of the released RTL, revisions 1 and 2, at a reset
+of the APB domain alone. Each copy of a reset pin is synchronised into its
+own domain, so for a pulse shorter than a clock period the two sides of a
+crossing are reset at different times and never together. The mend is
+``eco/reset_crossings.patch``, applied after the release 1.1 patch. The 1 GHz
+grade and the compact derivative, which are laid out from the RTL, carry it.
+The 1.1 ECO does not: the mend changes the enables of the clock gates of the
+status crossing's held and snapshot registers, and the functional ECO copies
+the data cones of changed registers onto their existing clock leaves. Release
+1.0 keeps revision 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - presetn clears INFL_SCALE and CTRL.enable on one pclk edge, but the
+       core sees the enable through its synchroniser for two more clk
+       edges. A grid whose first beat is sampled there starts and takes
+       INFL_SCALE as 0, or as it changes. The whole grid then runs with the
+       wrong scale, and its potential is misshapen, with no count or flag.
+     - high
+     - The core keeps a copy of INFL_SCALE in clk, loaded only while the
+       synchronised enable is 0, and takes the copy at a grid start.
+     - scale_reset run; crossing reason of INFL_SCALE in each level's
+       configuration
+   * - P2
+     - After a presetn pulse shorter than a pclk period, the clk side of the
+       status crossing restarts before the pclk side is reset, which then
+       also clears the snapshot. The handshake comes out of step, and the
+       first read after the pulse gives ERRORS, STATUS and TURNAROUND as 0.
+     - medium
+     - presetn leaves the status crossing alone; rst_n still resets both
+       sides.
+     - status_reset run
+   * - P3
+     - The same pulse just after an ERRORS write ends resets the clk side of
+       the clear's handshake while the pclk side still holds its request, so
+       the clear is repeated and counts made after the write are lost.
+     - medium
+     - presetn resets only the pclk side of the ERRORS clear, and the clk
+       side's acknowledge follows the request through any reset.
+     - clear_reset run
+
+The coefficient crossing has the same root, but no documented outcome
+changes: a word in flight may be written a second time after such a pulse,
+and is still written whole or not at all. ``make mend-bench-base`` shows each
+of the three runs failing on revision 2 before the mend.

@@ -207,8 +207,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously through a
-four-stage synchroniser. A reset of either domain clears both sides of every
-crossing between the domains.
+four-stage synchroniser. rst_n clears both sides of every crossing between the
+domains. presetn clears the coefficient crossing and the pclk side of the
+ERRORS clear, while the clk-domain fields of the registers keep crossing, so
+the first access after presetn reads them as at any other time. Where a level
+does not carry the mend of the reset crossings, presetn clears both sides of
+every crossing (Revisions).
 
 =====================  ============================================================================================
 event                  effect
@@ -223,7 +227,8 @@ presetn alone          CTRL, INFL_SCALE, COEF_INDEX and the staged coefficients 
                        edges after presetn falls; an access that has not ended by then is never answered, so the
                        APB master is reset with presetn; a coefficient word or an ERRORS clear in flight is lost; a
                        running grid goes on and completes, and the next chg_first is dropped unless CTRL.enable is
-                       set again; ERRORS and STATUS.coef_lost keep their values
+                       set again; a grid that starts as the reset acts runs with the INFL_SCALE written before it;
+                       ERRORS and STATUS.coef_lost keep their values
 =====================  ============================================================================================
 
 A coefficient word in flight when a reset asserts is either written whole or
@@ -274,6 +279,7 @@ revision  release  ID           differences
 1         1.0      0xC03D0001   STATUS[8:7] read 0
 2         1.1      0xC03D0002   STATUS.saturated and STATUS.underflow as above
 2         1.2      0xC03D0002   none: the 1 GHz grade of revision 2, a layout of its own
+2         1.3      0xC03D0002   none: the compact derivative of revision 2, a layout of its own
 ========  =======  ===========  ==================================================================
 
 Ports, pin positions, port timing, the convolution time, the pass turnaround
@@ -281,3 +287,20 @@ and every other register are the same in both revisions. Release 1.2 is a
 second speed grade of revision 2 at clk 1.000 ns: the same RTL, registers and
 cycle figures, the same pins, and port budgets of the same length in
 picoseconds (the specification, 1 GHz grade).
+
+The grade and the compact derivative as now built carry revision 2 with the
+mend of three faults of presetn alone. Revision 1 (release 1.0), the 1.1 ECO
+and the layouts released as 1.2 and 1.3 keep them:
+
+- A grid whose first beat is sampled in the two clk edges before the reset
+  clears INFL_SCALE can run with INFL_SCALE 0, and its potential is then
+  wrong, with no count or flag.
+- After a presetn pulse shorter than a pclk period, the first read of ERRORS,
+  STATUS or TURNAROUND can return 0 in the fields that come from the clk
+  domain.
+- A presetn pulse shorter than a pclk period within about two pclk cycles
+  after an ERRORS write ends can clear the counts again.
+
+Software for those layouts should hold presetn low for at least four pclk
+cycles, and clear CTRL.enable and wait for the engine to go idle before it
+resets the APB side.

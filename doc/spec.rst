@@ -516,7 +516,8 @@ count is below 8,192. A flag set by beat 8,192 and cleared by any chg_first
 tells a beat past 8,192 from a stray beat. A chg_first that meets a receiving
 FX is counted as aborted and then handled as if the engine were idle: it
 starts the grid if CTRL.enable is set, and otherwise is also counted as
-dropped and the engine goes idle. INFL_SCALE is taken at every grid start.
+dropped and the engine goes idle. The core's copy of INFL_SCALE (Clocks,
+resets and modes) is taken at every grid start.
 
 A grid start clears the lanes, the packer, both counters and the exponent unit
 in the same cycle, so nothing of an aborted grid reaches the new one. The
@@ -607,6 +608,19 @@ reset is asserted and released synchronously in both domains, and a pulse
 shorter than a clock period is still caught. Each reset is also synchronised
 into the other domain in the same way. Every other flop has a synchronous
 reset, or none, because no ASAP7 scan flop has an asynchronous one.
+
+The two copies of a reset pin do not overlap for a pulse shorter than a clock
+period, so no crossing may depend on both sides being reset together. In the
+mended revision 2, which the grade and the derivative carry, rst_n
+resets both sides of every crossing. presetn resets both sides of the
+coefficient crossing, whose word is written whole or not at all, and only the
+pclk side of the ERRORS clear, whose acknowledge follows the request through
+any reset. The status crossing runs on through presetn. The core keeps its
+own copy of INFL_SCALE in clk, loaded only while the synchronised
+CTRL.enable is 0, because presetn clears the register and the enable on the
+same edge while the core still sees the enable for two clk edges. Releases
+1.0 and 1.1 reset both sides of every crossing with either reset and hand
+INFL_SCALE itself to the core (design review P1 to P3).
 
 The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz from
 the tester and ``scan_en`` is 1.

@@ -38,9 +38,9 @@ The bench also checks these rules at the ports in every run:
 - pot_valid and pot_first are never unknown after the first reset
 - pot_first comes only with pot_valid, on the first beat of a grid
 - pot_exp is the same on all eight beats of a pencil
-- pot_valid and pot_first are low from the third clk edge after rst_n falls,
+- pot_valid and pot_first are 0 from the fourth clk edge after rst_n falls,
   until a grid is expected again
-- apb_pready is low from the third pclk edge after presetn falls, for as long
+- apb_pready is 0 from the fourth pclk edge after presetn falls, for as long
   as presetn is low
 - apb_pready is high only in the access phase of an access, and apb_pslverr
   only with apb_pready
@@ -49,10 +49,10 @@ The bench also checks these rules at the ports in every run:
 - the passes in STATUS.pass follow FX to IX, and STATUS.busy is set exactly
   when STATUS.pass is not 0.
 
-The allowance of two edges after a reset falls follows from the reset
-synchroniser of the specification (two asynchronously cleared stages, then two
-ordinary stages, with the logic on the last), which asserts the reset in the
-logic on the third edge.
+These edges follow from the reset synchroniser of the specification (two
+asynchronously cleared stages, then two ordinary stages, with the logic on the
+last), which asserts the reset in the logic on the third edge, so the
+registered outputs show it from the fourth.
 
 A watchdog ends every run after 3 ms of simulated time, and every wait in the
 bench has its own limit. A run passes only when its last line is BENCH PASS.
@@ -81,9 +81,10 @@ cycles (default 1).
        bound the power window. Its activity is the power workload.
      - R1, R6, R20
    * - random
-     - random1 and random2, each with its own table. The second table is
-       loaded by the safe sequence (disable, wait until idle, load, scale,
-       enable) while the first grid finishes.
+     - random1 and random2, each with its own table. While the first grid
+       finishes, the second table is loaded: the run clears CTRL.enable,
+       reads STATUS until busy is 0, loads, writes INFL_SCALE and sets the
+       enable.
      - R3, R6, R9
    * - gaps
      - random2 gap-free, then with random gaps in chg_valid: short and long
@@ -147,9 +148,6 @@ Where the interface notes leave room, the bench takes these readings:
   core.
 - Beats that follow a chg_first dropped during FY to IX are not sent, because
   the outcome table could be read either way for them.
-- "pot_valid and pot_first are 0" under rst_n, and "apb_pready is 0 while
-  presetn is low", are taken from the third rising edge after the reset falls,
-  as explained above.
 - A COEF_HI write that meets a grid start may be refused (PSLVERR), or taken
   and then discarded with STATUS.coef_lost set, or written if the word reached
   the core before the grid started. The apb run accepts each of these, checks
@@ -183,8 +181,8 @@ Review findings
    * - R4
      - fullscale and negfull.
    * - R5
-     - reset (outputs low from the third edge of rst_n, no beat without an
-       expected grid) and the four-state run in the simulator (pot_valid and
+     - reset (outputs 0 from the fourth edge after rst_n falls, no beat
+       without an expected grid) and the four-state run in the simulator (pot_valid and
        pot_first never unknown after reset).
    * - R6
      - Every run (bit-exact output) and TURNAROUND at most 8 after every
@@ -236,8 +234,9 @@ Not tested
 
 - An ERRORS write in the cycle a count changes: the bench cannot place a
   write in a chosen clk cycle from pclk.
-- The age of clk-domain STATUS fields (at most 8 pclk cycles). The bench
-  waits 12 pclk cycles before it reads a field that should have changed.
+- The age of clk-domain STATUS fields (at most 8 pclk cycles when the read
+  ends). The bench waits 12 pclk cycles before it reads a field that should
+  have changed, except in the status_reset run of revision 2.
 - STATUS.coef_pending is printed after two COEF_HI writes, and must be 0 once
   the word has crossed, but its value while a word crosses is not checked.
 - Scan shift and the scan outputs.
@@ -886,3 +885,83 @@ convolution and a turnaround of 2. No other draw was run on the derivative.
 The spare cells are not in the RTL; the structure, equivalence, crossing
 and frozen checks passed with them in the routed netlist, whose spare
 inputs are tied and spare outputs open.
+
+Reset crossings of revision 2
+-----------------------------
+
+The mend of the reset crossings (``eco/reset_crossings.patch``, design review
+P1 to P3) adds three runs to the revision 2 bench. They were written from the
+interface notes, and each sweeps the timing of a presetn pulse against the
+event it can upset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what it does
+   * - scale_reset
+     - Loads the workload table, writes INFL_SCALE with its maxexp (31) and
+       sets CTRL.enable. It then pulses presetn and sends a gap-free grid
+       whose first beat is sampled on a chosen clk edge around P, the third
+       rising pclk edge after presetn falls, where CTRL and INFL_SCALE clear.
+       The edges are 12, 9, 6, 4, 3, 2 and 1 before P and 1, 2 and 3 after
+       it, and presetn stays low three pclk cycles past P. Each grid must
+       run and match the case's output exactly, or be dropped (one dropped
+       grid, its beats stray, no output). A first beat before the second
+       pclk edge after presetn falls must start a grid. INFL_SCALE and CTRL
+       must read 0 afterwards.
+   * - status_reset
+     - A first workload grid sets TURNAROUND, and five stray beats are then
+       counted. During a second grid, 16 presetn pulses fall in each of FY
+       to IX, and after each one ERRORS, STATUS or TURNAROUND is read with
+       its setup phase on the fifth rising pclk edge after presetn rises.
+       72 pulses fall and rise between two rising pclk edges (0.5 to 7.1 ns
+       wide, the fall swept over the pclk period), and eight last 10 to
+       40.5 ns. Each read must give 0x00050000, busy 1 with a pass from the
+       current one to 6, or the first grid's TURNAROUND.
+   * - clear_reset
+     - With the engine idle and disabled, each ERRORS write is followed by
+       40 to 100 stray beats from the first clk edges after the write ends.
+       Twelve writes without a reset give the reference. In 40 more, a
+       presetn pulse 0.5 to 4.4 ns wide falls 0.13 to 19.4 ns after the
+       write ends. Once the beats have passed, the stray count must equal
+       the number of beats sent.
+
+On revision 2 before the mend, at clk 1.176 ns, the three runs fail with 24,
+39 and 31 errors. The first of each::
+
+   ERROR ... grid 6 (workload) beat 0 (pencil y 0 z 0, x 0..3): expected exp 18 data 0f77fbdde7d1d60b, got exp 01 data 047a02f0fcfaff45
+   ERROR ... status_reset: ERRORS read after a presetn pulse of 0.50 ns, 0.07 ns after a rising pclk edge: read 00000000, expected 00050000
+   ERROR ... clear_reset: presetn pulse of 0.50 ns, 0.13 ns after an ERRORS write ended, 40 stray beats: ERRORS reads 00230000, expected stray count 40
+
+In scale_reset the grids whose first beat came one clk edge before or after
+P ran with INFL_SCALE 0. In clear_reset 31 of the 40 pulses lost 5 to 19
+beats, more the later the pulse, and pulses from about 15.9 ns after the
+write's end passed. The same runs fail at clk 1.0, 1.5, 2.35 and 4.0 ns and
+with seeds 2 and 3, and pass on the mended RTL at each of these periods. All
+eleven runs pass on the mended RTL in Verilator, and the three new ones in
+the simulator too (seed 1). In Verilator they take 2.4 s, 0.9 s and 0.1 s.
+``make mend-bench-base`` builds the mended bench against revision 2 before
+the mend and fails unless each of the three runs fails there; CI runs it. It
+was seen to fail when given the mended RTL in its place::
+
+   mend-bench-base: scale_reset gives no error before the mend
+
+The grade's configuration runs the three at clk 1.004, 0.996 and 1.008 ns,
+so that their pclk edges sweep the clk cycle, as its other runs do.
+
+What the runs leave open:
+
+- No case has a table whose largest exponent is 26, so scale_reset uses the
+  workload table at 31.
+- The read on the fifth pclk edge in clear_reset is checked loosely. Fields
+  may be 8 pclk cycles old, so it may give the count from before the clear
+  or any stray count up to the number sent. The exact check is the later
+  read.
+- Where clk and pclk are exactly 10 to 1, scale_reset samples the first beat
+  at one phase of P only. The runs at 1.176 ns and the grade's periods
+  sweep it.
+- A stray-beat count read within 8 pclk cycles of the last beat can miss the
+  last few beats, so both stray runs wait for the stream to drain before the
+  exact read.
