@@ -48,7 +48,8 @@ VT_MIX_DEF       := $(OUT)/eco/conv3d.def
 # The grade's macro stacks end on M7 straps over the macros.
 CHECK_FLOORPLAN_ARGS := --macro-strap-layers M7
 PICTURE_DEF      := $(OUT)/eco/conv3d.def
-# The grade's views read the block's port slack within 5 ps in every group.
+# The mended grade's views read the block's port slack within 5 ps in every group but apb_ setup,
+# where the block takes reconvergence credit that a plain output delay cannot carry, as in 1.0.
 VIEW_DIFFERENCES := flow/view_differences_1g.tsv
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
 SIGNOFF_OUT      := build/signoff/conv3d_1g
