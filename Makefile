@@ -89,8 +89,8 @@ CHECK_FLOORPLAN_ARGS := --utilisation 70 --pair-channel 5 7 --pins-like build/co
 PICTURE_DEF      := $(OUT)/eco/conv3d.def
 PICTURE_MARK     := spare_g
 VT_MIX_ARGS       = --liberty $(LIB_TT) --against build/conv3d/final/conv3d.def
-# The derivative's views read every port group within 5 ps of the routed block at SS and FF (run 35),
-# so its list of known differences is empty, as the grade's is.
+# The mended derivative's views read every port group within 5 ps of the routed block at SS and FF but
+# apb_ setup, where the block takes reconvergence credit that a plain output delay cannot carry, as in 1.0.
 VIEW_DIFFERENCES := flow/view_differences_compact.tsv
 SIGNOFF_OUT      := build/signoff/conv3d_compact
 CLEAN_EXTRA      :=

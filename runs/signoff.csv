@@ -37,33 +37,33 @@ conv3d_1g,bench_conv_cycles,49780
 conv3d_1g,bench_turnaround_cycles,2
 conv3d_1g,bench_workload_end_ns,173123
 conv3d_1g,bench_workload_start_ns,123325
-conv3d_1g,cell_area_um2,13859.4
+conv3d_1g,cell_area_um2,13843.3
 conv3d_1g,core_area_um2,82165.6
 conv3d_1g,die_area_um2,84711.8
 conv3d_1g,excepted_endpoints,628
 conv3d_1g,exceptions,14
-conv3d_1g,hold_slack_ns,0.014662
+conv3d_1g,hold_slack_ns,0.015248
 conv3d_1g,max_delays_ns,11
 conv3d_1g,period_ns,1
-conv3d_1g,power_mw,92.9715
-conv3d_1g,setup_slack_ns,0.035516
-conv3d_1g,synth_cells,60964
-conv3d_1g,timed_endpoints,77954
-conv3d_1g,wire_length_um,641392
+conv3d_1g,power_mw,92.9632
+conv3d_1g,setup_slack_ns,0.021589
+conv3d_1g,synth_cells,61068
+conv3d_1g,timed_endpoints,77968
+conv3d_1g,wire_length_um,641801
 conv3d_compact,bench_conv_cycles,49780
 conv3d_compact,bench_turnaround_cycles,2
 conv3d_compact,bench_workload_end_ns,181871
 conv3d_compact,bench_workload_start_ns,123325
-conv3d_compact,cell_area_um2,14166.9
+conv3d_compact,cell_area_um2,14392.5
 conv3d_compact,core_area_um2,61290.1
 conv3d_compact,die_area_um2,63493.4
 conv3d_compact,excepted_endpoints,628
 conv3d_compact,exceptions,14
-conv3d_compact,hold_slack_ns,0.01503
+conv3d_compact,hold_slack_ns,0.014478
 conv3d_compact,max_delays_ns,12.176
 conv3d_compact,period_ns,1.176
-conv3d_compact,power_mw,80.0356
-conv3d_compact,setup_slack_ns,0.029659
-conv3d_compact,synth_cells,59505
-conv3d_compact,timed_endpoints,77948
-conv3d_compact,wire_length_um,639479
+conv3d_compact,power_mw,80.2207
+conv3d_compact,setup_slack_ns,0.03386
+conv3d_compact,synth_cells,59545
+conv3d_compact,timed_endpoints,77962
+conv3d_compact,wire_length_um,662010
