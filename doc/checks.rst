@@ -356,11 +356,13 @@ the east edge "FAIL: east edge: 72 pins, 71 in the base; first difference at
 position 3" and the same for the west edge. Each exited with status 1.
 
 The view check of the derivative reads its own list of known differences,
-``flow/view_differences_compact.tsv``, which is empty. With 1.0's list it
-failed on run 35's views, as it must, since every port group of the
-derivative reads within 5 ps of the routed block and a listed difference
-that does not appear is a failure ("pot\_ setup is listed but differs by
--3.66 ps only").
+``flow/view_differences_compact.tsv``. With 1.0's list it failed on run 35's
+views, as it must, since every port group of the released derivative read
+within 5 ps of the routed block and a listed difference that does not appear
+is a failure ("pot\_ setup is listed but differs by -3.66 ps only"). On the
+mended derivative the views read apb\_ setup 17 ps less than the block at SS
+and 8 ps at FF, for the reconvergence credit that 1.0's list names, and the
+list now gives both; the grade's list gives the same group at 7 and 8 ps.
 
 Limits
 ~~~~~~
@@ -372,7 +374,8 @@ Limits
   centre of the nearest spare gate, not along the routes that a metal-only
   change would take.
 - Bins are counted on the same grid of at most 40 um over the core as the
-  placement script uses. That script made 47 groups, one for each bin that
-  held logic cells at global placement; on the routed layout 44 bins hold
-  logic cells, so the report would not see a group missing from one of the
-  other three.
+  placement script uses. The script makes a group in every bin that holds
+  logic cells at global placement or has free rows (48 in the mended
+  derivative); the released derivative's script made groups only in the
+  first kind of bin, and the mended layout then had logic cells in a bin
+  without a group, which the report failed (run 40, ``runs/reset_mend.rst``).

@@ -563,7 +563,8 @@ that showed it.
        about a third more cells after placement.
      - low
      - The spares are 1.3% of the placed logic cells, 1.00% of the routed
-       ones (846 of 84,381, run 30).
+       ones (846 of 84,381, run 30). The mended derivative, with a group
+       in every bin that has free rows, has 0.95% (816 of 85,701, run 41).
      - ``make spare-report-1.3`` (share of the routed logic cells)
    * - C8
      - A spare flip-flop's clock is tied low. The clock report fails on any

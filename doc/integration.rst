@@ -9,7 +9,9 @@ block. The ports and registers are specified in the interface notes, and the
 figures below come from the layout of run 16 (release 1.0) unless a row says
 otherwise. Release 1.1 is an ECO on that layout, and the section on it gives
 all that differs. Release 1.2 is a 1 GHz grade with a layout of its own, and
-its section does the same for the grade.
+its section does the same for the grade. Release 1.3 is the compact
+derivative, and the section on the mend of the reset crossings gives what
+changes for the grade and the derivative as now built.
 
 Release 1.1
 -----------
@@ -117,8 +119,8 @@ pins are equal in every shape, and VDD and VSS are equal on M9. Their M8
 shapes differ, since the mesh below M9 is the grade's own; the chip reaches
 the block's supply on M9 only, so this is no change for it.
 
-``make eco-1.2`` builds the grade. It synthesizes the revision 2 copy of the
-RTL (the 1.0 RTL with the 1.1 patch) at 1.000 ns, lays it out with the 1.0
+``make eco-1.2`` builds the grade. It synthesizes the mended revision 2 copy
+of the RTL (the 1.0 RTL with the 1.1 patch and the mend) at 1.000 ns, lays it out with the 1.0
 floorplan scripts and the grade's settings, routes it, and runs the
 post-route ECO, whose Vt stage returns an LVT logic cell to its RVT twin
 wherever the cell keeps 30 ps of setup slack. The twins share footprint and
@@ -229,13 +231,14 @@ Bits of a bus are 1.488 um apart on M4 and 0.96 um apart on M5.
 Spare cells
 ~~~~~~~~~~~
 
-The base layers carry 846 spare cells in 47 groups, one group in each 38.0 by
-33.6 um bin of the core that holds logic, so every logic cell has a group
-within 30 um (28.2 um at most, run 30). Each group holds one TIELOx1 and one
-cell of each of SDFHx1, INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2,
-AO22x1 (a 2-input mux with the group's inverter on the select), AND2x2,
-AND3x1, AND4x1, AO21x1, AO32x1, AO332x1, BUFx3, FAx1, OA332x1 and OR2x2, all
-RVT. Their names start with ``spare_g`` and the group number, such as
+The mended derivative's base layers carry 816 spare cells in 48 groups, one
+group in each 38.0 by 33.6 um bin of the core that holds logic or free rows,
+so every logic cell has a group within 30 um (25.9 um at most, run 41).
+Each group holds one TIELOx1 and one cell of each of SDFHx1, INVx1,
+NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1 (a 2-input mux with the
+group's inverter on the select), AND2x2, AND3x1, AO21x1, AO32x1, AO332x1,
+BUFx3, FAx1, OA332x1 and OR2x2, all RVT. The released derivative had 846 in
+47 groups, with an AND4x1 in each (run 30). Their names start with ``spare_g`` and the group number, such as
 ``spare_g26_nand2_0``, and the tie of a group is ``spare_g26_tie`` on net
 ``spare_g26_low``.
 
@@ -249,11 +252,58 @@ spare-report-1.3`` lists their count, area, Vt and reach, and the Vt mix
 counts them apart from the function's cells.
 
 ``make eco-1.3`` builds the derivative into ``build/conv3d_compact/``: it
-synthesizes the revision 2 copy of the RTL at 1.176 ns, lays it out with its
+synthesizes the mended revision 2 copy of the RTL at 1.176 ns, lays it out with its
 own floorplan, grid and spare cells, routes it and runs the post-route ECO
 with its Vt stage. ``make handoff-1.3`` writes the views listed under Views
 into ``build/conv3d_compact/handoff/``, with a manifest that names release
 1.3, and ``make check-views-1.3`` checks them as for 1.0.
+
+Mend of the reset crossings
+---------------------------
+
+The 1 GHz grade and the compact derivative as now built carry revision 2
+with the mend of the reset crossings (interface notes, Revisions). It
+changes nothing that software sees in normal operation: registers, ID
+(0xC03D0002), cycle figures and port budgets stay. The chip takes each as a
+new layout of its level, with new views:
+
+- Pins, outline, macros and M9 straps are those of the same level before, and
+  the frozen tables hold ports, pins and pin order against 1.0.
+- The clock trees, the chains and the cells are new. Test patterns must be
+  generated again, and the chip's tree balanced against the new insertion
+  delays below.
+- Releases 1.0 and 1.1 keep the faults. A chip that uses them, or the
+  released 1.2 and 1.3 layouts, should hold presetn low for at least four
+  pclk cycles and clear CTRL.enable and let the engine go idle before it
+  resets the APB side.
+
+==========================  ===============================  ===============================
+item                        1 GHz grade (run 40)             compact derivative (run 41)
+==========================  ===============================  ===============================
+clk insertion delay         365 ps SS, 214 ps FF             487 ps SS, 262 ps FF
+clk skew                    56.1 ps SS, 38.1 ps FF           165.2 ps SS, 83.6 ps FF
+power, workload, SS         93.0 mW                          80.2 mW
+drop, centred feed          0.89% VDD, 1.26% VSS             1.89% VDD, 2.12% VSS
+worst drop, nine feeds      1.35% (VSS)                      2.22% (VDD)
+LVT share of logic cells    9.70% of cells, 10.1% of area    4.13% of cells, 4.14% of area
+leakage against 1.0, TT     1.57                             0.86
+spare cells                 none                             816 in 48 groups, RVT
+scan chain lengths          2,545 to 2,555 on clk, 235 on    2,548 to 2,555 on clk, 235 on
+                            pclk                             pclk
+==========================  ===============================  ===============================
+
+The grade's released figures (run 25) and the derivative's (run 35) are
+those of the sections above. ``make handoff-1.2`` wrote the mended grade's
+views from a database byte for byte that of run 40, in a clean checkout,
+and ``make check-views-1.2`` passed: every port group reads within 5 ps of
+the routed block except apb\_ setup, where the views read 7 ps less at SS
+and 8 ps less at FF, at 4.6 and 4.8 ns of slack, for the reconvergence
+credit that 1.0's list names too. ``make handoff-1.3`` wrote the mended
+derivative's views in the same way, from the DEF of run 41. Its abstract's
+pins keep 1.0's names, directions, layers, edges and order, and ``make
+check-views-1.3`` passed, with apb\_ setup reading 17 ps less at SS and 8 ps
+less at FF for the same reason. Neither hand-off carries an IR report, since
+the sign-offs ran in clones of their own; the drop figures are those above.
 
 Views
 -----

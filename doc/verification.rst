@@ -870,10 +870,13 @@ draw was run on the grade.
 Compact derivative
 ------------------
 
-The compact derivative (release 1.3) is the release 1.1 RTL, unchanged, and
-its configuration runs the release 1.1 bench at clk 1.176 ns, so the bench
-and its bars are those of release 1.1; no RTL patch was needed, so no new
-bench run was added. Its whole sign-off (run 35, and the record run 36 on
+The compact derivative was released (1.3) with the release 1.1 RTL and
+bench, unchanged, and is now built from the mended revision 2 with the
+eleven runs (Reset crossings of revision 2). The mended derivative's whole
+sign-off (run 41) measured lines 100% (1,340 of 1,340) and branches 99.5%
+(631 of 634), and its default draw caught 28 of 30 and 19 of 20, with the
+same three survivors; the mended grade's (run 40) gave the same figures.
+The released derivative's whole sign-off (run 35, and the record run 36 on
 the same database) measured lines 100% (1,337 of 1,337) and branches 99.5%
 (629 of 632), with the three uncovered branches of release 1.1. The default
 draw caught 28 of 30 and 19 of 20 in control logic, with the same three
@@ -949,7 +952,12 @@ was seen to fail when given the mended RTL in its place::
    mend-bench-base: scale_reset gives no error before the mend
 
 The grade's configuration runs the three at clk 1.004, 0.996 and 1.008 ns,
-so that their pclk edges sweep the clk cycle, as its other runs do.
+so that their pclk edges sweep the clk cycle, as its other runs do. In the
+whole sign-offs of the mended grade (run 40) and derivative (run 41) all
+eleven runs passed on the RTL, and gate simulation passed them on the
+synthesized and final netlists from three random start states and from all
+ones. The default mutant draw put no mutant in the lines that the mend
+changes, so the mend's logic was never mutated.
 
 What the runs leave open:
 

@@ -52,8 +52,15 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 37     release attempt, commit 58f3ab6     stopped     -          -       -         -          -         -            release_1_3
 38     release 1.3, as 16, 18, 25 and 30   sign-off    +29.7      0       +15.0     -          0         73.9%        release_1_3
 39     run 38's 1.1 ECO, sign-off alone    sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_3
+40     mended revision 2, commit d49aa83   sign-off    +21.6      0       +15.2     -          0         54.8%        reset_mend
+41     mended derivative, commit 438e6af   sign-off    +33.9      0       +14.5     -          0         74.3%        reset_mend
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
 
+Runs 40 and 41 lay out the grade and the derivative with the mend of the
+reset crossings. Run 40's row gives the grade's figures; it signed off 1.0,
+the grade and a first mended derivative, whose spare report failed, and its
+1.1 ECO of the mended RTL was stopped. Run 41's row gives the mended
+derivative's figures.
 Runs 27 to 30 are the compact derivative in its cost-down slot; run 27 was
 judged by the worst path group after the tree, and runs 28 to 30 by the
 post-route ECO stage's own extraction (hold at FF). Run 31, the first
