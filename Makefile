@@ -2,8 +2,9 @@ PROJECT_DIR := $(abspath .)
 THREADS     ?= 8
 ECO11_DIR   := build/eco-1.1
 ECO11_FINAL := $(ECO11_DIR)/final
-ECO11_SRC   := $(ECO11_DIR)/src
+REV1_SRC    := build/rev1/src
 REV2_SRC    := build/rev2/src
+REV2_BEFORE := build/rev2/before-mend
 TOP         := conv3d
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
@@ -15,12 +16,14 @@ BASE_RTL    := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(w
 RUN_MAKE    := flow/make.sh
 
 # BUILD SELECTION
-# GRADE=1g builds the 1 GHz grade of release 1.2 in its own folder: the mended revision 2 copy
-# (REV2_SRC), its own constraints and its own layout settings. The targets NAME-1.2 below
-# call these. Without GRADE, every variable keeps its release 1.0 value.
+# Without GRADE, the block at 850 MHz is built from the mended revision 1 copy (REV1_SRC), and the
+# 1.1 ECO on its database from the mended revision 2 copy (REV2_SRC).
+# GRADE=1g builds the 1 GHz grade of release 1.2 in its own folder: the mended revision 2 copy,
+# its own constraints and its own layout settings. The targets NAME-1.2 below call these.
 GRADE ?=
 ifeq ($(GRADE),1g)
 OUT              := build/conv3d_1g
+SRC_DIR          := $(REV2_SRC)
 RTL_SOURCES      := $(addprefix $(REV2_SRC)/,$(BASE_RTL))
 FUNC_SDC         := constraints/conv3d_1g_func.sdc
 FLOW_CONFIG      := flow/config_1g.mk
@@ -59,6 +62,7 @@ endif
 # copy at 850 MHz in the cost-down slot, with its own constraints, layout settings and spare cells.
 ifeq ($(GRADE),compact)
 OUT              := build/conv3d_compact
+SRC_DIR          := $(REV2_SRC)
 RTL_SOURCES      := $(addprefix $(REV2_SRC)/,$(BASE_RTL))
 FUNC_SDC         := constraints/conv3d_compact_func.sdc
 FLOW_CONFIG      := flow/config_compact.mk
@@ -96,6 +100,8 @@ SIGNOFF_OUT      := build/signoff/conv3d_compact
 CLEAN_EXTRA      :=
 endif
 OUT         ?= build/conv3d
+SRC_DIR     ?= $(REV1_SRC)
+XCHECK_SOURCE ?= $(REV1_SRC)
 FUNC_SDC    ?= constraints/conv3d_func.sdc
 FLOW_CONFIG ?= flow/config.mk
 ROUTE_CONFIG ?= flow/route.mk
@@ -112,7 +118,7 @@ ECO_VT_MARGIN ?=
 
 include tools/tools.mk
 
-.PHONY: rev2-src mend-bench-base compact-function handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-src eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
+.PHONY: rev1-src rev2-src mend-bench-base compact-function handoff-1.1 check-views-1.1 eco-1.1-macro-hold eco-1.1-function eco-1.1-frozen eco-1.1-picture eco-1.1 eco-1.1-synth eco-1.1-bench-base $(ECO11_STEPS)
 .PHONY: all lib cases sim sim-all sim-verilator unit synth unit-area floorplan place cts global-route path-groups route final gds ir-sources \
 	handoff check-views eco check-floorplan vt-mix equiv clock-report macro-hold early ci signoff clean grade-function FORCE
 all: place
@@ -122,12 +128,15 @@ all: place
 # A dry run (make -n) writes nothing either: no stamp, folder or library copy.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 STAMPS := $(OUT)/stamps
+# The copies of the RTL keep their stamps in build/stamps, which every level's make reads alike.
+SRC_STAMPS := build/stamps
 ifeq ($(DRY_RUN),)
-$(shell mkdir -p $(STAMPS))
+$(shell mkdir -p $(STAMPS) $(SRC_STAMPS))
 endif
-refresh = @$(if $(DRY_RUN),,$(file >$(STAMPS)/$(1).words,$(3)))sha256sum $(2) $(STAMPS)/$(1).words > $(STAMPS)/$(1).$$$$; \
-	if cmp -s $(STAMPS)/$(1).$$$$ $(STAMPS)/$(1).sum; then rm $(STAMPS)/$(1).$$$$; \
-	else mv $(STAMPS)/$(1).$$$$ $(STAMPS)/$(1).sum; echo "$(1): inputs changed"; fi
+refresh_at = @$(if $(DRY_RUN),,$(file >$(4)/$(1).words,$(3)))sha256sum $(2) $(4)/$(1).words > $(4)/$(1).$$$$; \
+	if cmp -s $(4)/$(1).$$$$ $(4)/$(1).sum; then rm $(4)/$(1).$$$$; \
+	else mv $(4)/$(1).$$$$ $(4)/$(1).sum; echo "$(1): inputs changed"; fi
+refresh = $(call refresh_at,$(1),$(2),$(3),$(STAMPS))
 
 # LIBRARY SET
 LIB_DIR := $(PROJECT_DIR)/build/lib
@@ -153,7 +162,9 @@ cases:
 TEST        ?= workload
 SIM_DIR     := $(OUT)/sim
 SIM_FILES   := $(SIM_DIR)/files.f
-BENCH       := tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/conv3d_tb.sv
+BASE_BENCH  := tb/models/fakeram7_2048x39.sv tb/models/fakeram7_256x32.sv tb/conv3d_tb.sv
+BENCH       := $(addprefix $(SRC_DIR)/,$(BASE_BENCH))
+SRC_APPLIED := $(SRC_DIR)/applied
 KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_TESTS  = $(patsubst +test=%,%,$(filter +test=%,$(shell python3 -c \
 	'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])')))
@@ -162,7 +173,7 @@ BENCH_TESTS  = $(patsubst +test=%,%,$(filter +test=%,$(shell python3 -c \
 bench_run = $(call simulate,$(SIM_FILES),conv3d_tb,1) +test=$(1) > $(SIM_DIR)/$(1).log 2>&1 \
 	&& [ "$$(tail -n 1 $(SIM_DIR)/$(1).log)" = "BENCH PASS" ]
 
-$(SIM_FILES): FORCE
+$(SIM_FILES): $(SRC_APPLIED) FORCE
 	mkdir -p $(@D)
 	printf '%s\n' $(RTL_SOURCES) $(BENCH) $(KIT_MODELS) > $@
 
@@ -177,7 +188,7 @@ sim-all: $(SIM_FILES)
 		echo "$$test: $$result in $$((($$(date +%s%N) - start) / 1000000)) ms, log $(SIM_DIR)/$$test.log"; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-sim-verilator:
+sim-verilator: $(SRC_APPLIED)
 	mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing --top-module conv3d_tb --Mdir $(SIM_DIR)/verilator -j $(THREADS) \
 		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
@@ -193,11 +204,11 @@ unit:
 	SIMULATE='$(call simulate,{files},{top},{seed})' tb/unit/lane/run.sh
 
 # SYNTHESIS
-RTL_SOURCES ?= $(BASE_RTL)
+RTL_SOURCES ?= $(addprefix $(REV1_SRC)/,$(BASE_RTL))
 SYNTH_DIR   := $(OUT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(STAMPS)/synth.sum: build/lib/libs.mk FORCE
+$(STAMPS)/synth.sum: build/lib/libs.mk $(SRC_APPLIED) FORCE
 	$(call refresh,synth,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk build/lib/manifest.tsv,$(RTL_SOURCES))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
@@ -549,49 +560,72 @@ $(OUT)/checks/scan_shift/final.v: $(ECO_DIR)/$(TOP).gds
 	LAYOUT_DB=$(ECO_DIR)/$(TOP).odb LAYOUT_NETLIST=$@ NETLIST_LOGIC_ONLY=1 \
 		$(call pnr_script,flow/write_netlist.tcl,$(@D)/final.log,$(THREADS))
 
-# RELEASE 1.1
-# Revision 2 is an ECO on the routed 1.0 database. The RTL and bench change is eco/release_1_1.patch,
-# applied to a copy under build/, and synthesized as the block is.
+# COPIES OF THE RTL
+# The RTL and bench of release 1.0 are frozen. Every level is built from a copy under build/ with
+# patches after them: the mend of the reset crossings (design review P1 to P3) and, for revision 2,
+# the release 1.1 patch. Revision 1 takes eco/reset_crossings_rev1.patch; revision 2 takes the 1.1
+# patch and then eco/reset_crossings.patch. A third copy holds revision 2 before the mend, only for
+# make mend-bench-base.
 ECO11_PATCH  := eco/release_1_1.patch
-ECO11_RTL    := $(addprefix $(ECO11_SRC)/,$(BASE_RTL))
+MEND_PATCH   := eco/reset_crossings.patch
+MEND1_PATCH  := eco/reset_crossings_rev1.patch
+
+# copy_source(folder, patches)
+copy_source = rm -rf $(1) && mkdir -p $(1)/tb && cp -r rtl $(1)/ && cp -r tb/conv3d_tb.sv tb/models $(1)/tb/ && \
+	$(foreach patch,$(2),patch -p1 -s -d $(1) < $(patch) &&) touch $(1)/applied
+
+$(SRC_STAMPS)/rev1_src.sum: FORCE
+	$(call refresh_at,rev1_src,$(MEND1_PATCH) $(BASE_RTL) $(BASE_BENCH),$(REV1_SRC),$(SRC_STAMPS))
+
+$(REV1_SRC)/applied: $(SRC_STAMPS)/rev1_src.sum
+	$(call copy_source,$(REV1_SRC),$(MEND1_PATCH))
+
+$(SRC_STAMPS)/rev2_src.sum: FORCE
+	$(call refresh_at,rev2_src,$(ECO11_PATCH) $(MEND_PATCH) $(BASE_RTL) $(BASE_BENCH),$(REV2_SRC),$(SRC_STAMPS))
+
+$(REV2_SRC)/applied: $(SRC_STAMPS)/rev2_src.sum
+	$(call copy_source,$(REV2_SRC),$(ECO11_PATCH) $(MEND_PATCH))
+
+$(SRC_STAMPS)/rev2_before.sum: FORCE
+	$(call refresh_at,rev2_before,$(ECO11_PATCH) $(BASE_RTL) $(BASE_BENCH),$(REV2_BEFORE),$(SRC_STAMPS))
+
+$(REV2_BEFORE)/applied: $(SRC_STAMPS)/rev2_before.sum
+	$(call copy_source,$(REV2_BEFORE),$(ECO11_PATCH))
+
+rev1-src: $(REV1_SRC)/applied
+rev2-src: $(REV2_SRC)/applied
+
+# Each mended bench against its revision before the mend: each of the three reset runs must fail
+# there, on revision 1 (the frozen RTL) and on revision 2 (the frozen RTL with the 1.1 patch).
+MEND_BASE_SIM := build/bench-before-mend
+MEND_TESTS    := scale_reset status_reset clear_reset
+mend_base = mkdir -p $(MEND_BASE_SIM)/$(1) && \
+	verilator --binary --timing --top-module conv3d_tb --Mdir $(MEND_BASE_SIM)/$(1)/obj -j $(THREADS) \
+		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
+		-Wno-TIMESCALEMOD $(2) $(addprefix $(3)/,$(BASE_BENCH)) $(KIT_MODELS) \
+		> $(MEND_BASE_SIM)/$(1)/build.log 2>&1 || { tail -20 $(MEND_BASE_SIM)/$(1)/build.log; exit 1; }; \
+	for test in $(MEND_TESTS); do \
+		$(MEND_BASE_SIM)/$(1)/obj/Vconv3d_tb +test=$$test +verilator+rand+reset+2 +period_ns=1.176 \
+			> $(MEND_BASE_SIM)/$(1)/$$test.log 2>&1; \
+		grep -m 1 "ERROR" $(MEND_BASE_SIM)/$(1)/$$test.log || { echo "mend-bench-base: $(1) $$test gives no error before the mend"; exit 1; }; \
+		if [ "$$(tail -n 1 $(MEND_BASE_SIM)/$(1)/$$test.log)" = "BENCH PASS" ]; then \
+			echo "mend-bench-base: $(1) $$test passes before the mend"; exit 1; fi; \
+	done
+
+mend-bench-base: $(REV1_SRC)/applied $(REV2_SRC)/applied $(REV2_BEFORE)/applied
+	rm -rf $(MEND_BASE_SIM)
+	@$(call mend_base,revision1,$(BASE_RTL),$(REV1_SRC))
+	@$(call mend_base,revision2,$(addprefix $(REV2_BEFORE)/,$(BASE_RTL)),$(REV2_SRC))
+	@echo "mend-bench-base: every reset run fails on both revisions before the mend, as it must"
+
+# RELEASE 1.1
+# Revision 2 is an ECO on the routed 1.0 database. Its RTL is the mended revision 2 copy, synthesized
+# as the block is.
+ECO11_RTL    := $(addprefix $(REV2_SRC)/,$(BASE_RTL))
 ECO11_SYNTH  := $(ECO11_DIR)/synth
 ECO11_NETLIST := $(ECO11_SYNTH)/$(TOP).v
 
-$(STAMPS)/eco11_src.sum: FORCE
-	$(call refresh,eco11_src,$(ECO11_PATCH) $(BASE_RTL) $(BENCH),$(ECO11_SRC))
-
-$(ECO11_SRC)/applied: $(STAMPS)/eco11_src.sum
-	rm -rf $(ECO11_SRC)
-	mkdir -p $(ECO11_SRC)/tb
-	cp -r rtl $(ECO11_SRC)/
-	cp -r tb/conv3d_tb.sv tb/models $(ECO11_SRC)/tb/
-	patch -p1 -s -d $(ECO11_SRC) < $(ECO11_PATCH)
-	touch $@
-
-eco-1.1-src: $(ECO11_SRC)/applied
-
-# MENDED REVISION 2
-# eco/reset_crossings.patch mends the crossings at an APB reset (design review P1 to P3). It follows
-# the 1.1 patch in a copy of its own, from which the grade and the derivative are built. The 1.1 ECO
-# keeps revision 2 as released, since the mend changes the enables of clock gates, which the
-# functional ECO does not rebuild.
-MEND_PATCH   := eco/reset_crossings.patch
-
-$(STAMPS)/rev2_src.sum: FORCE
-	$(call refresh,rev2_src,$(ECO11_PATCH) $(MEND_PATCH) $(BASE_RTL) $(BENCH),$(REV2_SRC))
-
-$(REV2_SRC)/applied: $(STAMPS)/rev2_src.sum
-	rm -rf $(REV2_SRC)
-	mkdir -p $(REV2_SRC)/tb
-	cp -r rtl $(REV2_SRC)/
-	cp -r tb/conv3d_tb.sv tb/models $(REV2_SRC)/tb/
-	patch -p1 -s -d $(REV2_SRC) < $(ECO11_PATCH)
-	patch -p1 -s -d $(REV2_SRC) < $(MEND_PATCH)
-	touch $@
-
-rev2-src: $(REV2_SRC)/applied
-
-$(STAMPS)/eco11_synth.sum: $(ECO11_SRC)/applied build/lib/libs.mk FORCE
+$(STAMPS)/eco11_synth.sum: $(REV2_SRC)/applied build/lib/libs.mk FORCE
 	$(call refresh,eco11_synth,$(ECO11_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk build/lib/manifest.tsv,$(ECO11_RTL))
 
 $(ECO11_NETLIST): $(STAMPS)/eco11_synth.sum
@@ -600,40 +634,20 @@ $(ECO11_NETLIST): $(STAMPS)/eco11_synth.sum
 
 eco-1.1-synth: $(ECO11_NETLIST)
 
-# The patched bench against the 1.0 RTL: its status run must fail there. The first error is kept
-# in the log for the run record.
+# The revision 2 bench against the revision 1 RTL: its status run must fail there. The first error is
+# kept in the log for the run record.
 ECO11_BASE_SIM := $(ECO11_DIR)/bench-on-1.0
-eco-1.1-bench-base: $(ECO11_SRC)/applied
+eco-1.1-bench-base: $(REV1_SRC)/applied $(REV2_SRC)/applied
 	mkdir -p $(ECO11_BASE_SIM)
 	verilator --binary --timing --top-module conv3d_tb --Mdir $(ECO11_BASE_SIM)/obj -j $(THREADS) \
 		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
-		-Wno-TIMESCALEMOD $(RTL_SOURCES) $(ECO11_SRC)/tb/models/fakeram7_2048x39.sv \
-		$(ECO11_SRC)/tb/models/fakeram7_256x32.sv $(ECO11_SRC)/tb/conv3d_tb.sv $(KIT_MODELS) \
+		-Wno-TIMESCALEMOD $(addprefix $(REV1_SRC)/,$(BASE_RTL)) $(addprefix $(REV2_SRC)/,$(BASE_BENCH)) $(KIT_MODELS) \
 		> $(ECO11_BASE_SIM)/build.log 2>&1 || { tail -20 $(ECO11_BASE_SIM)/build.log; exit 1; }
 	$(ECO11_BASE_SIM)/obj/Vconv3d_tb +test=status +verilator+rand+reset+2 +period_ns=1.176 > $(ECO11_BASE_SIM)/status.log 2>&1 || true
-	@grep -m 1 "ERROR" $(ECO11_BASE_SIM)/status.log || { echo "eco-1.1-bench-base: no error on the 1.0 RTL"; exit 1; }
+	@grep -m 1 "ERROR" $(ECO11_BASE_SIM)/status.log || { echo "eco-1.1-bench-base: no error on the revision 1 RTL"; exit 1; }
 	@if [ "$$(tail -n 1 $(ECO11_BASE_SIM)/status.log)" = "BENCH PASS" ]; then \
-		echo "eco-1.1-bench-base: the status run passes on the 1.0 RTL"; exit 1; fi
-	@echo "eco-1.1-bench-base: the status run fails on the 1.0 RTL, as it must"
-
-# The mended bench against revision 2 before the mend: each of its reset runs must fail there.
-MEND_BASE_SIM := build/rev2/bench-before-mend
-MEND_TESTS    := scale_reset status_reset clear_reset
-mend-bench-base: $(ECO11_SRC)/applied $(REV2_SRC)/applied
-	rm -rf $(MEND_BASE_SIM)
-	mkdir -p $(MEND_BASE_SIM)
-	verilator --binary --timing --top-module conv3d_tb --Mdir $(MEND_BASE_SIM)/obj -j $(THREADS) \
-		--build-jobs $(THREADS) --x-assign unique --x-initial unique --assert -Wno-fatal -Wno-SPECIFYIGN \
-		-Wno-TIMESCALEMOD $(ECO11_RTL) $(REV2_SRC)/tb/models/fakeram7_2048x39.sv \
-		$(REV2_SRC)/tb/models/fakeram7_256x32.sv $(REV2_SRC)/tb/conv3d_tb.sv $(KIT_MODELS) \
-		> $(MEND_BASE_SIM)/build.log 2>&1 || { tail -20 $(MEND_BASE_SIM)/build.log; exit 1; }
-	@for test in $(MEND_TESTS); do \
-		$(MEND_BASE_SIM)/obj/Vconv3d_tb +test=$$test +verilator+rand+reset+2 +period_ns=1.176 > $(MEND_BASE_SIM)/$$test.log 2>&1; \
-		grep -m 1 "ERROR" $(MEND_BASE_SIM)/$$test.log || { echo "mend-bench-base: $$test gives no error before the mend"; exit 1; }; \
-		if [ "$$(tail -n 1 $(MEND_BASE_SIM)/$$test.log)" = "BENCH PASS" ]; then \
-			echo "mend-bench-base: $$test passes before the mend"; exit 1; fi; \
-	done
-	@echo "mend-bench-base: every reset run fails on revision 2 before the mend, as it must"
+		echo "eco-1.1-bench-base: the status run passes on the revision 1 RTL"; exit 1; fi
+	@echo "eco-1.1-bench-base: the status run fails on the revision 1 RTL, as it must"
 
 # RELEASE 1.1 ECO STAGE
 # From the routed 1.0 database of this checkout: the registers that change, by two equivalence runs
@@ -713,8 +727,8 @@ $(ECO11_NETLIST_FINAL): $(ECO11_FINAL)/$(TOP).gds
 eco-1.1-scan-sim: $(ECO11_NETLIST_FINAL)
 	$(RUN_MAKE) --no-print-directory scan-sim SCAN_NETLIST=$< CHECKS_DIR=$(ECO11_CHECKS)
 
-eco-1.1-xcheck: $(ECO11_SRC)/applied
-	$(RUN_MAKE) --no-print-directory xcheck XCHECK_SOURCE=$(ECO11_SRC) CHECKS_DIR=$(ECO11_CHECKS)
+eco-1.1-xcheck: $(REV2_SRC)/applied
+	$(RUN_MAKE) --no-print-directory xcheck XCHECK_SOURCE=$(REV2_SRC) CHECKS_DIR=$(ECO11_CHECKS)
 
 eco-1.1-vt-mix: $(ECO11_FINAL)/$(TOP).gds
 	mkdir -p $(ECO11_DIR)/reports
@@ -815,7 +829,7 @@ include checks/checks.mk
 
 # FUNCTION AND MODEL
 # The testbench, coverage and mutants under the sign-off command, in a folder of their own.
-signoff-function:
+signoff-function: $(REV1_SRC)/applied
 	signoff run signoff/conv3d.toml --only lock,design,bench,coverage,mutants --out $(OUT)/signoff-function
 
 model-checks:
@@ -823,7 +837,7 @@ model-checks:
 	python3 model/accuracy.py
 
 # The ECO configuration's lock, design and bench checks on the patched copy.
-eco-1.1-function: $(ECO11_SRC)/applied
+eco-1.1-function: $(REV2_SRC)/applied
 	signoff run signoff/conv3d_eco.toml --only lock,design,bench --out $(ECO11_DIR)/signoff-function
 
 # The grade's lock, design and bench checks, at its own clock periods.

@@ -1,39 +1,39 @@
 {
   "top": "conv3d",
   "files": [
-    "rtl/lane_pkg.sv",
-    "rtl/conv3d_pkg.sv",
-    "rtl/addr_gen.sv",
-    "rtl/align_shift.sv",
-    "rtl/apb_regs.sv",
-    "rtl/clock_gate.sv",
-    "rtl/coef_crossing.sv",
-    "rtl/coef_port.sv",
-    "rtl/conv3d.sv",
-    "rtl/exp_unit.sv",
-    "rtl/fft_butterfly.sv",
-    "rtl/fft_cmul.sv",
-    "rtl/fft_lane.sv",
-    "rtl/fft_normalise.sv",
-    "rtl/fft_reorder.sv",
-    "rtl/fft_rot8.sv",
-    "rtl/fft_sdf_core.sv",
-    "rtl/in_buffer.sv",
-    "rtl/in_packer.sv",
-    "rtl/infl_mul.sv",
-    "rtl/out_exponent.sv",
-    "rtl/out_lane.sv",
-    "rtl/out_normalise.sv",
-    "rtl/out_stream.sv",
-    "rtl/pass_ctrl.sv",
-    "rtl/pulse_crossing.sv",
-    "rtl/reset_sync.sv",
-    "rtl/rfft_pack.sv",
-    "rtl/sram_2048x39.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/status_crossing.sv",
-    "rtl/sync_bit.sv",
-    "rtl/xbar.sv"
+    "build/rev1/src/rtl/lane_pkg.sv",
+    "build/rev1/src/rtl/conv3d_pkg.sv",
+    "build/rev1/src/rtl/addr_gen.sv",
+    "build/rev1/src/rtl/align_shift.sv",
+    "build/rev1/src/rtl/apb_regs.sv",
+    "build/rev1/src/rtl/clock_gate.sv",
+    "build/rev1/src/rtl/coef_crossing.sv",
+    "build/rev1/src/rtl/coef_port.sv",
+    "build/rev1/src/rtl/conv3d.sv",
+    "build/rev1/src/rtl/exp_unit.sv",
+    "build/rev1/src/rtl/fft_butterfly.sv",
+    "build/rev1/src/rtl/fft_cmul.sv",
+    "build/rev1/src/rtl/fft_lane.sv",
+    "build/rev1/src/rtl/fft_normalise.sv",
+    "build/rev1/src/rtl/fft_reorder.sv",
+    "build/rev1/src/rtl/fft_rot8.sv",
+    "build/rev1/src/rtl/fft_sdf_core.sv",
+    "build/rev1/src/rtl/in_buffer.sv",
+    "build/rev1/src/rtl/in_packer.sv",
+    "build/rev1/src/rtl/infl_mul.sv",
+    "build/rev1/src/rtl/out_exponent.sv",
+    "build/rev1/src/rtl/out_lane.sv",
+    "build/rev1/src/rtl/out_normalise.sv",
+    "build/rev1/src/rtl/out_stream.sv",
+    "build/rev1/src/rtl/pass_ctrl.sv",
+    "build/rev1/src/rtl/pulse_crossing.sv",
+    "build/rev1/src/rtl/reset_sync.sv",
+    "build/rev1/src/rtl/rfft_pack.sv",
+    "build/rev1/src/rtl/sram_2048x39.sv",
+    "build/rev1/src/rtl/sram_256x32.sv",
+    "build/rev1/src/rtl/status_crossing.sv",
+    "build/rev1/src/rtl/sync_bit.sv",
+    "build/rev1/src/rtl/xbar.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,7 +63,7 @@
   "bench": {
     "top": "conv3d_tb",
     "files": [
-      "tb/conv3d_tb.sv"
+      "build/rev1/src/tb/conv3d_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +77,10 @@
       "+test=framing",
       "+test=reset",
       "+test=apb",
-      "+test=edge"
+      "+test=edge",
+      "+test=scale_reset",
+      "+test=status_reset",
+      "+test=clear_reset"
     ],
     "timescale": "1ns/1ps"
   },

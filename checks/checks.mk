@@ -23,8 +23,8 @@ scan-sim: $(SCAN_NETLIST)
 		--memory-models $(MEMORY_MODELS) --work $(CHECKS_DIR)/scan_shift/run --simulate '$(SIM_FOUR_STATE)'
 
 # FOUR-STATE RESET
-# XCHECK_SOURCE may name another copy of the RTL.
+# XCHECK_SOURCE may name a copy of the RTL under build/, which is made first.
 XCHECK_SOURCE ?=
-xcheck:
+xcheck: $(if $(XCHECK_SOURCE),$(XCHECK_SOURCE)/applied)
 	python3 checks/reset_x/reset_x.py --kit-cells $(KIT_CELL_MODELS) --work $(CHECKS_DIR)/reset_x \
 		$(if $(XCHECK_SOURCE),--source-root $(XCHECK_SOURCE)) --simulate '$(SIM_FOUR_STATE)'

@@ -3,14 +3,14 @@
 # share no build folder: the bench and model checks, the release 1.0 layout, the 1 GHz grade's layout
 # and the compact derivative's layout. CI_LAST holds the steps that read two lanes' layouts, such as
 # the derivative's floorplan check against 1.0's pins; they run once every lane has ended.
-# The library set and the revision 2 copy, which more than one lane reads, are made first. The lanes
+# The library set and the copies of the RTL, which more than one lane reads, are made first. The lanes
 # then run side by side, each step even when an earlier one failed; each lane writes its log and its
 # counts, the logs are printed lane by lane, and the last line counts every step.
 log=build/ci
 mkdir -p "$log" || exit 1
 rm -f "$log"/*.log "$log"/*.count
 
-make --no-print-directory lib build/eco-1.1/src/applied build/rev2/src/applied || { echo "ci: shared inputs failed"; exit 1; }
+make --no-print-directory lib build/rev1/src/applied build/rev2/src/applied build/rev2/before-mend/applied || { echo "ci: shared inputs failed"; exit 1; }
 
 lane() {
     name=$1

@@ -15,7 +15,7 @@ mkdir -p "$log" || exit 1
 for grade in "" 1g compact; do
     make --no-print-directory GRADE=$grade clean || exit 1
 done
-make --no-print-directory lib build/eco-1.1/src/applied build/rev2/src/applied || { echo "signoff: shared inputs failed"; exit 1; }
+make --no-print-directory lib build/rev1/src/applied build/rev2/src/applied build/rev2/before-mend/applied || { echo "signoff: shared inputs failed"; exit 1; }
 
 # MEMORY
 # Used memory of the whole machine, sampled every 30 s.

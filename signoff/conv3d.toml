@@ -1,4 +1,4 @@
-include = ["signoff/conv3d.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_scale_direct.toml", "signoff/conv3d_base.toml", "signoff/bumps/centre.toml"]
+include = ["signoff/conv3d.limits.toml", "signoff/conv3d_common.toml", "signoff/conv3d_scale_copy.toml", "signoff/conv3d_base.toml", "signoff/bumps/centre.toml"]
 
 # MODES AND SCAN BUDGET AT 850 MHZ
 # Half the core period on the scan ports in functional mode.

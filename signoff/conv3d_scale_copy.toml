@@ -1,6 +1,6 @@
 # INFL_SCALE INTO THE CORE
-# The mended revision 2 of the grade and the derivative keeps a copy of the register in clk for the
-# core, loaded only while the synchronised CTRL.enable is clear (design review P1).
+# Every level keeps a copy of the register in clk for the core, loaded only while the synchronised
+# CTRL.enable is clear (design review P1).
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.infl_scale"]

@@ -25,7 +25,8 @@ def source_files(root, source_root, kit_cells):
     if not sequential:
         fail(f"no sequential cell models in {kit_cells}")
     design = json.loads((root / "design.json").read_text())
-    files = [source_root / name for name in design["files"]]
+    # The design file names the RTL in a copy under build/; the same files lie in rtl/ of source_root.
+    files = [source_root / "rtl" / Path(name).name for name in design["files"]]
     files += [root / "tb" / "models" / f"{macro}.sv" for macro in design["macros"]]
     files += [sequential[0], BENCH]
     missing = [str(path) for path in files if not path.is_file()]
@@ -37,7 +38,7 @@ def source_files(root, source_root, kit_cells):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", type=Path, default=Path.cwd(), help="repository root")
-    parser.add_argument("--source-root", type=Path, help="where the RTL files lie (default: root)")
+    parser.add_argument("--source-root", type=Path, help="the folder whose rtl/ holds the RTL files (default: root)")
     parser.add_argument("--kit-cells", type=Path, required=True, help="folder of the kit's cell models")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--simulate", default=os.environ.get("SIM_FOUR_STATE", ""),
