@@ -1,39 +1,39 @@
 {
   "top": "conv3d",
   "files": [
-    "build/eco-1.1/src/rtl/lane_pkg.sv",
-    "build/eco-1.1/src/rtl/conv3d_pkg.sv",
-    "build/eco-1.1/src/rtl/addr_gen.sv",
-    "build/eco-1.1/src/rtl/align_shift.sv",
-    "build/eco-1.1/src/rtl/apb_regs.sv",
-    "build/eco-1.1/src/rtl/clock_gate.sv",
-    "build/eco-1.1/src/rtl/coef_crossing.sv",
-    "build/eco-1.1/src/rtl/coef_port.sv",
-    "build/eco-1.1/src/rtl/conv3d.sv",
-    "build/eco-1.1/src/rtl/exp_unit.sv",
-    "build/eco-1.1/src/rtl/fft_butterfly.sv",
-    "build/eco-1.1/src/rtl/fft_cmul.sv",
-    "build/eco-1.1/src/rtl/fft_lane.sv",
-    "build/eco-1.1/src/rtl/fft_normalise.sv",
-    "build/eco-1.1/src/rtl/fft_reorder.sv",
-    "build/eco-1.1/src/rtl/fft_rot8.sv",
-    "build/eco-1.1/src/rtl/fft_sdf_core.sv",
-    "build/eco-1.1/src/rtl/in_buffer.sv",
-    "build/eco-1.1/src/rtl/in_packer.sv",
-    "build/eco-1.1/src/rtl/infl_mul.sv",
-    "build/eco-1.1/src/rtl/out_exponent.sv",
-    "build/eco-1.1/src/rtl/out_lane.sv",
-    "build/eco-1.1/src/rtl/out_normalise.sv",
-    "build/eco-1.1/src/rtl/out_stream.sv",
-    "build/eco-1.1/src/rtl/pass_ctrl.sv",
-    "build/eco-1.1/src/rtl/pulse_crossing.sv",
-    "build/eco-1.1/src/rtl/reset_sync.sv",
-    "build/eco-1.1/src/rtl/rfft_pack.sv",
-    "build/eco-1.1/src/rtl/sram_2048x39.sv",
-    "build/eco-1.1/src/rtl/sram_256x32.sv",
-    "build/eco-1.1/src/rtl/status_crossing.sv",
-    "build/eco-1.1/src/rtl/sync_bit.sv",
-    "build/eco-1.1/src/rtl/xbar.sv"
+    "build/rev2/src/rtl/lane_pkg.sv",
+    "build/rev2/src/rtl/conv3d_pkg.sv",
+    "build/rev2/src/rtl/addr_gen.sv",
+    "build/rev2/src/rtl/align_shift.sv",
+    "build/rev2/src/rtl/apb_regs.sv",
+    "build/rev2/src/rtl/clock_gate.sv",
+    "build/rev2/src/rtl/coef_crossing.sv",
+    "build/rev2/src/rtl/coef_port.sv",
+    "build/rev2/src/rtl/conv3d.sv",
+    "build/rev2/src/rtl/exp_unit.sv",
+    "build/rev2/src/rtl/fft_butterfly.sv",
+    "build/rev2/src/rtl/fft_cmul.sv",
+    "build/rev2/src/rtl/fft_lane.sv",
+    "build/rev2/src/rtl/fft_normalise.sv",
+    "build/rev2/src/rtl/fft_reorder.sv",
+    "build/rev2/src/rtl/fft_rot8.sv",
+    "build/rev2/src/rtl/fft_sdf_core.sv",
+    "build/rev2/src/rtl/in_buffer.sv",
+    "build/rev2/src/rtl/in_packer.sv",
+    "build/rev2/src/rtl/infl_mul.sv",
+    "build/rev2/src/rtl/out_exponent.sv",
+    "build/rev2/src/rtl/out_lane.sv",
+    "build/rev2/src/rtl/out_normalise.sv",
+    "build/rev2/src/rtl/out_stream.sv",
+    "build/rev2/src/rtl/pass_ctrl.sv",
+    "build/rev2/src/rtl/pulse_crossing.sv",
+    "build/rev2/src/rtl/reset_sync.sv",
+    "build/rev2/src/rtl/rfft_pack.sv",
+    "build/rev2/src/rtl/sram_2048x39.sv",
+    "build/rev2/src/rtl/sram_256x32.sv",
+    "build/rev2/src/rtl/status_crossing.sv",
+    "build/rev2/src/rtl/sync_bit.sv",
+    "build/rev2/src/rtl/xbar.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,7 +63,7 @@
   "bench": {
     "top": "conv3d_tb",
     "files": [
-      "build/eco-1.1/src/tb/conv3d_tb.sv"
+      "build/rev2/src/tb/conv3d_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -78,7 +78,10 @@
       "+test=reset",
       "+test=apb",
       "+test=edge",
-      "+test=status"
+      "+test=status",
+      "+test=scale_reset",
+      "+test=status_reset",
+      "+test=clear_reset"
     ],
     "timescale": "1ns/1ps"
   },
