@@ -133,7 +133,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
    // STATUS FLAGS
  
    function automatic string flag_text(input logic [1:0] flags);
-@@ -1841,10 +1860,269 @@
+@@ -1841,10 +1860,277 @@
      check_errors(0, 0, 0, 0, "status");
    endtask
  
@@ -325,10 +325,13 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
 +    check_outcome(slot, "status_reset");
 +  endtask
 +
-+  // A short presetn pulse after an ERRORS write has ended must not clear what was counted after the write. Stray beats
-+  // start on the first clk edges after the write ends, and the pulse falls within the next two pclk cycles.
++  // A presetn pulse after an ERRORS write has ended must not clear what was counted after the write. Stray beats start
++  // on the first clk edges after the write ends, and the pulse falls within the next three pclk cycles. The first 40
++  // pulses are shorter than a pclk period, the last eight last one to four periods.
 +  task automatic test_clear_reset();
 +    real         widths [5] = '{0.5, 1.3, 2.2, 3.1, 4.4};
++    real         long_delays [8] = '{0.9, 3.1, 7.4, 1.6, 12.2, 5.5, 20.3, 27.9};
++    real         long_widths [8] = '{13.2, 10.4, 19.7, 25.3, 31.9, 38.6, 12.1, 16.8};
 +    real         delay;
 +    real         width;
 +    int          strays;
@@ -362,9 +365,14 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
 +    previous = {8'h0, 8'(strays), 16'h0};
 +    wrong = 0;
 +
-+    for (int trial = 0; trial < 40; trial++) begin
-+      delay = 0.13 + trial * 0.493;
-+      width = widths[trial % 5];
++    for (int trial = 0; trial < 48; trial++) begin
++      if (trial < 40) begin
++        delay = 0.13 + trial * 0.493;
++        width = widths[trial % 5];
++      end else begin
++        delay = long_delays[trial - 40];
++        width = long_widths[trial - 40];
++      end
 +      strays = 40 + (trial % 7) * 10;
 +      what = $sformatf("clear_reset: presetn pulse of %0.2f ns, %0.2f ns after an ERRORS write ended, %0d stray beats",
 +                       width, delay, strays);
@@ -392,7 +400,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
 +      end
 +      previous = data;
 +    end
-+    note($sformatf("clear_reset: %0d of 40 stray counts wrong", wrong));
++    note($sformatf("clear_reset: %0d of 48 stray counts wrong", wrong));
 +  endtask
 +
    // TEST SELECTION
@@ -404,7 +412,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
    int    test_selected = 0;
    bit    test_finished = 1'b0;
  
-@@ -1896,6 +2174,24 @@
+@@ -1896,6 +2182,24 @@
      test_finished = 1'b1;
    end
  

@@ -133,7 +133,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
    // TESTS
  
    int workload_slot;
-@@ -1636,10 +1655,271 @@
+@@ -1636,10 +1655,279 @@
      check_errors(0, 0, 0, 0, "edge");
    endtask
  
@@ -327,10 +327,13 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
 +    apb_check(ID_ADDRESS, ID_VALUE, "ID after status_reset");
 +  endtask
 +
-+  // A short presetn pulse after an ERRORS write has ended must not clear what was counted after the write. Stray beats
-+  // start on the first clk edges after the write ends, and the pulse falls within the next two pclk cycles.
++  // A presetn pulse after an ERRORS write has ended must not clear what was counted after the write. Stray beats start
++  // on the first clk edges after the write ends, and the pulse falls within the next three pclk cycles. The first 40
++  // pulses are shorter than a pclk period, the last eight last one to four periods.
 +  task automatic test_clear_reset();
 +    real         widths [5] = '{0.5, 1.3, 2.2, 3.1, 4.4};
++    real         long_delays [8] = '{0.9, 3.1, 7.4, 1.6, 12.2, 5.5, 20.3, 27.9};
++    real         long_widths [8] = '{13.2, 10.4, 19.7, 25.3, 31.9, 38.6, 12.1, 16.8};
 +    real         delay;
 +    real         width;
 +    int          strays;
@@ -364,9 +367,14 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
 +    previous = {8'h0, 8'(strays), 16'h0};
 +    wrong = 0;
 +
-+    for (int trial = 0; trial < 40; trial++) begin
-+      delay = 0.13 + trial * 0.493;
-+      width = widths[trial % 5];
++    for (int trial = 0; trial < 48; trial++) begin
++      if (trial < 40) begin
++        delay = 0.13 + trial * 0.493;
++        width = widths[trial % 5];
++      end else begin
++        delay = long_delays[trial - 40];
++        width = long_widths[trial - 40];
++      end
 +      strays = 40 + (trial % 7) * 10;
 +      what = $sformatf("clear_reset: presetn pulse of %0.2f ns, %0.2f ns after an ERRORS write ended, %0d stray beats",
 +                       width, delay, strays);
@@ -394,7 +402,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
 +      end
 +      previous = data;
 +    end
-+    note($sformatf("clear_reset: %0d of 40 stray counts wrong", wrong));
++    note($sformatf("clear_reset: %0d of 48 stray counts wrong", wrong));
 +  endtask
 +
    // TEST SELECTION
@@ -406,7 +414,7 @@ diff -ruN a/tb/conv3d_tb.sv b/tb/conv3d_tb.sv
    int    test_selected = 0;
    bit    test_finished = 1'b0;
  
-@@ -1685,6 +1965,24 @@
+@@ -1685,6 +1973,24 @@
      test_finished = 1'b1;
    end
  
