@@ -129,11 +129,15 @@ all: place
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 STAMPS := $(OUT)/stamps
 # The copies of the RTL keep their stamps in build/stamps, which every level's make reads alike.
+# The lanes of make ci and make signoff check those stamps at the same moment, so each make writes
+# its words to a file of its own, named by its process number, and sums the content alone.
 SRC_STAMPS := build/stamps
+MAKE_ID    := $(shell echo $$PPID)
 ifeq ($(DRY_RUN),)
 $(shell mkdir -p $(STAMPS) $(SRC_STAMPS))
 endif
-refresh_at = @$(if $(DRY_RUN),,$(file >$(4)/$(1).words,$(3)))sha256sum $(2) $(4)/$(1).words > $(4)/$(1).$$$$; \
+refresh_at = @$(if $(DRY_RUN),,$(file >$(4)/$(1).words.$(MAKE_ID),$(3))){ sha256sum $(2); sha256sum < $(4)/$(1).words.$(MAKE_ID); } \
+	> $(4)/$(1).$$$$; rm -f $(4)/$(1).words.$(MAKE_ID); \
 	if cmp -s $(4)/$(1).$$$$ $(4)/$(1).sum; then rm $(4)/$(1).$$$$; \
 	else mv $(4)/$(1).$$$$ $(4)/$(1).sum; echo "$(1): inputs changed"; fi
 refresh = $(call refresh_at,$(1),$(2),$(3),$(STAMPS))
