@@ -274,7 +274,8 @@ The ECO of release 1.1 runs the same own checks on its database, under
 ``eco-1.1-vt-mix``, ``eco-1.1-check-floorplan`` and ``eco-1.1-clock-report``.
 The scan shift simulation reads the routed netlist there, written without
 taps, decaps and fill (``NETLIST_LOGIC_ONLY``), since the kit has no model of
-a decap. Three more scripts belong to the ECO alone:
+a decap. Three more belong to the ECO alone, and a fourth to the mend of the
+reset crossings:
 
 ===============================  ==========================================================
 script                           what it fails on
@@ -284,10 +285,12 @@ script                           what it fails on
                                  below zero
 ``flow/compare_pins.py``         a pin of one LEF that the other lacks, or that differs in
                                  direction, use, layer or shape
-``make eco-1.1-bench-base``      the patched bench's status run passing on the 1.0 RTL, or
-                                 ending without an error line
-``make mend-bench-base``         any of the bench's three reset runs passing on revision 2
-                                 before the mend, or ending without an error line
+``make eco-1.1-bench-base``      the revision 2 bench's status run passing on the mended
+                                 revision 1 RTL, or ending without an error line
+``make mend-bench-base``         any of the three reset runs passing, or ending without an
+                                 error line, on either revision before the mend: the
+                                 revision 1 bench on the frozen RTL, the revision 2 bench
+                                 on the frozen RTL with the 1.1 patch
 ===============================  ==========================================================
 
 Each was seen to fail once. ``eco_report.py --functional`` failed on the
@@ -296,11 +299,12 @@ hold_fast_wns fell from 8.4 to -1.2 ps"); without ``--functional`` it failed
 on the real summary, whose hold fell by 0.1 ps. ``compare_pins.py`` failed on
 a copy of a macro abstract with one pin rectangle moved ("FAIL: pin rd_out[0]
 differs in direction, use, layer or shape"). The bench target fails unless
-the status run fails, and it passes on the 1.0 RTL only because the run fails
-there (verification notes, Release 1.1 bench). ``make mend-bench-base``
-failed when the mended RTL stood in for revision 2 before the mend
-("mend-bench-base: scale_reset gives no error before the mend", verification
-notes, Reset crossings of revision 2).
+the status run fails, and it passes on the revision 1 RTL only because the
+run fails there (verification notes, Release 1.1 bench). ``make
+mend-bench-base`` passed, every reset run failing on both revisions before
+the mend. It failed when given the mended revision 1 RTL in place of the
+frozen one ("mend-bench-base: bad scale_reset gives no error before the
+mend", verification notes, Reset crossings).
 
 Release 1.3 checks
 ------------------

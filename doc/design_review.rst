@@ -576,16 +576,20 @@ that showed it.
 Faults of presetn alone
 -----------------------
 
-The rows below are faults of the released RTL, revisions 1 and 2, at a reset
-of the APB domain alone. Each copy of a reset pin is synchronised into its
-own domain, so for a pulse shorter than a clock period the two sides of a
-crossing are reset at different times and never together. The mend is
-``eco/reset_crossings.patch``, applied after the release 1.1 patch. The 1 GHz
-grade and the compact derivative, which are laid out from the RTL, carry it.
-The 1.1 ECO does not: the mend changes the enables of the clock gates of the
-status crossing's held and snapshot registers, and the functional ECO copies
-the data cones of changed registers onto their existing clock leaves. Release
-1.0 keeps revision 1.
+The rows below are faults of the RTL of releases 1.0 to 1.3, revisions 1
+and 2, at a reset of the APB domain alone. Each copy of a reset pin is
+synchronised into its own domain, so the two sides of a crossing are reset
+at different times, and for a pulse shorter than a clock period never
+together. The mend is the same change to the RTL of both revisions,
+``eco/reset_crossings_rev1.patch`` on revision 1 and
+``eco/reset_crossings.patch`` after the release 1.1 patch on revision 2.
+Every level that we build carries it. The 850 MHz block, the grade and the
+derivative are laid out from the mended RTL. The mend changes the enables of
+the clock gates of the status crossing's held and snapshot registers, which a
+functional ECO cannot do, since it copies only the data cones of changed
+registers onto their existing clock leaves. The revision 2 ECO therefore
+starts from the routed database of the mended block. The released layouts
+keep the faults (interface notes, Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -597,35 +601,40 @@ the data cones of changed registers onto their existing clock leaves. Release
      - Fix
      - Covered by
    * - P1
-     - presetn clears INFL_SCALE and CTRL.enable on one pclk edge, but the
-       core sees the enable through its synchroniser for two more clk
-       edges. A grid whose first beat is sampled there starts and takes
-       INFL_SCALE as 0, or as it changes. The whole grid then runs with the
-       wrong scale, and its potential is misshapen, with no count or flag.
+     - presetn clears INFL_SCALE and CTRL.enable on one pclk edge (P), but
+       the core sees the enable through its synchroniser for two more clk
+       edges. A grid whose first beat is sampled on the last rising clk
+       edge before P, or on the first after it, starts and takes INFL_SCALE
+       as 0. The whole grid then runs with the wrong scale, and its
+       potential is wrong, with no count or flag.
      - high
      - The core keeps a copy of INFL_SCALE in clk, loaded only while the
        synchronised enable is 0, and takes the copy at a grid start.
-     - scale_reset run; crossing reason of INFL_SCALE in each level's
-       configuration
+     - scale_reset run of both revisions; the crossing reason of the copy
+       (``signoff/conv3d_scale_copy.toml``), which every level's
+       configuration includes
    * - P2
      - After a presetn pulse shorter than a pclk period, the clk side of the
        status crossing restarts before the pclk side is reset, which then
        also clears the snapshot. The handshake comes out of step, and the
-       first read after the pulse gives ERRORS, STATUS and TURNAROUND as 0.
+       first read after the pulse can give ERRORS, STATUS.busy and
+       STATUS.pass, or TURNAROUND as 0.
      - medium
      - presetn leaves the status crossing alone; rst_n still resets both
        sides.
-     - status_reset run
+     - status_reset run of both revisions
    * - P3
-     - The same pulse just after an ERRORS write ends resets the clk side of
-       the clear's handshake while the pclk side still holds its request, so
-       the clear is repeated and counts made after the write are lost.
+     - A presetn pulse shortly after an ERRORS write ends resets the clk
+       side of the clear's handshake while the pclk side still holds its
+       request, so the clear is repeated and counts made after the write
+       are lost. The pulse need not be shorter than a pclk period: a
+       13.2 ns pulse that falls 0.9 ns after the write ends is such a case.
      - medium
      - presetn resets only the pclk side of the ERRORS clear, and the clk
        side's acknowledge follows the request through any reset.
-     - clear_reset run
+     - clear_reset run of both revisions
 
 The coefficient crossing has the same root, but no documented outcome
 changes: a word in flight may be written a second time after such a pulse,
 and is still written whole or not at all. ``make mend-bench-base`` shows each
-of the three runs failing on revision 2 before the mend.
+of the three runs failing on both revisions before the mend.

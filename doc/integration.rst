@@ -6,12 +6,12 @@ concurrent simulation, each between its charge-spreading units (west, by
 abutment) and its interpolation units (east, across a channel). These notes
 give what the chip level needs to place, clock, feed, time and test the
 block. The ports and registers are specified in the interface notes, and the
-figures below come from the layout of run 16 (release 1.0) unless a row says
+figures below come from the released 1.0 layout (run 16) unless a row says
 otherwise. Release 1.1 is an ECO on that layout, and the section on it gives
 all that differs. Release 1.2 is a 1 GHz grade with a layout of its own, and
 its section does the same for the grade. Release 1.3 is the compact
-derivative, and the section on the mend of the reset crossings gives what
-changes for the grade and the derivative as now built.
+derivative. Every level is now built with the mend of the reset crossings,
+and the section on the mend gives what that changes for the chip.
 
 Release 1.1
 -----------
@@ -261,59 +261,77 @@ into ``build/conv3d_compact/handoff/``, with a manifest that names release
 Mend of the reset crossings
 ---------------------------
 
-The 1 GHz grade and the compact derivative as now built carry revision 2
-with the mend of the reset crossings (interface notes, Revisions). It
-changes nothing that software sees in normal operation: registers, ID
-(0xC03D0002), cycle figures and port budgets stay. The chip takes each as a
-new layout of its level, with new views:
+Every level that we build, sign off and hand off carries the mend of the
+reset crossings (design review P1 to P3). It changes nothing that software
+sees in normal operation: the registers, the IDs (0xC03D0001 for revision 1,
+0xC03D0002 for revision 2), the cycle figures and the port budgets stay.
 
-- Pins, outline, macros and M9 straps are those of the same level before, and
-  the frozen tables hold ports, pins and pin order against 1.0.
-- The clock trees, the chains and the cells are new. Test patterns must be
-  generated again, and the chip's tree balanced against the new insertion
-  delays below.
-- Releases 1.0 and 1.1 keep the faults. A chip that uses them, or the
-  released 1.2 and 1.3 layouts, should hold presetn low for at least four
-  pclk cycles and clear CTRL.enable and let the engine go idle before it
-  resets the APB side.
+==============  ========  ==================================================================
+level           revision  how it is built
+==============  ========  ==================================================================
+conv3d          1         the mended revision 1 RTL (``build/rev1/src``), laid out again by
+                          the 1.0 flow
+conv3d-eco      2         a functional ECO on the routed database of the mended conv3d, to
+                          the mended revision 2 RTL (``build/rev2/src``)
+conv3d_1g       2         the mended revision 2 RTL, laid out by the grade's flow
+conv3d_compact  2         the mended revision 2 RTL, laid out by the derivative's flow
+==============  ========  ==================================================================
 
-==========================  ===============================  ===============================
-item                        1 GHz grade (run 40)             compact derivative (run 41)
-==========================  ===============================  ===============================
-clk insertion delay         365 ps SS, 214 ps FF             487 ps SS, 262 ps FF
-clk skew                    56.1 ps SS, 38.1 ps FF           165.2 ps SS, 83.6 ps FF
-power, workload, SS         93.0 mW                          80.2 mW
-drop, centred feed          0.89% VDD, 1.26% VSS             1.89% VDD, 2.12% VSS
-worst drop, nine feeds      1.35% (VSS)                      2.22% (VDD)
-LVT share of logic cells    9.70% of cells, 10.1% of area    4.13% of cells, 4.14% of area
-leakage against 1.0, TT     1.57                             0.86
-spare cells                 none                             816 in 48 groups, RVT
-scan chain lengths          2,545 to 2,555 on clk, 235 on    2,548 to 2,555 on clk, 235 on
-                            pclk                             pclk
-==========================  ===============================  ===============================
+The mended block is laid out again by the 1.0 flow in the same outline, with
+the same floorplan, pins, straps and settings. Both ends of the revision 2
+ECO carry the mend, so the ECO copies only the data cones of the 1.1 change,
+as release 1.1's ECO did. The chip takes each level as a new layout with new
+views:
+
+- Pins, outline, macros and M9 straps are those of the released layout of
+  the same level. The frozen tables hold the grade's ports, pins and pin
+  order, and the derivative's ports and pin order, against the routed
+  database of the 850 MHz block.
+- The clock trees, the scan chains and the cells are new. The chip's scan
+  patterns must be generated again for every level, and its clock tree
+  balanced against each level's new insertion delay, which the hand-off
+  views carry. The grade's and the derivative's figures are below.
+- The released layouts keep the three faults, and software cannot tell
+  them from the mended ones by the ID (interface notes, Revisions).
+
+The figures of each level as now built, from run 44, which rebuilt the
+grade and the derivative byte for byte as runs 40 and 41:
+
+==========================  ======================  ======================  ======================  ======================
+item                        block                   ECO to revision 2       1 GHz grade             compact derivative
+==========================  ======================  ======================  ======================  ======================
+clk insertion delay         471 ps SS, 257 ps FF    471 ps SS, 257 ps FF    365 ps SS, 214 ps FF    487 ps SS, 262 ps FF
+clk skew                    62.1 ps SS, 43.1 ps FF  62.1 ps SS, 43.2 ps FF  56.1 ps SS, 38.1 ps FF  165.2 ps SS, 83.6 ps FF
+power, workload, SS         79.9 mW                 79.9 mW                 93.0 mW                 80.2 mW
+drop, centred feed          2.71% VDD, 2.56% VSS    2.71% VDD, 2.56% VSS    0.89% VDD, 1.26% VSS    1.89% VDD, 2.12% VSS
+worst drop, nine feeds      2.92% (VSS)             not run                 1.35% (VSS, run 40)     2.22% (VDD)
+LVT share of logic cells    12.1% of cells          12.1% of cells          9.70% of cells          4.13% of cells
+TT leakage of logic cells   29.7 uW                 not measured            42.7 uW                 23.5 uW
+spare cells                 none                    none                    none                    816 in 48 groups, RVT
+scan chain lengths          2,547 to 2,552 on clk,  as the block, 8 more    2,545 to 2,555 on clk,  2,548 to 2,555 on clk,
+                            233 on pclk             flops                   235 on pclk             235 on pclk
+==========================  ======================  ======================  ======================  ======================
 
 The grade's released figures (run 25) and the derivative's (run 35) are
-those of the sections above. ``make handoff-1.2`` wrote the mended grade's
-views from a database byte for byte that of run 40, in a clean checkout,
-and ``make check-views-1.2`` passed: every port group reads within 5 ps of
-the routed block except apb\_ setup, where the views read 7 ps less at SS
-and 8 ps less at FF, at 4.6 and 4.8 ns of slack, for the reconvergence
-credit that 1.0's list names too. ``make handoff-1.3`` wrote the mended
-derivative's views in the same way, from the DEF of run 41. Its abstract's
-pins keep 1.0's names, directions, layers, edges and order, and ``make
-check-views-1.3`` passed, with apb\_ setup reading 17 ps less at SS and 8 ps
-less at FF for the same reason. Neither hand-off carries an IR report, since
-the sign-offs ran in clones of their own; the drop figures are those above.
+those of the sections above. ``make handoff``, ``handoff-1.1``,
+``handoff-1.2`` and ``handoff-1.3`` wrote the views of all four levels in
+the clone of run 44 after its sign-off, each with its Vt-mix and IR reports,
+and the four view checks passed. Every port group reads within 5 ps of the
+routed block except where the reconvergence credit of a shared clock branch
+is more than a plain port delay can carry: apb\_ setup on every level (7 to
+17 ps less) and, on the block and the ECO, pot\_ hold at FF (11 ps less).
+The derivative's abstract keeps 1.0's pin names, directions, layers, edges
+and order.
 
 Views
 -----
 
-``make handoff`` writes every view of release 1.0 from the routed database
-into ``build/conv3d/handoff/``, after ``make gds`` in a clean checkout, and
-``make handoff-1.1`` the same views of release 1.1 into
-``build/eco-1.1/handoff/`` from the ECO's database. Run each after ``make
-signoff``, whose IR report it copies when the sign-off read the same DEF. The
-manifest of each names its release and the run.
+``make handoff`` writes every view of the block (level conv3d) from the
+routed database into ``build/conv3d/handoff/``, after ``make gds`` in a clean
+checkout, and ``make handoff-1.1`` the same views of revision 2 (level
+conv3d-eco) into ``build/eco-1.1/handoff/`` from the ECO's database. Run each
+after ``make signoff``, whose IR report it copies when the sign-off read the
+same DEF. The manifest of each names the release of its level and the run.
 
 =====================================  ==================================================
 file                                   content

@@ -210,9 +210,7 @@ Each reset is asserted asynchronously and released synchronously through a
 four-stage synchroniser. rst_n clears both sides of every crossing between the
 domains. presetn clears the coefficient crossing and the pclk side of the
 ERRORS clear, while the clk-domain fields of the registers keep crossing, so
-the first access after presetn reads them as at any other time. Where a level
-does not carry the mend of the reset crossings, presetn clears both sides of
-every crossing (Revisions).
+the first access after presetn reads them as at any other time.
 
 =====================  ============================================================================================
 event                  effect
@@ -270,37 +268,42 @@ scan_*      clk and pclk in shift mode  project's own, shift at 100 MHz
 Revisions
 ---------
 
-The ID register gives the revision in its low bits. Release 1.1 is
-revision 2; it differs from revision 1 (release 1.0) only in the registers.
+The ID register gives the revision in its low bits. Revision 2 differs from
+revision 1 only in the registers.
 
-========  =======  ===========  ==================================================================
-revision  release  ID           differences
-========  =======  ===========  ==================================================================
-1         1.0      0xC03D0001   STATUS[8:7] read 0
-2         1.1      0xC03D0002   STATUS.saturated and STATUS.underflow as above
-2         1.2      0xC03D0002   none: the 1 GHz grade of revision 2, a layout of its own
-2         1.3      0xC03D0002   none: the compact derivative of revision 2, a layout of its own
-========  =======  ===========  ==================================================================
+==============  ========  ===========  ========  ========  ==============================================
+level           revision  ID           clk       released  differences
+==============  ========  ===========  ========  ========  ==============================================
+conv3d          1         0xC03D0001   1.176 ns  1.0       STATUS[8:7] read 0
+conv3d-eco      2         0xC03D0002   1.176 ns  1.1       STATUS.saturated and STATUS.underflow as above
+conv3d_1g       2         0xC03D0002   1.000 ns  1.2       none: the 1 GHz grade, a layout of its own
+conv3d_compact  2         0xC03D0002   1.176 ns  1.3       none: the compact derivative, a layout of its own
+==============  ========  ===========  ========  ========  ==============================================
 
 Ports, pin positions, port timing, the convolution time, the pass turnaround
-and every other register are the same in both revisions. Release 1.2 is a
-second speed grade of revision 2 at clk 1.000 ns: the same RTL, registers and
-cycle figures, the same pins, and port budgets of the same length in
-picoseconds (the specification, 1 GHz grade).
+and every other register are the same in both revisions. The 1 GHz grade
+runs the same mended revision 2 RTL as the other revision 2 levels at clk
+1.000 ns, with the same registers and cycle figures, the same pins, and port
+budgets of the same length in picoseconds (specification, 1 GHz grade).
+Every level that we build carries the mend of the reset crossings, so its
+resets act as the section Resets gives.
 
-The grade and the compact derivative as now built carry revision 2 with the
-mend of three faults of presetn alone. Revision 1 (release 1.0), the 1.1 ECO
-and the layouts released as 1.2 and 1.3 keep them:
+The layouts released as 1.0 to 1.3 (tags ``v1.0`` to ``v1.3``) were built
+before the mend of the reset crossings and keep three faults at a reset of
+presetn alone. Here P is the third rising pclk edge after presetn falls,
+where the registers clear:
 
-- A grid whose first beat is sampled in the two clk edges before the reset
-  clears INFL_SCALE can run with INFL_SCALE 0, and its potential is then
-  wrong, with no count or flag.
-- After a presetn pulse shorter than a pclk period, the first read of ERRORS,
-  STATUS or TURNAROUND can return 0 in the fields that come from the clk
-  domain.
-- A presetn pulse shorter than a pclk period within about two pclk cycles
-  after an ERRORS write ends can clear the counts again.
+- A grid whose first beat is sampled on the last rising clk edge before P,
+  or on the first one after it, runs with INFL_SCALE 0. Its whole potential
+  grid is wrong, with no count or flag.
+- After a presetn pulse shorter than a pclk period, the first read (setup
+  phase on the fifth rising pclk edge after presetn rises) can return
+  ERRORS, TURNAROUND, STATUS.busy or STATUS.pass as 0.
+- A presetn pulse that falls shortly after an ERRORS write ends can clear
+  the counts again, so that stray beats counted after the write are lost.
+  This is not limited to pulses shorter than a pclk period. A 13.2 ns
+  pulse that falls 0.9 ns after the write ends is such a case.
 
-Software for those layouts should hold presetn low for at least four pclk
-cycles, and clear CTRL.enable and wait for the engine to go idle before it
-resets the APB side.
+A layout built now and the released layout of the same revision read the
+same ID (0xC03D0001 or 0xC03D0002), so software cannot tell them apart by
+the ID. The mend adds no feature.

@@ -610,17 +610,22 @@ into the other domain in the same way. Every other flop has a synchronous
 reset, or none, because no ASAP7 scan flop has an asynchronous one.
 
 The two copies of a reset pin do not overlap for a pulse shorter than a clock
-period, so no crossing may depend on both sides being reset together. In the
-mended revision 2, which the grade and the derivative carry, rst_n
+period, so no crossing may depend on both sides being reset together. rst_n
 resets both sides of every crossing. presetn resets both sides of the
 coefficient crossing, whose word is written whole or not at all, and only the
 pclk side of the ERRORS clear, whose acknowledge follows the request through
-any reset. The status crossing runs on through presetn. The core keeps its
-own copy of INFL_SCALE in clk, loaded only while the synchronised
-CTRL.enable is 0, because presetn clears the register and the enable on the
-same edge while the core still sees the enable for two clk edges. Releases
-1.0 and 1.1 reset both sides of every crossing with either reset and hand
-INFL_SCALE itself to the core (design review P1 to P3).
+any reset. The status crossing runs on through presetn. Its clk side is reset
+by rst_n alone, and its pclk side by rst_n as synchronised into pclk. The
+core keeps its own copy of INFL_SCALE in clk, loaded only while the
+synchronised CTRL.enable is 0, because presetn clears the register and the
+enable on the same edge while the core still sees the enable for two clk
+edges.
+
+Every level that we build carries these rules, which are the mend of the
+reset crossings (design review P1 to P3). Revision 1 takes them from
+``eco/reset_crossings_rev1.patch`` on the frozen RTL, and revision 2 from
+``eco/reset_crossings.patch`` after the 1.1 patch. The layouts released as
+1.0 to 1.3 were built before the mend (interface notes, Revisions).
 
 The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz from
 the tester and ``scan_en`` is 1.
@@ -758,12 +763,13 @@ cell area of each Vt in the routed database, logic and physical cells apart.
 
 Release 1.2 adds a second speed grade of revision 2 (conv3d_1g). Its core
 clock runs at 1 GHz for a 32 Gb/s lane rate, still one 32-bit flit a cycle.
-The grade uses the RTL and testbench of release 1.1, which are the 1.0 RTL
-with the 1.1 patch, and reads ID 0xC03D0002. The cycle schedule is therefore
-that of 1.1. The grade's function run (verification notes, 1 GHz grade bench clocks)
-gave 49,780 cycles from the first word in to the last word out, a turnaround
-of 2 cycles and 41,589 cycles from the last word in to the last word out, as
-in 1.1.
+The grade uses the mended revision 2 RTL and testbench, which are the 1.0 RTL
+with the 1.1 patch and the mend of the reset crossings (Clocks, resets and
+modes), and reads ID 0xC03D0002. The cycle schedule is therefore that of
+1.1. The grade's function run (verification notes, 1 GHz grade bench
+clocks) gave 49,780 cycles from the first word in to the last word out, a
+turnaround of 2 cycles and 41,589 cycles from the last word in to the last
+word out, as in 1.1.
 
 The grade is a layout of its own in the 1.0 outline, with the pins and the
 M9 straps of 1.0, so that the chip can place either grade in the same slot.
@@ -901,9 +907,10 @@ Compact derivative
 
 Release 1.3 lays out revision 2 afresh for a cost-down chip whose four
 engines each get a slot 25% smaller than the 850 MHz block (level
-conv3d_compact). It keeps the 1.1 RTL and bench, the ID 0xC03D0002, the
-cycle figures, clk at 1.176 ns and every port, edge and order, so the
-neighbours see the same block on a shorter west and east edge. Its base
+conv3d_compact). It uses the mended revision 2 RTL and bench, as the grade
+does, and keeps the ID 0xC03D0002, the cycle figures, clk at 1.176 ns and
+every port, edge and order, so the neighbours see the same block on a
+shorter west and east edge. Its base
 layers carry spare cells for a later metal-only change.
 
 Slot

@@ -66,6 +66,11 @@ Each run is one plusarg ``+test=NAME``. The signoff command appends
 ``+period_ns=1.176``. ``+seed=N`` changes the random gaps and data of idle
 cycles (default 1).
 
+The 1.0 bench in ``tb/`` has the seven runs below. The bench of revision 1
+as built (``build/rev1/src``) adds the three runs of the mend of the reset
+crossings (Reset crossings), ten in all. The bench of revision 2 adds the
+status run (Release 1.1 bench) and the same three, eleven in all.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 60 15
@@ -236,7 +241,7 @@ Not tested
   write in a chosen clk cycle from pclk.
 - The age of clk-domain STATUS fields (at most 8 pclk cycles when the read
   ends). The bench waits 12 pclk cycles before it reads a field that should
-  have changed, except in the status_reset run of revision 2.
+  have changed, except in the status_reset run.
 - STATUS.coef_pending is printed after two COEF_HI writes, and must be 0 once
   the word has crossed, but its value while a word crosses is not checked.
 - Scan shift and the scan outputs.
@@ -279,9 +284,10 @@ gaps 1.5 s, framing 1.4 s, reset 2.0 s, apb 1.5 s, edge 6.1 s), and the
 framing run also passed in the four-state simulator.
 
 ``make sim`` runs the bench in the four-state simulator and ``make sim-all``
-runs all seven, while sign-off and ``make sim-verilator`` build it in
-Verilator. The bench ends with status 0 after BENCH FAIL, so the Makefile
-passes a run only when its last line is BENCH PASS. An unknown test name and
+runs every run of the level's bench, while sign-off and ``make
+sim-verilator`` build it in Verilator. The bench ends with status 0 after
+BENCH FAIL, so the Makefile passes a run only when its last line is BENCH
+PASS. An unknown test name and
 a flipped word in the workload's expected potential were both seen to fail
 ``make sim``. In the simulator the gapped grid of the gaps run took 11,327
 stream cycles against 11,132 in Verilator, because each simulator draws its
@@ -496,9 +502,10 @@ Release 1.1 bench
 -----------------
 
 The bench of release 1.1 is part of the patch ``eco/release_1_1.patch`` and
-runs on the patched copy under ``build/eco-1.1/src``; the 1.0 bench in
-``tb/`` stays as it is. The patch expects revision 2 everywhere (ID
-0xC03D0002, STATUS bits [31:9] reserved) and adds one table that gives
+runs on the copy under ``build/rev2/src``, with the mend of the reset
+crossings after it (Reset crossings). The 1.0 bench in ``tb/`` stays as it
+is. The patch expects revision 2 everywhere (ID 0xC03D0002, STATUS bits
+[31:9] reserved) and adds one table that gives
 STATUS[8:7] after a grid of each of the ten cases, from the reference model
 (``model/status_flags.py``). A case without an entry fails when it is
 loaded. After every finished grid of the workload, random, gaps, edge and
@@ -541,8 +548,10 @@ The bench without this section passes on that copy. The section passes on the
 The eight runs passed on the patched RTL in 24.6 s together on a quiet
 machine before the slow-clock section was added, and in 30.2 s of wall time
 (20.9 s of CPU time) with it, on a machine loaded by other runs.
-``make eco-1.1-bench-base`` builds the patched bench against the 1.0 RTL, and
-the status run must fail there. Its first failing line was::
+``make eco-1.1-bench-base`` builds the revision 2 bench against the mended
+revision 1 RTL (``build/rev1/src``), and the status run must fail there. The
+lines below were taken on the frozen 1.0 RTL. The mend touches neither the
+ID nor STATUS[8:7], which they read. The first failing line was::
 
    ERROR at 443.301 ns, clk cycle 377: ID after power-up: read c03d0001 at 000, expected c03d0002
 
@@ -696,7 +705,7 @@ What the release 1.1 bench does not show:
 1 GHz grade bench clocks
 ------------------------
 
-The 1 GHz grade runs the release 1.1 bench on the same RTL with clk at 1.000
+The 1 GHz grade runs the revision 2 bench on the same RTL with clk at 1.000
 ns. The bench starts clk at 250 ps and pclk at 3,301 ps, and the 10 ns pclk
 period is then ten clk periods exactly. Every rising pclk edge falls 551 ps
 after a rising clk edge for the whole run, and every pclk cycle holds ten clk
@@ -872,8 +881,8 @@ Compact derivative
 
 The compact derivative was released (1.3) with the release 1.1 RTL and
 bench, unchanged, and is now built from the mended revision 2 with the
-eleven runs (Reset crossings of revision 2). The mended derivative's whole
-sign-off (run 41) measured lines 100% (1,340 of 1,340) and branches 99.5%
+eleven runs (Reset crossings). The mended derivative's whole sign-off
+(run 41) measured lines 100% (1,340 of 1,340) and branches 99.5%
 (631 of 634), and its default draw caught 28 of 30 and 19 of 20, with the
 same three survivors; the mended grade's (run 40) gave the same figures.
 The released derivative's whole sign-off (run 35, and the record run 36 on
@@ -889,13 +898,14 @@ The spare cells are not in the RTL; the structure, equivalence, crossing
 and frozen checks passed with them in the routed netlist, whose spare
 inputs are tied and spare outputs open.
 
-Reset crossings of revision 2
------------------------------
+Reset crossings
+---------------
 
-The mend of the reset crossings (``eco/reset_crossings.patch``, design review
-P1 to P3) adds three runs to the revision 2 bench. They were written from the
-interface notes, and each sweeps the timing of a presetn pulse against the
-event it can upset.
+The mend of the reset crossings (design review P1 to P3) adds three runs to
+the bench of each revision, through ``eco/reset_crossings_rev1.patch`` on
+revision 1 and ``eco/reset_crossings.patch`` on revision 2. They were
+written from the interface notes, and each sweeps the timing of a presetn
+pulse against the event it can upset.
 
 .. list-table::
    :header-rows: 1
@@ -922,42 +932,73 @@ event it can upset.
        72 pulses fall and rise between two rising pclk edges (0.5 to 7.1 ns
        wide, the fall swept over the pclk period), and eight last 10 to
        40.5 ns. Each read must give 0x00050000, busy 1 with a pass from the
-       current one to 6, or the first grid's TURNAROUND.
+       current one to 6, or the first grid's TURNAROUND. After the grid,
+       revision 1 checks that STATUS reads 0 in bits [31:4] and reads ID,
+       and revision 2 checks STATUS.saturated and STATUS.underflow.
    * - clear_reset
      - With the engine idle and disabled, each ERRORS write is followed by
        40 to 100 stray beats from the first clk edges after the write ends.
        Twelve writes without a reset give the reference. In 40 more, a
        presetn pulse 0.5 to 4.4 ns wide falls 0.13 to 19.4 ns after the
-       write ends. Once the beats have passed, the stray count must equal
-       the number of beats sent.
+       write ends, and in eight more a pulse of 10.4 to 38.6 ns falls 0.9
+       to 27.9 ns after it. Once the beats have passed, the stray count
+       must equal the number of beats sent.
 
-On revision 2 before the mend, at clk 1.176 ns, the three runs fail with 24,
-39 and 31 errors. The first of each::
+``make mend-bench-base`` builds each mended bench against its revision
+before the mend, the revision 1 bench against the frozen RTL and the
+revision 2 bench against the frozen RTL with the 1.1 patch
+(``build/rev2/before-mend``). It runs the three at clk 1.176 ns in
+Verilator, with the start state of ``+verilator+rand+reset+2``, and fails
+unless each of them fails on both revisions. CI runs it. It passed, with
+every run failing before the mend, as it must:
+
+============  =============================================  ==========
+run           revision 1                                     revision 2
+============  =============================================  ==========
+scale_reset   24 error lines, 8 grids started and 2 dropped  24 errors
+status_reset  39 of 80 reads wrong                           39 errors
+clear_reset   33 of 48 stray counts wrong                    33 errors
+============  =============================================  ==========
+
+On revision 2 the grids whose first beat came one clk edge before or after P
+ran with INFL_SCALE 0. On revision 1 the grids started on those two edges
+gave 8,192 wrong beats each. The first error of each run on revision 2::
 
    ERROR ... grid 6 (workload) beat 0 (pencil y 0 z 0, x 0..3): expected exp 18 data 0f77fbdde7d1d60b, got exp 01 data 047a02f0fcfaff45
    ERROR ... status_reset: ERRORS read after a presetn pulse of 0.50 ns, 0.07 ns after a rising pclk edge: read 00000000, expected 00050000
    ERROR ... clear_reset: presetn pulse of 0.50 ns, 0.13 ns after an ERRORS write ended, 40 stray beats: ERRORS reads 00230000, expected stray count 40
 
-In scale_reset the grids whose first beat came one clk edge before or after
-P ran with INFL_SCALE 0. In clear_reset 31 of the 40 pulses lost 5 to 19
-beats, more the later the pulse, and pulses from about 15.9 ns after the
-write's end passed. The same runs fail at clk 1.0, 1.5, 2.35 and 4.0 ns and
-with seeds 2 and 3, and pass on the mended RTL at each of these periods. All
-eleven runs pass on the mended RTL in Verilator, and the three new ones in
-the simulator too (seed 1). In Verilator they take 2.4 s, 0.9 s and 0.1 s.
-``make mend-bench-base`` builds the mended bench against revision 2 before
-the mend and fails unless each of the three runs fails there; CI runs it. It
-was seen to fail when given the mended RTL in its place::
+In clear_reset, 31 of the 40 short pulses lost 5 to 19 beats, more the
+later the pulse, and pulses from about 15.9 ns after the write's end passed.
+Of the eight long pulses, the 13.2 ns pulse 0.9 ns after the write's end and
+the 10.4 ns pulse 3.1 ns after it lost 17 and 16 beats. The figures are the
+same on both revisions. With the short pulses alone, the three runs also
+failed on revision 2 at clk 1.0, 1.5, 2.35 and 4.0 ns and with seeds 2 and 3,
+and passed on the mended RTL at each of these periods. With the long pulses,
+clear_reset passes on both mended revisions at clk 0.996, 1.0, 1.008, 1.176
+and 1.5 ns in Verilator.
 
-   mend-bench-base: scale_reset gives no error before the mend
+The target was seen to fail on a bad input. Given the mended revision 1 RTL
+in place of the frozen one, it printed::
+
+   mend-bench-base: bad scale_reset gives no error before the mend
+
+After the mend all ten runs of revision 1 pass on its RTL in Verilator, with
+no error, and the three reset runs in the simulator too (seed 1, ``make
+sim``). All eleven runs of revision 2 pass on its RTL in Verilator, and the
+three reset runs in the simulator too (seed 1). In Verilator the three take
+2.4 s, 0.9 s and 0.1 s on revision 2.
 
 The grade's configuration runs the three at clk 1.004, 0.996 and 1.008 ns,
 so that their pclk edges sweep the clk cycle, as its other runs do. In the
-whole sign-offs of the mended grade (run 40) and derivative (run 41) all
-eleven runs passed on the RTL, and gate simulation passed them on the
-synthesized and final netlists from three random start states and from all
-ones. The default mutant draw put no mutant in the lines that the mend
-changes, so the mend's logic was never mutated.
+whole sign-off of run 44 the ten runs of revision 1 (block) and the eleven
+of revision 2 (ECO, grade and derivative) passed on the RTL, with clear_reset
+at 48 pulses, and gate simulation passed them on the synthesized and final
+netlists from three random start states and from all ones. Coverage was
+lines 100% and branches 99.5% on each level, and the default mutant draw
+caught 28 of 30 and 19 of 20, with the three survivors of 1.0. No mutant of
+that draw lies in the lines that the mend changes, so the mend's logic was
+never mutated.
 
 What the runs leave open:
 
@@ -967,6 +1008,8 @@ What the runs leave open:
   may be 8 pclk cycles old, so it may give the count from before the clear
   or any stray count up to the number sent. The exact check is the later
   read.
+- clear_reset's eight long pulses fall at fixed points, and only the two
+  earliest of them upset the RTL before the mend.
 - Where clk and pclk are exactly 10 to 1, scale_reset samples the first beat
   at one phase of P only. The runs at 1.176 ns and the grade's periods
   sweep it.

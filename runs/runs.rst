@@ -54,8 +54,16 @@ run    netlist                             stage       WNS (ps)   TNS     hold  
 39     run 38's 1.1 ECO, sign-off alone    sign-off    +61.1      0       +6.3      -          0         54.7%        release_1_3
 40     mended revision 2, commit d49aa83   sign-off    +21.6      0       +15.2     -          0         54.8%        reset_mend
 41     mended derivative, commit 438e6af   sign-off    +33.9      0       +14.5     -          0         74.3%        reset_mend
+42     mended block, commit c2ef793        timing      +69.5      0       +12.6     -          0         54.7%        mend_block
+43     make signoff, commit 1f78f8d        stopped     -          -       -         -          -         -            mend_block
+44     make signoff, commit 0f3230c        sign-off    +69.5      0       +12.6     -          0         54.7%        mend_block
 =====  ==================================  ==========  =========  ======  ========  =========  ========  ===========  ===========
 
+Runs 42 to 44 lay out the block with the mend of the reset crossings and
+run the ECO to revision 2 on its database. Run 42 was judged by the
+sign-off's timing checks alone; run 43 was stopped in its first second, when
+two lanes raced on a stamp; run 44 rebuilt and signed off all four levels,
+and its row gives the block's figures.
 Runs 40 and 41 lay out the grade and the derivative with the mend of the
 reset crossings. Run 40's row gives the grade's figures; it signed off 1.0,
 the grade and a first mended derivative, whose spare report failed, and its
